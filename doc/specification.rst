@@ -1,0 +1,484 @@
+=====================================
+RNE block specification
+=====================================
+
+The RNE block is a bidirectional recurrent neural equalizer for one quarter of
+a 26.5625 GBd PAM4 receiver lane. It takes eight INT6 samples a cycle, runs a
+gated recurrent unit (GRU) of hidden width 4 over overlapping windows of the
+symbol stream in both directions, and returns two INT6 log-likelihood ratios
+(LLRs) for every symbol to the FEC decoder. The block runs at 1.125 GHz (889 ps)
+in ASAP7 at the SS corner (0.63 V, 100 C), with hold also met at FF.
+
+The work is spread over ``N_TILES`` identical tiles (16). Each tile steps one
+GRU context a cycle. A window of 32 output symbols takes 40 steps in each
+direction, so a tile delivers 32 / 80 = 0.4 symbols a cycle and 16 tiles
+deliver 6.4. At 1.125 GHz that is 7.2 Gsymbol/s, against the 6.64 Gsymbol/s that
+a quarter of a lane needs.
+
+Two levels are hardened: the tile ``rne_tile``, one macro placed ``N_TILES``
+times from one netlist, and the top ``rne_top``, which holds the stream
+interfaces, the register port, the five SRAMs, the chain ends and the clock
+distribution. The ports and registers are specified in the interface
+specification (RNE block interface).
+
+Number formats
+==============
+
+Every quantity is a two's complement integer code with a fixed binary point.
+Arithmetic is exact between the rounding points listed below.
+
+=====================  ==========  ==========  ==================================
+Quantity               Bits        Fraction    Range of the code
+=====================  ==========  ==========  ==================================
+Sample ``x``           6 signed    3           -32 to 31
+Weight ``U``, ``w``,   4 signed    2           -8 to 7
+``D``
+Bias ``bz``, ``br``,   8 signed    4           -128 to 127
+``bn``, ``bh``, ``c``
+Hidden state ``h``     8 signed    7           -128 to 127
+Gate ``z``, ``r``      8 unsigned  7           0 to 128
+Candidate ``n``        8 signed    7           -128 to 127
+Sigmoid input          8 signed    4           -128 to 127
+Tanh input             8 signed    5           -128 to 127
+Dense partial ``P``    14 signed   9           -4064 to 4096
+LLR                    6 signed    2           -32 to 31
+=====================  ==========  ==========  ==================================
+
+Rounding
+--------
+
+``rhe(v, k)`` divides ``v`` by ``2**k`` and rounds half to even: with
+``q = floor(v / 2**k)`` and ``f = v - q * 2**k``, the result is ``q + 1`` when
+``f > 2**(k-1)``, or when ``f == 2**(k-1)`` and ``q`` is odd, and ``q``
+otherwise. ``sat(v, lo, hi)`` clamps ``v`` to ``[lo, hi]``. ``sat8`` is
+``sat(v, -128, 127)`` and ``sat6`` is ``sat(v, -32, 31)``. Every rounding point
+is ``sat(rhe(v, k), ...)``.
+
+GRU step
+========
+
+A step of one context takes the sample ``x`` and the hidden state
+``h[0..3]`` and gives ``h'[0..3]``. The gates are z (update), r (reset) and n
+(candidate), and the reset gate acts after the hidden product. For each unit
+``i`` (0 to 3), with ``U`` and ``w`` the weights of the context's direction:
+
+.. code-block:: text
+
+   Iz[i] = (wz[i] * x) * 16 + bz[i] * 32                       9 fraction bits
+   Ir[i] = (wr[i] * x) * 16 + br[i] * 32
+   In[i] = (wn[i] * x) * 16 + bn[i] * 32
+
+   az[i] = sum_j Uz[i][j] * h[j] + Iz[i]                       9 fraction bits
+   ar[i] = sum_j Ur[i][j] * h[j] + Ir[i]
+   m[i]  = sum_j Un[i][j] * h[j] + bh[i] * 32                   exact, 9 bits
+
+   z[i]  = SIG(sat8(rhe(az[i], 5)))                             rounding point
+   r[i]  = SIG(sat8(rhe(ar[i], 5)))                             rounding point
+   an[i] = r[i] * m[i] + In[i] * 128                            16 fraction bits
+   n[i]  = TANH(sat8(rhe(an[i], 11)))                           rounding point
+   v[i]  = n[i] * 128 + z[i] * (h[i] - n[i])                    14 fraction bits
+   h'[i] = sat8(rhe(v[i], 7))                                   rounding point
+
+The input terms ``Iz``, ``Ir`` and ``In`` do not depend on ``h``. Each
+recurrent pre-activation is a five-term sum of four products and one input
+term. ``m`` (the hidden sum of n) is not rounded.
+
+Activations
+-----------
+
+Both activations are linear interpolation over 16 equal segments between 17
+knots. For an input code ``a`` (-128 to 127), the segment is
+``s = (a + 128) >> 4`` and the position in it is ``t = (a + 128) & 15``. With
+the knot table ``K``:
+
+.. code-block:: text
+
+   y = sat(rhe(16 * K[s] + (K[s+1] - K[s]) * t, 8), lo, hi)
+
+The knots are ``round(2048 * f(x))`` of the real function at the segment
+starts, with 11 fraction bits:
+
+========  ======================================================================
+SIG       knots at x = -8, -7, ... 8; lo = 0, hi = 128
+          1, 2, 5, 14, 37, 97, 244, 551, 1024, 1497, 1804, 1951, 2011, 2034,
+          2043, 2046, 2047
+TANH      knots at x = -4, -3.5, ... 4; lo = -128, hi = 127
+          -2047, -2044, -2038, -2021, -1974, -1854, -1560, -946, 0, 946, 1560,
+          1854, 1974, 2021, 2038, 2044, 2047
+========  ======================================================================
+
+These tables are the specification. A model or circuit must reproduce them
+from the integers above, never from floating-point functions.
+
+Dense layer
+-----------
+
+Each direction contributes two partial sums for every output symbol from the
+hidden state that it produced for that symbol:
+
+.. code-block:: text
+
+   P[o] = sum_i D[o][i] * h[i]                         o = 0, 1; 9 fraction bits
+   LLR[o] = sat6(rhe(Pf[o] + Pb[o] + c[o] * 32, 7))    2 fraction bits
+
+``Pf`` comes from the forward pass and ``Pb`` from the backward pass. The
+partials are exact 14-bit values.
+
+Weight image
+------------
+
+The weight set is an image of 816 bits, stored in the weight SRAM as 30 words
+of 28 bits. Word ``a`` (0 to 29) holds image bits ``28a + 27`` down to ``28a``,
+and image bits 816 to 839 are zero. Each field is stored least significant bit
+first at the offset below, where ``base`` is 0 for the forward direction and 400
+for the backward direction.
+
+=============================  ==========================================  ======
+Field                          Offset of the field's bit 0                 Bits
+=============================  ==========================================  ======
+``Uz[i][j]``, ``Ur``, ``Un``   ``base + 4 * (16g + 4i + j)``, g = 0 z,      4
+                               1 r, 2 n
+``wz[i]``, ``wr``, ``wn``      ``base + 192 + 4 * (4g + i)``                4
+``bz[i]``, ``br``, ``bn``,     ``base + 240 + 8 * (4q + i)``, q = 0 z,      8
+``bh``                         1 r, 2 n, 3 h
+``D[o][i]``                    ``base + 368 + 4 * (4o + i)``                4
+``c[o]``                       ``800 + 8 * o``                              8
+=============================  ==========================================  ======
+
+Windows and rounds
+==================
+
+Samples are numbered from 0 at the start of a stream, and symbol ``t`` belongs
+to sample ``t``. Before sample 0 every sample is zero.
+
+Window ``w`` covers output symbols ``32w`` to ``32w + 31`` and reads samples
+``32w - 8`` to ``32w + 39``. Both passes of a window start from ``h = 0``.
+
+* The forward pass takes sample ``32w - 8 + s`` at step ``s`` (0 to 39).
+  Steps 0 to 7 are warm-up; step ``s >= 8`` gives the forward hidden state of
+  symbol ``32w + s - 8``.
+* The backward pass takes sample ``32w + 39 - s`` at step ``s``. Steps 0 to 7
+  are warm-up; step ``s >= 8`` gives the backward hidden state of symbol
+  ``32w + 39 - s``.
+
+The LLRs of a symbol come from the dense layer on the forward and backward
+states of that symbol.
+
+Work is issued in rounds of ``4 * N_TILES`` windows (64 windows, 2048 symbols,
+256 input beats). In round ``R``, tile ``k`` takes windows ``64R + 4k + j`` in
+its window slots ``j`` = 0 to 3. Their samples are one run of 144 samples (18
+beats), from sample ``2048R + 128k - 8`` on, which is stream beat
+``256R + 16k - 1``. Tile ``k`` sits in row ``k mod 2`` (0 is the south row) at
+column ``k / 2``.
+
+A stream ends with a drain command (see `Stream end and drain`_). The last
+round is padded with zero samples.
+
+Tile
+====
+
+Contexts
+--------
+
+A tile runs eight contexts. Context ``c`` serves window slot ``j = c >> 1`` in
+direction ``d = c & 1`` (0 forward, 1 backward). In a tile's round buffer,
+slot ``j`` reads buffer samples ``32j`` to ``32j + 47``: the forward context
+takes buffer sample ``32j + s`` at step ``s`` and the backward context takes
+``32j + 47 - s``.
+
+A round starts in the tile in the cycle after the last of its 18 sample beats
+has been written and the previous round's last step has issued. From that
+cycle ``S`` on, context ``c`` issues step ``s`` in cycle ``S + 8s + c``, so each
+context steps once in eight cycles and the round issues its last step in cycle
+``S + 319``. This is the interleaving of independent threads through a
+fixed-depth pipeline that the reference on thread processing describes
+(Thread processing on data-driven processors): each context's result is
+forwarded to its own next step, and the eight contexts fill the pipeline.
+
+Loop pipeline
+-------------
+
+The loop from ``h`` back to ``h'`` has exactly eight register stages, so a
+context's new state is in place when the context issues again. The state does
+not sit in a register file; it travels with its context through the stages.
+The input terms are computed in stages ahead of the loop. The stage table is a
+starting balance, which may be rebalanced from placed timing, but the loop is
+never deeper than eight.
+
+=====  ==========================================================================
+Stage  Work
+=====  ==========================================================================
+L1     48 products of a weight and ``h``, compressed with the input term in
+       carry-save form
+L2     carry-propagate adds; round and clamp of the 8 pre-activations of z and
+       r; the 4 hidden sums ``m`` pass on exact
+L3     sigmoid of z and r
+L4     product of r and ``m`` in carry-save form
+L5     add of ``In * 128``, round and clamp
+L6     tanh
+L7     product of z and ``h - n`` in carry-save form
+L8     add of ``n * 128``, round and saturate to INT8; zero state when the next
+       step is step 0
+=====  ==========================================================================
+
+Weights are registers in the tile, one set for each direction, selected by the
+direction bit that each stage carries. A weight beat overwrites one 28-bit word
+of the image in every tile. Weight registers are not reset.
+
+Dense and result buffer
+-----------------------
+
+When a context produces ``h'`` at an output step, the tile computes its two
+partials. Each window slot has a result buffer of 32 entries of 28 bits, one
+entry for each output symbol of the window (position ``p`` = 0 to 31). The
+first direction to reach a position stores its two partials there (positions
+0 to 15 are reached first by the forward pass, 16 to 31 by the backward pass).
+When the second direction arrives, the tile adds both partials and ``c``,
+rounds and saturates to two LLRs, and writes the 12-bit result into the same
+entry. The forward pass writes position ``s - 8`` at step ``s`` and the
+backward pass writes position ``39 - s``.
+
+A result beat is eight consecutive positions (beat ``b`` holds positions
+``8b`` to ``8b + 7``). Beats 1 and 2 are complete after step 31 and beats 0 and
+3 after step 39. The tile sends all 16 beats of a round on the return chain
+after the round's last result is written, and every beat is sent before any of
+its entries is written by the next round.
+
+Chains
+======
+
+Each row of tiles has a feed chain and a return chain. Every hop, from one
+tile's output flip-flop to its neighbour's input flip-flop, takes one cycle,
+and every tile adds one cycle between its input and output flip-flops.
+
+Feed chain
+----------
+
+The feed chain runs from the top eastward. A feed beat has these fields:
+
+==========  =====  ============================================================
+Field       Bits   Meaning
+==========  =====  ============================================================
+valid       1      the beat is present
+kind        1      0 sample beat, 1 weight beat
+hops        4      tiles still to pass; each tile decrements it
+index       5      sample beat: 0 to 17 within the tile's run; weight beat: the
+                   word 0 to 29
+data        48     sample beat: eight samples, sample ``i`` in bits
+                   ``6i + 5`` to ``6i``; weight beat: the word in bits 27 to 0
+==========  =====  ============================================================
+
+A tile takes a sample beat whose ``hops`` is 0 and forwards nothing in its
+place; otherwise it forwards the beat with ``hops`` less one. Every tile takes
+every weight beat and forwards it unchanged. Sample beat ``i`` fills buffer
+samples ``8i`` to ``8i + 7`` of the tile's next round buffer. The tile has two
+round buffers of 144 samples, used alternately.
+
+Return chain
+------------
+
+The return chain runs westward to the top. A return beat has these fields:
+
+==========  =====  ============================================================
+Field       Bits   Meaning
+==========  =====  ============================================================
+valid       1      the beat is present
+parity      1      round parity (rounds are counted from 0 after reset)
+slot        2      window slot ``j``
+beat        2      beat ``b`` of the window
+count       4      tiles passed; each tile that forwards it increments it
+data        96     symbol ``i`` in bits ``12i + 11`` to ``12i``, first LLR in
+                   the low six bits
+==========  =====  ============================================================
+
+The count at the top is the column of the tile that sent the beat. A tile
+puts a beat on the chain only in a cycle of even tile parity, and only in place
+of an empty slot. The tile parity is a bit that toggles every cycle from the
+release of the tile's reset. Because each tile and its hop add two cycles, the
+slots of one parity stay aligned along a row. The top releases the north row's
+reset one cycle after the south row's, so the south row delivers in even top
+cycles and the north row in odd ones, and the two return chains never deliver
+in the same cycle.
+
+Reset chain
+-----------
+
+``rst_n_in`` travels with the feed chain, one cycle through each tile and one
+cycle each hop. A tile's logic is reset synchronously while its registered
+``rst_n_in`` is low. A feed beat leaves the top only after the reset of its
+row has been released, so no beat reaches a tile in reset.
+
+Top
+===
+
+Sample staging
+--------------
+
+Input beats are numbered from 0 at the start of a stream. Beat ``n`` belongs to
+round ``n / 256`` at position ``n mod 256`` and is written to the staging SRAM
+of its round's parity at that position. The last beat of each round (position
+255) and the first beat (position 0) are also kept in overlap registers, one
+pair for each round parity, because both rounds' copies are live when a round
+starts.
+
+An input beat is dropped when the staging SRAM of its round still holds a
+round whose feed has not finished. A dropped beat is not counted in the stream,
+sets the sticky status bit ``OVERFLOW`` and increments ``DROP_COUNT``. The input
+has no ready signal, so a sustained rate above 6.4 samples a cycle overflows.
+
+Round scheduler
+---------------
+
+The scheduler starts round ``R`` when all these hold:
+
+* its 256 beats are staged, and the first beat of round ``R + 1`` too, or the
+  stream has ended in round ``R``;
+* at least 320 cycles have passed since round ``R - 1`` started;
+* no weight load is pending or running.
+
+It then reads one beat a cycle from the staging SRAM and sends 18 beats to
+each tile in tile order, so the feed alternates between the two chains every
+18 beats and takes 288 of the 320 cycles. Tile ``k`` gets stream beats
+``256R + 16k - 1`` to ``256R + 16k + 16``, with ``hops = k / 2`` on the chain of
+row ``k mod 2``. Beat ``256R - 1`` comes from the overlap register, or is zero
+in the first round of a stream. Beat ``256R + 256`` comes from the overlap
+register, or is zero where the stream ended in round ``R``.
+
+Result reorder
+--------------
+
+Each return beat is written into the reorder SRAM of its round parity at
+address ``16k + 4j + b``, where ``k = 2 * count + row``. That is stream order.
+When all 256 beats of a round are written, the reader sends the round on
+``llr_data`` in address order, one beat a cycle with ``llr_valid`` high. The
+SRAM being read takes no writes: a round's reorder SRAM is read out before the
+round after next writes its first result.
+
+This follows from the fixed latencies and needs no check at run time. A
+round's first result reaches the top no earlier than ``W_FIRST`` = 340 cycles
+after it starts and its last result no later than ``W_LAST`` = 720 cycles after
+it starts. Round ``R + 2`` starts at least 640 cycles after round ``R``, so its
+first write comes at least 640 + 340 = 980 cycles after round ``R`` started,
+and round ``R`` has been read out by 720 + 256 = 976. The testbench asserts
+both latency bounds and that no reorder word is written before it is read.
+
+Weight loader
+-------------
+
+A write of 1 to ``CTRL.LOAD`` makes a load pending. The scheduler starts no
+further round, and the loader waits until every started round has written all
+its results. It then reads words 0 to 29 of the weight SRAM and sends them, one
+a cycle, as weight beats down both feed chains at once. The load is complete
+when the last weight beat has left the top; ``STATUS.LOAD_BUSY`` is high from
+the write until then. Later feed beats follow the weight beats on the same
+chains and cannot overtake them.
+
+Stream end and drain
+--------------------
+
+A write of 1 to ``CTRL.DRAIN`` ends the stream after the last accepted beat.
+The round that holds that beat is completed with zero samples, and its overlap
+beat from the next round is zero. It starts under the usual rules and its
+results are sent like any other round, padding included. The next accepted beat
+is beat 0 of a new stream, in the next round, with zero samples before it. A
+drain with no beat of the stream accepted since the last round started has no
+effect.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge on ``reg_clk``.
+Requests cross into the core through two-stage synchronizers with held data,
+and the acknowledge returns the same way. Control, status and the weight SRAM
+window are in the core domain. The port's behaviour, including its behaviour
+around either reset, is specified in the interface specification.
+
+Memories
+========
+
+Every SRAM is at the top, behind a wrapper.
+
+==================  =====================  ============  ==========================
+Instance            Macro                  Words x bits  Use
+==================  =====================  ============  ==========================
+staging 0 and 1     ``fakeram_256x64``     256 x 64      one round of input each;
+                                                         a beat in bits 47 to 0
+reorder 0 and 1     ``fakeram_256x128``    256 x 128     one round of results each;
+                                                         a beat in bits 95 to 0
+weights             ``fakeram7_64x28``     64 x 28       the weight image, words
+                                                         0 to 29
+==================  =====================  ============  ==========================
+
+Each macro has one read-write port and reads synchronously. The project's
+simulation models replace the word on a write.
+
+Clocks, resets, modes and scan
+==============================
+
+Clocks
+------
+
+``clk`` (889 ps) runs the core and the tiles. ``reg_clk`` (4 ns) runs the
+register port and is asynchronous to ``clk``. Every crossing is a two-stage
+synchronizer or held data qualified by one, with a maximum delay of one
+``clk`` period (889 ps).
+
+Resets
+------
+
+``rst_n`` (core) and ``reg_rst_n`` (register port) are active low. Each is
+asserted asynchronously and released through a two-stage synchronizer of its
+own clock. Behind it the logic is reset synchronously, because no ASAP7 scan
+flip-flop has an asynchronous reset. ``test_mode`` bypasses both synchronizers
+so that the resets come straight from their pins in test.
+
+==============  ===========================================  ====================
+Reset           Minimum low time                             Clocks while low
+==============  ===========================================  ====================
+``rst_n``       32 ``clk`` cycles and 4 ``reg_clk`` cycles    both running
+``reg_rst_n``   4 ``reg_clk`` cycles and 4 ``clk`` cycles     both running
+==============  ===========================================  ====================
+
+The core reset's length covers its synchronizer, the reset's trip down the
+chains to column 7 (16 cycles), the eight-stage loop, and the two
+``reg_clk`` stages through which the register side learns of it.
+
+The core reset alone clears every core register but the weight registers of
+the tiles and the SRAMs' contents: rounds in flight, staged beats, the stream
+position and the status bits are lost, and the tiles' weights are kept. The
+register reset alone clears only the register side of the port. What each does
+to a register transfer is specified in the interface specification.
+
+Modes
+-----
+
+=========  ======================================================================
+Mode       Setting
+=========  ======================================================================
+``func``   ``scan_en`` = 0, ``test_mode`` = 0; ``clk`` 889 ps, ``reg_clk`` 4 ns
+``shift``  ``scan_en`` = 1, ``test_mode`` = 1; every clock at 10 ns
+=========  ======================================================================
+
+Clock gating
+------------
+
+The pipeline stages are gated by their valid bits, the weight registers by the
+load, and the sample and result buffers by their write enables. Every gate is
+an integrated clock gate whose test enable is ``scan_en``, behind the project's
+clock gate wrapper.
+
+Scan
+----
+
+Every flip-flop but those of the reset synchronizers is on a scan chain in
+``shift`` mode. A tile has eight eastward segments (``scan_in_e[i]`` on its
+west edge to ``scan_out_e[i]`` on its east edge) and eight westward segments
+(``scan_in_w[i]`` on its east edge to ``scan_out_w[i]`` on its west edge). At
+the top, eastward segment ``i`` of a row runs through all the row's tiles,
+turns at the east end into westward segment ``i`` and comes back, so each row
+gives eight chains. The top's own flip-flops form four chains on ``clk`` and
+one on ``reg_clk``. Top chains 0 to 7 are the south row's, 8 to 15 the north
+row's, 16 to 19 the top's ``clk`` chains and 20 the ``reg_clk`` chain.
+Scan flip-flops are swapped in after the floorplan and stitched by location
+after the first global placement; the RTL has the scan ports with the tile's
+outputs tied low.
