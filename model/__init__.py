@@ -1,0 +1,1 @@
+# RNE reference model
