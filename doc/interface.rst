@@ -107,7 +107,9 @@ Weight load
 -----------
 
 Write the 30 words of a weight image to ``WEIGHT[0]`` to ``WEIGHT[29]``, then
-write ``CTRL.LOAD``. The block waits until every started round has written all
+write ``CTRL.LOAD``. To change weights between streams, drain the stream and
+wait for ``STATUS.ACTIVE`` to fall before you write ``CTRL.LOAD``, because
+rounds that have not started when the load is made use the new weights. The block waits until every started round has written all
 its results, loads the image into every tile, and then resumes starting
 rounds. Poll ``STATUS.LOAD_BUSY`` until it is 0 before you send input that
 needs the new weights, or send the input at once and let the block hold it in
@@ -147,9 +149,11 @@ load is pending or running                  SRAM, then completes. A write never 
                                             all its results, and no round starts meanwhile.
 ``CTRL.LOAD`` while a load is pending or    No further effect; one load is made.
 running
-``CTRL.DRAIN`` twice with no beat between   The second has no effect.
-``CTRL.LOAD`` and ``CTRL.DRAIN`` together   Both take effect; the drain ends the stream and
-                                            the load follows the rounds already staged.
+``CTRL.DRAIN`` with no beat accepted since   No effect.
+the core reset or the previous drain
+``CTRL.LOAD`` and ``CTRL.DRAIN`` together   Both take effect. The load waits for the rounds
+                                            already started; rounds that start after it
+                                            use the new weights.
 Input above 6.4 samples a cycle             Beats are dropped once staging is full (see
                                             `Overflow`_); the accepted beats form the stream.
 Reorder write to the SRAM being read        Cannot happen; the round schedule keeps a

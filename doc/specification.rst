@@ -110,6 +110,10 @@ TANH      knots at x = -4, -3.5, ... 4; lo = -128, hi = 127
 These tables are the specification. A model or circuit must reproduce them
 from the integers above, never from floating-point functions.
 
+Some clamps can never act, and a circuit may leave them out: the sigmoid's
+(the interpolation stays within 0 to 128), the low clamp of the tanh, and the
+clamp of ``h'`` (``v`` lies between ``128 * n`` and ``128 * h``).
+
 Dense layer
 -----------
 
@@ -122,14 +126,14 @@ hidden state that it produced for that symbol:
    LLR[o] = sat6(rhe(Pf[o] + Pb[o] + c[o] * 32, 7))    2 fraction bits
 
 ``Pf`` comes from the forward pass and ``Pb`` from the backward pass. The
-partials are exact 14-bit values.
+partials are exact 14-bit values. ``LLR[0]`` is the first LLR of a symbol.
 
 Weight image
 ------------
 
 The weight set is an image of 816 bits, stored in the weight SRAM as 30 words
 of 28 bits. Word ``a`` (0 to 29) holds image bits ``28a + 27`` down to ``28a``,
-and image bits 816 to 839 are zero. Each field is stored least significant bit
+and image bits 816 to 839 are ignored. Each field is stored least significant bit
 first at the offset below, where ``base`` is 0 for the forward direction and 400
 for the backward direction.
 
@@ -381,8 +385,8 @@ The round that holds that beat is completed with zero samples, and its overlap
 beat from the next round is zero. It starts under the usual rules and its
 results are sent like any other round, padding included. The next accepted beat
 is beat 0 of a new stream, in the next round, with zero samples before it. A
-drain with no beat of the stream accepted since the last round started has no
-effect.
+drain has no effect when no beat has been accepted since the core reset or the
+previous drain.
 
 Register port
 -------------
