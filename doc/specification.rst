@@ -486,3 +486,90 @@ row's, 16 to 19 the top's ``clk`` chains and 20 the ``reg_clk`` chain.
 Scan flip-flops are swapped in after the floorplan and stitched by location
 after the first global placement; the RTL has the scan ports with the tile's
 outputs tied low.
+
+Floorplan
+=========
+
+The die is the top's own strip on the west and two rows of tiles east of it.
+The south row holds the even tiles in R0 and the north row the odd tiles in
+MX, so both rows' clock pins face the channel between them.
+
+==========================  ========  ==================================================
+Region                      Width     Contents
+==========================  ========  ==================================================
+Top strip                   45 um     the SRAM column on the west edge with its pins
+                                      turned east, then the staging, scheduler, reorder
+                                      and register logic, then the chain ends within
+                                      10 um of its east edge
+Strip-to-array channel      5 um      top-to-tile hop wires only
+Channels between columns    5 um      hop wires only, no cells
+Channel between rows        10 um     rows for the clock and ``scan_en`` trees of the
+                                      array
+East margin                 5 um      rows for the ties of the last tiles' ``res_in_*``
+                                      pins
+==========================  ========  ==================================================
+
+Tile outline
+------------
+
+The tile is a rectangle twice as tall as it is wide, at 62% utilization with
+every flip-flop counted at the area of its scan version. For a cell area
+``A`` the core is ``A / 0.62`` and its width is ``sqrt(A / 1.24)``. The plan's
+estimate of about 8,400 flip-flops and 30,000 cells gives about
+5,860 um2 and an outline of about 69 by 137 um. The layout's floorplan script
+computes the outline from the synthesized netlist, and the runs record the
+measured figure.
+
+The feed, return, reset and scan pins are on the west and east edges, and each
+east pin is on the same track as its west partner, so channel wires run
+straight. ``clk`` and ``scan_en`` are at the middle of the north edge. Tiles
+route M1 to M6. The top routes M1 to M7, and its stream, register and test pins
+are on its west edge. The staging SRAMs sit at the middle of the strip beside
+the input pins, and reorder SRAM 0 and 1 beside the south and north rows'
+return-chain ends.
+
+With 16 tiles the die is about 45 + 5 + 8 x 69 + 7 x 5 + 5 = 642 um wide and
+2 x 137 + 10 = 284 um tall plus the core margins.
+
+Hop budget
+----------
+
+A hop runs from a tile's output flip-flop, through its own wiring to the east
+pin, across a 5 um channel, and through the neighbour's wiring to its input
+flip-flop, within one cycle of 889 ps. Each tile spends at most 35% of the
+period (311 ps) between a port flip-flop and its pin, so the tile's
+constraints give each chain port an external delay of 65% of the period
+(578 ps). That leaves the channel wire, clock-to-output, setup, the 27 ps
+setup uncertainty and the skew between the two tiles' clock leaves within the
+remaining 267 ps.
+
+Clock
+-----
+
+The array clock is a balanced buffer tree in the channel between the rows,
+from one trunk out of the strip to a leaf buffer at each column that drives
+the north and the south tile. The top's chain-end flip-flops are clocked from a
+leaf of this tree next to column 0, so the top-to-tile hops see the same skew
+as the tile-to-tile hops. Every leaf, the chain-end leaf included, lies within
+40 ps of every other at every corner with derates, and skew across the array
+is at most 100 ps. The tile's input hold padding covers the 40 ps at FF. The
+strip's own tree is balanced against the array branch plus the tile's internal
+insertion delay, which the tile's timing view gives.
+
+Power
+-----
+
+Static IR drop must stay within 3% of the supply on each rail. The drops of
+the two levels add, so the limit is shared out as 0.5% in the tile and 2.5% at
+the top. The tile's grid has rails on M1 and M2 and straps on M5 and M6, with
+its supply pins on M6. The top adds M7 straps over the whole die, reaching the
+tiles' M6 pins and a macro grid over the SRAMs' M4 pins, and an M8 and M9 mesh.
+For IR analysis each 256x128 SRAM draws 6 mW, each 256x64 4 mW and the 64x28
+1 mW.
+
+Power enters through bumps. Over the array each rail has 16 um pads on a 40 um
+pitch, with VDD and VSS offset by half a pitch on both axes, which leaves 4 um
+between pads. Over the SRAM column each rail has 8 um pads on a 20 um pitch,
+offset the same way, which leaves 2 um between pads; 16 um pads at that pitch
+would overlap. The top's IR analysis is fed over each pad's footprint, and the
+strip is reported as a case of its own.
