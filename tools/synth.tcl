@@ -1,0 +1,76 @@
+# Synthesis of one hardened level
+
+set options [dict merge {macro_libs {} blackboxes {} threads 1} $argv]
+foreach key {top out sdc files libs} {
+    if {![dict exists $options $key]} {
+        error "synth.tcl: missing '$key'"
+    }
+}
+set top [dict get $options top]
+set out [dict get $options out]
+file mkdir $out
+puts "synth: $top into $out"
+
+# Read the cells, LVT first so that its units and flip-flops lead
+read_liberty {*}[dict get $options libs]
+
+# Read the macros last, since the first library sets the units
+if {[llength [dict get $options macro_libs]]} {
+    read_liberty {*}[dict get $options macro_libs]
+}
+
+# Bar DFFHQx4, which has no scan twin, and what the platform bars
+set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+set_thread_count [dict get $options threads]
+
+# Keep every register of the text under its own name and polarity, so that
+# the equivalence and RTL checks pair them one to one
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Read the design, with the hardened blocks as black boxes
+set rtl_options [list -top $top]
+foreach box [dict get $options blackboxes] {
+    lappend rtl_options -blackbox $box
+}
+read_rtl {*}$rtl_options {*}[dict get $options files]
+read_sdc -read_dir /opt/signoff [dict get $options sdc]
+
+# Build, with the inner stages that guide the equivalence check
+file delete -force $out/stages
+synthesize -stages $out/stages
+
+# Report
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cells.txt
+report_design_area > $out/area.txt
+report_checks -path_count 30 > $out/paths.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_check_types > $out/design_rules.txt
+
+# Count cells by threshold flavour from the name suffix
+set flavours [dict create LVT 0 RVT 0 SLVT 0 other 0]
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    switch -regexp -- $master {
+        {_ASAP7_75t_L$} { dict incr flavours LVT }
+        {_ASAP7_75t_R$} { dict incr flavours RVT }
+        {_ASAP7_75t_SL$} { dict incr flavours SLVT }
+        default { dict incr flavours other }
+    }
+}
+set total 0
+foreach count [dict values $flavours] {
+    incr total $count
+}
+set mix [open $out/vt_mix.txt w]
+dict for {flavour count} $flavours {
+    puts $mix [format "%-6s %7d %6.2f%%" $flavour $count [expr {100.0 * $count / max($total, 1)}]]
+}
+close $mix
+puts "synth: threshold mix [dict get $flavours LVT] LVT, [dict get $flavours RVT] RVT, [dict get $flavours SLVT] SLVT, [dict get $flavours other] other"
+
+write_netlist $out/synth.v
+puts "synth: wrote $out/synth.v"
