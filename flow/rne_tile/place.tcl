@@ -1,0 +1,53 @@
+# Tile placement
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $::repo_dir scripts scan stitch_chains.tcl]
+load_stage pdn
+
+# Place once for the scan order
+global_placement -density $settings(place_density)
+
+# Stitch the segments by location, a band of flops each, matched to the pins from south to north
+set block [ord::get_db_block]
+set segments {}
+foreach entry $settings(scan_pairs) {
+  lassign $entry west east direction
+  for {set bit 0} {$bit < $settings(scan_segments_per_direction)} {incr bit} {
+    set west_pin $west\[$bit\]
+    set east_pin $east\[$bit\]
+    set y [[$block findBTerm $west_pin] getBBox]
+    set y [expr {([$y yMin] + [$y yMax]) / 2}]
+    if {$direction eq "east"} {
+      lappend segments [list $y $west_pin $east_pin east]
+    } else {
+      lappend segments [list $y $east_pin $west_pin west]
+    }
+  }
+}
+set segments [lsort -integer -index 0 $segments]
+set bands [scan_bands [scan_flops] [llength $segments]]
+foreach segment $segments band $bands {
+  lassign $segment y in_port out_port direction
+  lassign $band flops height
+  set order [serpentine $flops $height]
+  if {$direction eq "west"} {
+    set order [lreverse $order]
+  }
+  stitch_segment $in_port $out_port $order
+}
+
+# Place again with timing and routes in view
+global_placement -timing_driven -routability_driven -density $settings(place_density)
+
+# Repair slew, load and fanout, scan enable included
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+save_stage placed
+check_placed_design

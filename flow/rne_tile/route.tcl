@@ -1,0 +1,32 @@
+# Tile routing
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage cts
+set ::clock_tree_built 1
+
+# Route globally with a share of each layer kept for the detailed router
+set_global_routing_layer_adjustment $settings(signal_layers) $settings(layer_adjustment)
+global_route -congestion_report_file [file join $::report_dir congestion.rpt]
+
+# Repair on the global routes, then update the routes of the changed nets
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $settings(hold_margin)
+detailed_placement
+global_route -end_incremental
+
+# Route in detail within the tile's layers
+lassign [split $settings(signal_layers) -] bottom_layer top_layer
+detailed_route -output_drc [file join $::report_dir drc.rpt] \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+
+# Fill the rows
+filler_placement $settings(fillers)
+global_connect
+check_placement
+
+# Save before extraction, which drops the router's patches
+write_stage routed
+extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+report_stage routed 1
