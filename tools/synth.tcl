@@ -1,6 +1,6 @@
 # Synthesis of one hardened level
 
-set options [dict merge {macro_libs {} blackboxes {} threads 1} $argv]
+set options [dict merge {macro_libs {} blackboxes {} parameters {} threads 1} $argv]
 foreach key {top out sdc files libs} {
     if {![dict exists $options $key]} {
         error "synth.tcl: missing '$key'"
@@ -34,6 +34,9 @@ set_keep_registers
 set rtl_options [list -top $top]
 foreach box [dict get $options blackboxes] {
     lappend rtl_options -blackbox $box
+}
+foreach parameter [dict get $options parameters] {
+    lappend rtl_options -parameter $parameter
 }
 read_rtl {*}$rtl_options {*}[dict get $options files]
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
