@@ -53,6 +53,32 @@ report_checks -path_count 30 > $out/paths.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_check_types > $out/design_rules.txt
 
+# Rank register groups by the worst setup slack at their data pins
+set groups [dict create]
+foreach cell [get_cells *] {
+    if {![string match DFF* [get_property $cell ref_name]]} {
+        continue
+    }
+    set name [get_full_name $cell]
+    regexp {^(.*?)(\[|\$_|$)} $name -> group
+    set slack [get_property [get_pins $name/D] slack_max]
+    if {![dict exists $groups $group] || $slack < [lindex [dict get $groups $group] 0]} {
+        dict set groups $group [list $slack $name]
+    }
+}
+set ranked [lsort -real -index 1 [lmap {group worst} $groups {list $group [lindex $worst 0] [lindex $worst 1]}]]
+set report [open $out/register_groups.txt w]
+puts $report [format "%10s  %s" "slack" "register group (worst bit)"]
+foreach row $ranked {
+    lassign $row group slack name
+    puts $report [format "%10.1f  %s (%s)" $slack $group $name]
+}
+close $report
+file delete $out/group_paths.txt
+foreach row [lrange $ranked 0 11] {
+    report_checks -to [get_pins [lindex $row 2]/D] >> $out/group_paths.txt
+}
+
 # Count cells by threshold flavour from the name suffix
 set flavours [dict create LVT 0 RVT 0 SLVT 0 other 0]
 foreach cell [get_cells *] {

@@ -40,6 +40,7 @@ $(TILE_SYNTH)/synth.v: $(TILE_SYNTH)/inputs.sha256 | $(CELL_LIBS)
 	@$(GATESYN) tools/synth.tcl $(TILE_SYNTH_WORDS) files "$(TILE_RTL)" libs "$(CELL_LIBS)" > $(@D)/synth.log 2>&1 \
 	  || { tail -n 20 $(@D)/synth.log; exit 1; }
 	@grep -h 'FLOW-040\|synth: threshold' $(@D)/synth.log
+	@echo "synth: worst register groups in $(@D)/register_groups.txt, their paths in $(@D)/group_paths.txt"
 
 # Top synthesis, with the tile as a black box. The tile's slow view is read
 # once the layout has written it; until then its pins get the default budget.
@@ -57,6 +58,7 @@ $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha256 | $(CELL_LIBS) $(MACRO_LIBS)
 	  macro_libs "$(MACRO_LIBS) $(TOP_BLOCK_LIBS)" > $(@D)/synth.log 2>&1 \
 	  || { tail -n 20 $(@D)/synth.log; exit 1; }
 	@grep -h 'FLOW-040\|synth: threshold' $(@D)/synth.log
+	@echo "synth: worst register groups in $(@D)/register_groups.txt, their paths in $(@D)/group_paths.txt"
 
 # Tile equivalence, netlist against the RTL. The checker refuses paths through
 # a link and inputs in its own folder, so it runs in the real build folder with
