@@ -19,8 +19,10 @@ if {[llength [dict get $options macro_libs]]} {
     read_liberty {*}[dict get $options macro_libs]
 }
 
-# Bar DFFHQx4, which has no scan twin, and what the platform bars
-set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# Bar DFFHQx4, which has no scan twin, the scan flip-flops, which the layout
+# swaps in, and the small cells that the platform bars. Clock gates are left
+# free, since the RTL instantiates them and none is inferred.
+set_dont_use {DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_thread_count [dict get $options threads]
 
