@@ -212,18 +212,22 @@ never deeper than eight.
 =====  ==========================================================================
 Stage  Work
 =====  ==========================================================================
-L1     48 products of a weight and ``h``, compressed with the input term in
-       carry-save form
-L2     carry-propagate adds; round and clamp of the 8 pre-activations of z and
-       r; the 4 hidden sums ``m`` pass on exact
+L1     48 products of a weight and ``h``, each group of four summed with its input
+       term (the hidden sums of n without ``bh``); zero state at step 0
+L2     round and clamp of the 8 pre-activations of z and r; ``bh`` added to the
+       4 hidden sums ``m``, which pass on exact
 L3     sigmoid of z and r
-L4     product of r and ``m`` in carry-save form
+L4     product of r and ``m``
 L5     add of ``In * 128``, round and clamp
 L6     tanh
-L7     product of z and ``h - n`` in carry-save form
-L8     add of ``n * 128``, round and saturate to INT8; zero state when the next
-       step is step 0
+L7     product of z and ``h - n``
+L8     add of ``n * 128`` and round to the new state
 =====  ==========================================================================
+
+The recurrent weights for L1 are selected one cycle ahead, by the direction of
+the context in L8, because that context enters L1 next. A step therefore
+enters L1 in the cycle in which the same context's previous step leaves L8,
+and the weights never change while a round is in flight.
 
 Weights are registers in the tile, one set for each direction, selected by the
 direction bit that each stage carries. A weight beat overwrites one 28-bit word
