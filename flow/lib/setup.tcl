@@ -35,9 +35,9 @@ proc corner_libraries {corner} {
   return $files
 }
 
-proc read_libraries {} {
-  define_corners slow fast
-  foreach corner {slow fast} {
+proc read_libraries {{corners {slow fast}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach file [corner_libraries $corner] {
       read_liberty -corner $corner $file
     }

@@ -65,7 +65,7 @@ proc report_stage {stage timed} {
 # Stop on gaps in the constraints and on cells off the supplies
 proc check_placed_design {} {
   set problems {}
-  tee -variable text -quiet {check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock}
+  tee -variable text -quiet {check_setup -verbose -unconstrained_endpoints -no_clock}
   foreach line [split $text \n] {
     if {[string match Warning:* $line]} {
       lappend problems "constraints: [string trim $line]"

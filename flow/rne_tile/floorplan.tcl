@@ -147,9 +147,13 @@ set taken [dict create]
 foreach pair $scan_pairs {
   set band [lindex $pair 0]
   set middle [expr {$margin_y + ($band + 0.5) * $core_height / $band_count}]
-  set slot [expr {round((($middle - $track_origin) / $track_pitch - $first_track) / $step)}]
-  while {[dict exists $taken $slot]} {
-    incr slot
+  set wanted [expr {round((($middle - $track_origin) / $track_pitch - $first_track) / $step)}]
+  set wanted [expr {min(max($wanted, 0), $pin_count - 1)}]
+  for {set distance 0} {$distance < $pin_count} {incr distance} {
+    set slot [expr {$wanted + ($distance % 2 ? -1 : 1) * (($distance + 1) / 2)}]
+    if {$slot >= 0 && $slot < $pin_count && ![dict exists $taken $slot]} {
+      break
+    }
   }
   dict set taken $slot [lrange $pair 1 2]
 }

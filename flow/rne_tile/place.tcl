@@ -28,8 +28,7 @@ set segments [lsort -integer -index 0 $segments]
 set bands [scan_bands [scan_flops] [llength $segments]]
 foreach segment $segments band $bands {
   lassign $segment y in_port out_port direction
-  lassign $band flops height
-  set order [serpentine $flops $height]
+  set order [serpentine $band]
   if {$direction eq "west"} {
     set order [lreverse $order]
   }

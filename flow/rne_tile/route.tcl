@@ -29,4 +29,6 @@ check_placement
 # Save before extraction, which drops the router's patches
 write_stage routed
 extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+write_spef [stage_file routed spef]
+read_spef [stage_file routed spef]
 report_stage routed 1

@@ -1,5 +1,7 @@
 # Scan chain stitching by location
 
+source [file join [file dirname [info script]] swap_flops.tcl]
+
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -15,52 +17,59 @@ proc instance_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order flops along a band in columns, up and down in turn, from west to east
-proc serpentine {flops band_height} {
+# Order flops along a band in columns across it, up and down in turn. The
+# axis is the band's long direction (x or y); the columns step along it.
+proc serpentine {flops {axis x}} {
   set count [llength $flops]
   if {$count == 0} {
     return {}
   }
+  set along [expr {$axis eq "x" ? 1 : 2}]
+  set across [expr {$axis eq "x" ? 2 : 1}]
   set points {}
   foreach inst $flops {
     lassign [instance_center $inst] x y
     lappend points [list $inst $x $y]
   }
-  set points [lsort -integer -index 1 $points]
-  set x_min [lindex $points 0 1]
-  set x_max [lindex $points end 1]
-  set span [expr {max(1, $x_max - $x_min)}]
+  set crosswise [lsort -integer -index $across $points]
+  set band_width [expr {max(1, [lindex $crosswise end $across] - [lindex $crosswise 0 $across])}]
+  set points [lsort -integer -index $along $points]
+  set low [lindex $points 0 $along]
+  set high [lindex $points end $along]
+  set span [expr {max(1, $high - $low)}]
 
-  # Choose columns that balance vertical runs against sideways steps
-  set column_width [expr {max(1.0, sqrt(3.0 * $band_height * $span / $count))}]
+  # Choose columns that balance runs across the band against steps along it
+  set column_width [expr {max(1.0, sqrt(3.0 * $band_width * $span / $count))}]
   set columns [dict create]
   foreach point $points {
-    set column [expr {int(([lindex $point 1] - $x_min) / $column_width)}]
+    set column [expr {int(([lindex $point $along] - $low) / $column_width)}]
     dict lappend columns $column $point
   }
   set order {}
-  set upward 1
+  set forward 1
   foreach column [lsort -integer [dict keys $columns]] {
-    set members [lsort -integer -index 2 [dict get $columns $column]]
-    if {!$upward} {
+    set members [lsort -integer -index $across [dict get $columns $column]]
+    if {!$forward} {
       set members [lreverse $members]
     }
     foreach point $members {
       lappend order [lindex $point 0]
     }
-    set upward [expr {!$upward}]
+    set forward [expr {!$forward}]
   }
   return $order
 }
 
-# Split the flops into bands of equal count from south to north
-proc scan_bands {flops band_count} {
+# Split the flops into bands of equal count from south to north, or from
+# west to east along x
+proc scan_bands {flops band_count {axis y}} {
+  set index [expr {$axis eq "y" ? 2 : 1}]
   set points {}
   foreach inst $flops {
     lassign [instance_center $inst] x y
     lappend points [list $inst $x $y]
   }
-  set points [lsort -integer -index 2 $points]
+  set points [lsort -integer -index $index $points]
   set total [llength $points]
   set bands {}
   set start 0
@@ -70,12 +79,37 @@ proc scan_bands {flops band_count} {
     foreach point [lrange $points $start [expr {$end - 1}]] {
       lappend members [lindex $point 0]
     }
-    set low [lindex $points $start 2]
-    set high [lindex $points [expr {$end - 1}] 2]
-    lappend bands [list $members [expr {$high - $low}]]
+    lappend bands $members
     set start $end
   }
   return $bands
+}
+
+# Name the clock port that reaches a flop, through buffers and clock gates
+proc flop_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set term [$driver findITerm $input]
+    if {$term eq "NULL"} {
+      return ""
+    }
+    set net [$term getNet]
+  }
+  return ""
 }
 
 # Remove cells left driving nothing once a port was taken off their net
@@ -146,12 +180,14 @@ proc drives_port {inst} {
 }
 
 # Thread one segment from its input port through the flops to its output port
-proc stitch_segment {in_port out_port flops} {
+proc stitch_segment {in_port out_port flops {end_exclude {}}} {
   set block [ord::get_db_block]
 
-  # End on the nearest flop that drives no port, so that no net carries two ports
+  # End on the nearest flop that drives no port, so that no net carries two
+  # ports, and on no first stage of a synchronizer
   for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-    if {![drives_port [lindex $flops $index]]} {
+    set candidate [lindex $flops $index]
+    if {![drives_port $candidate] && ![is_excluded [string map [list "\\" ""] [$candidate getName]] $end_exclude]} {
       break
     }
   }
