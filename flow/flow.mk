@@ -21,10 +21,11 @@ define layout_stage
 	  $(LAYOUT_RUN) flow/$(1)/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 build/$(1)/logs/$(2).log; exit 1; }
 	@cat build/$(1)/logs/$(2).time
-	@grep -v '^$$' build/$(1)/reports/$(5).rpt
+	@if [ -f build/$(1)/reports/$(5).rpt ]; then grep -v '^$$' build/$(1)/reports/$(5).rpt; fi
 endef
 
 .PHONY: tile-floorplan tile-pdn tile-place tile-cts tile-route tile-views tile-check tile-image
+.PHONY: top-floorplan top-pdn top-place top-check top-image
 
 tile-floorplan: $(TILE_DIR)/floorplan.odb
 tile-pdn: $(TILE_DIR)/pdn.odb
@@ -38,7 +39,7 @@ $(TILE_DIR)/floorplan.odb: $(TILE_NETLIST) $(TILE_FLOW_SDC) $(TILE_FLOW) flow/rn
 $(TILE_DIR)/pdn.odb: $(TILE_DIR)/floorplan.odb flow/rne_tile/pdn.tcl
 	$(call layout_stage,rne_tile,pdn,$(TILE_NETLIST),$(TILE_FLOW_SDC),pdn)
 
-$(TILE_DIR)/placed.odb: $(TILE_DIR)/pdn.odb flow/rne_tile/place.tcl scripts/scan/stitch_chains.tcl
+$(TILE_DIR)/placed.odb: $(TILE_DIR)/pdn.odb flow/rne_tile/place.tcl scripts/scan/stitch_chains.tcl scripts/scan/swap_flops.tcl
 	$(call layout_stage,rne_tile,place,$(TILE_NETLIST),$(TILE_FLOW_SDC),placed)
 
 $(TILE_DIR)/cts.odb: $(TILE_DIR)/placed.odb flow/rne_tile/cts.tcl
@@ -49,6 +50,25 @@ $(TILE_DIR)/routed.odb: $(TILE_DIR)/cts.odb flow/rne_tile/route.tcl
 
 # Each stage writes its DEF and constraints beside the database
 $(TILE_DIR)/%.def $(TILE_DIR)/%.sdc: $(TILE_DIR)/%.odb ;
+$(TILE_DIR)/routed.spef: $(TILE_DIR)/routed.odb ;
+
+# Views for the top: abstract and netlist, and a timing model per corner
+# from a session that loads that corner alone
+TILE_VIEW_STAGE ?= routed
+TILE_VIEWS := $(TILE_DIR)/rne_tile.lef $(TILE_DIR)/rne_tile.v $(TILE_DIR)/rne_tile_slow.lib $(TILE_DIR)/rne_tile_fast.lib
+tile-views: $(TILE_VIEWS)
+
+$(TILE_DIR)/rne_tile.lef: export LAYOUT_VIEW_STAGE = $(TILE_VIEW_STAGE)
+$(TILE_DIR)/rne_tile.lef: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb flow/rne_tile/views.tcl
+	$(call layout_stage,rne_tile,views,$(TILE_NETLIST),$(TILE_FLOW_SDC),views)
+
+$(TILE_DIR)/rne_tile.v: $(TILE_DIR)/rne_tile.lef ;
+
+$(TILE_DIR)/rne_tile_%.lib: $(TILE_DIR)/routed.spef flow/rne_tile/timing_view.tcl $(TILE_FLOW_SDC)
+	@mkdir -p $(TILE_DIR)/logs
+	LAYOUT_VIEW_CORNER=$* LAYOUT_SDC=$(TILE_FLOW_SDC) LAYOUT_DIR=$(TILE_DIR) \
+	  $(LAYOUT_RUN) flow/rne_tile/timing_view.tcl > $(TILE_DIR)/logs/timing_view_$*.log 2>&1 \
+	  || { tail -n 30 $(TILE_DIR)/logs/timing_view_$*.log; exit 1; }
 
 # Floorplan and scan targets on the floorplan and the placed design
 tile-check: $(TILE_DIR)/floorplan.def $(TILE_DIR)/placed.def scripts/checks/floorplan_targets.tcl
@@ -67,4 +87,36 @@ endef
 tile-image: $(TILE_DIR)/placed.def flow/lib/picture.tcl
 	$(call layout_image,$(TILE_DIR)/placed.def,doc/images/rne_tile_placed.png,,400)
 
-CI_TARGETS += tile-check
+# Top, on the tile's views
+TOP_DIR := build/rne_top
+TOP_NETLIST ?= build/synth/rne_top/synth.v
+TOP_FLOW_SDC ?= constraints/rne_top_func.sdc
+TOP_FLOW := $(FLOW_LIB) flow/settings/rne_top.tcl flow/rne_top/setup.tcl
+
+top-floorplan: $(TOP_DIR)/floorplan.odb
+top-pdn: $(TOP_DIR)/pdn.odb
+top-place: $(TOP_DIR)/placed.odb
+
+$(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_FLOW) $(TILE_VIEWS) flow/rne_top/floorplan.tcl scripts/scan/swap_flops.tcl
+	$(call layout_stage,rne_top,floorplan,$(TOP_NETLIST),$(TOP_FLOW_SDC),floorplan)
+
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb flow/rne_top/pdn.tcl
+	$(call layout_stage,rne_top,pdn,$(TOP_NETLIST),$(TOP_FLOW_SDC),pdn)
+
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/pdn.odb flow/rne_top/place.tcl scripts/scan/stitch_chains.tcl scripts/scan/swap_flops.tcl
+	$(call layout_stage,rne_top,place,$(TOP_NETLIST),$(TOP_FLOW_SDC),placed)
+
+$(TOP_DIR)/%.def $(TOP_DIR)/%.sdc: $(TOP_DIR)/%.odb ;
+
+TOP_LEFS := $(foreach memory,fakeram_256x64 fakeram_256x128 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef) $(TILE_DIR)/rne_tile.lef
+
+top-check: $(TOP_DIR)/floorplan.def $(TOP_DIR)/placed.def scripts/checks/floorplan_targets.tcl
+	CHECK_LEVEL=rne_top CHECK_STAGE=floorplan CHECK_DEF=$(TOP_DIR)/floorplan.def CHECK_LEFS="$(TOP_LEFS)" \
+	  $(OPENROAD) -no_init -exit scripts/checks/floorplan_targets.tcl 2>&1 | grep '^check:'; test $${PIPESTATUS[0]} -eq 0
+	CHECK_LEVEL=rne_top CHECK_STAGE=placed CHECK_DEF=$(TOP_DIR)/placed.def CHECK_LEFS="$(TOP_LEFS)" \
+	  $(OPENROAD) -no_init -exit scripts/checks/floorplan_targets.tcl 2>&1 | grep '^check:'; test $${PIPESTATUS[0]} -eq 0
+
+top-image: $(TOP_DIR)/placed.def flow/lib/picture.tcl
+	$(call layout_image,$(TOP_DIR)/placed.def,doc/images/rne_top_placed.png,$(TOP_LEFS),1000)
+
+CI_TARGETS += tile-check top-check

@@ -7,8 +7,8 @@ source [file join $repo_dir flow settings $level.tcl]
 
 # Targets of the floorplan section of the specification
 set targets [dict create \
-  rne_tile {utilization 62.0 aspect 2.0 pin_sides {west east} north_pins {clk scan_en} scan_chains 16} \
-  rne_top {utilization 56.0}]
+  rne_tile {utilization 62.0 aspect 2.0 scan_chains 16} \
+  rne_top {utilization 56.0 widest_channel 10.0 tile_chains 16 top_chains 5}]
 set target [dict get $targets $level]
 set utilization_tolerance 0.5
 set aspect_tolerance 0.02
@@ -273,7 +273,7 @@ proc check_north_pins {} {
   }
 }
 
-# Supply pins on the supply layer
+# Supply pins on the supply layer, none above it
 proc check_supply_pins {} {
   global block settings
   foreach net {VDD VSS} {
@@ -288,8 +288,12 @@ proc check_supply_pins {} {
         dict set layers [[$box getTechLayer] getName] 1
       }
     }
-    if {[dict keys $layers] ne [list $settings(supply_pin_layer)]} {
-      fail "supply: $net pins on [dict keys $layers]"
+    set highest [lindex [lsort -command {apply {{a b} {expr {[layer_number $a] - [layer_number $b]}}}} [dict keys $layers]] end]
+    set others [lsearch -all -inline -not -exact [dict keys $layers] $settings(supply_pin_layer)]
+    if {$highest ne $settings(supply_pin_layer)} {
+      fail "supply: $net pins reach [dict keys $layers], highest $highest"
+    } elseif {[llength $others] > 0} {
+      pass "supply: $net pins on $settings(supply_pin_layer), with edge pins of the grid also on [join $others {, }]"
     } else {
       pass "supply: $net pins on $settings(supply_pin_layer)"
     }
@@ -305,8 +309,10 @@ proc is_inverter {inst} {
   return [string match INV* [[$inst getMaster] getName]]
 }
 
-proc next_scan_inputs {net} {
-  set found {}
+# Find the scan steps that a net feeds, through buffers and inverters: a
+# scan flop's SI, or a tile's scan input, which goes on at its scan output
+proc next_scan_steps {net} {
+  set steps {}
   set ports {}
   set pending [list $net]
   set seen [dict create]
@@ -326,8 +332,12 @@ proc next_scan_inputs {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[$inst getMaster] getName]]} {
-        lappend found $inst
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SI" && [string match SDF* $master]} {
+        lappend steps [list $inst $pin [[$inst findITerm QN] getNet]]
+      } elseif {$master eq $::tile_master && [regexp {^scan_in_([ew])(\[[0-9]+\])$} $pin -> side bit]} {
+        lappend steps [list $inst $pin [[$inst findITerm scan_out_$side$bit] getNet]]
       } elseif {[is_repeater $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -337,11 +347,87 @@ proc next_scan_inputs {net} {
       }
     }
   }
-  return [list $found $ports]
+  return [list $steps $ports]
 }
 
+# Follow a chain from its input port; give its flops, its tile passes and
+# where it ends
+proc trace_chain {in_port} {
+  set net [[[ord::get_db_block] findBTerm $in_port] getNet]
+  set flops {}
+  set tiles 0
+  set end {}
+  set seen [dict create]
+  while {$net ne "NULL"} {
+    lassign [next_scan_steps $net] steps ports
+    if {[llength $steps] > 1} {
+      fail "scan: $in_port forks into [llength $steps] scan inputs after [llength $flops] flops"
+      break
+    }
+    if {[llength $steps] == 0} {
+      set end $ports
+      break
+    }
+    lassign [lindex $steps 0] inst pin next
+    set key "[$inst getName]/$pin"
+    if {[dict exists $seen $key] || [dict exists $::on_chain $key]} {
+      fail "scan: $key is on two chains or loops"
+      break
+    }
+    dict set seen $key 1
+    dict set ::on_chain $key $in_port
+    if {$pin eq "SI"} {
+      lappend flops $inst
+    } else {
+      incr tiles
+    }
+    set net $next
+  }
+  return [list $flops $tiles $end]
+}
+
+# Every scan flop on exactly one chain, with scan enable from its port
+proc check_scan_flops {} {
+  global block
+  set scan_flops 0
+  set off_chain 0
+  set enable_missing 0
+  set enable_nets [scan_enable_nets]
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr scan_flops
+    if {![dict exists $::on_chain "[$inst getName]/SI"]} {
+      incr off_chain
+    }
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable eq "NULL" || ![dict exists $enable_nets [$enable getName]]} {
+      incr enable_missing
+    }
+  }
+  if {$off_chain > 0} {
+    fail "scan: $off_chain of $scan_flops scan flops on no chain"
+  }
+  if {$enable_missing > 0} {
+    fail "scan: $enable_missing scan flops without scan_en"
+  }
+  return [expr {$off_chain == 0 && $enable_missing == 0 ? $scan_flops : -1}]
+}
+
+proc check_balance {name lengths} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  if {$longest - $shortest > 1} {
+    fail "scan: $name segments from $shortest to $longest flops"
+    return 0
+  }
+  return 1
+}
+
+# Tile: eight segments each way, eastward ones running west to east
 proc check_scan_chains {} {
-  global block settings target units
+  global settings target
   set chains {}
   foreach entry $settings(scan_pairs) {
     lassign $entry west east direction
@@ -356,37 +442,11 @@ proc check_scan_chains {} {
   if {[llength $chains] != [dict get $target scan_chains]} {
     fail "scan: [llength $chains] segments in the settings, target [dict get $target scan_chains]"
   }
-
-  set on_chain [dict create]
   set lengths {}
   set broken 0
   foreach chain $chains {
     lassign $chain in_port out_port direction
-    set net [[$block findBTerm $in_port] getNet]
-    set flops {}
-    set end ""
-    while {1} {
-      if {$net eq "NULL"} {
-        break
-      }
-      lassign [next_scan_inputs $net] loads ports
-      if {[llength $loads] > 1} {
-        fail "scan: $in_port forks into [llength $loads] scan inputs after [llength $flops] flops"
-        break
-      }
-      if {[llength $loads] == 0} {
-        set end $ports
-        break
-      }
-      set flop [lindex $loads 0]
-      if {[dict exists $on_chain [$flop getName]]} {
-        fail "scan: [$flop getName] is on two chains or loops"
-        break
-      }
-      dict set on_chain [$flop getName] $in_port
-      lappend flops $flop
-      set net [[$flop findITerm QN] getNet]
-    }
+    lassign [trace_chain $in_port] flops tiles end
     if {$end ne [list $out_port]} {
       fail "scan: $in_port ends at {$end} after [llength $flops] flops, not at $out_port"
       incr broken
@@ -394,48 +454,104 @@ proc check_scan_chains {} {
     }
     set first [[lindex $flops 0] getLocation]
     set last [[lindex $flops end] getLocation]
-    set eastward [expr {[lindex $last 0] > [lindex $first 0]}]
-    if {($direction eq "east") != $eastward} {
+    if {($direction eq "east") != ([lindex $last 0] > [lindex $first 0])} {
       fail "scan: $in_port runs the wrong way"
       incr broken
     }
     lappend lengths [llength $flops]
   }
+  set scan_flops [check_scan_flops]
+  if {[llength $lengths] > 0 && [check_balance tile $lengths] && $broken == 0 && $scan_flops >= 0} {
+    pass "scan: [llength $lengths] segments of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops hold all $scan_flops scan flops"
+  }
+}
 
-  # Every scan flop on exactly one chain, with scan enable from its port
-  set scan_flops 0
-  set off_chain 0
-  set enable_missing 0
-  set enable_nets [scan_enable_nets]
-  foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    incr scan_flops
-    if {![dict exists $on_chain [$inst getName]]} {
-      incr off_chain
-    }
-    set enable [[$inst findITerm SE] getNet]
-    if {$enable eq "NULL" || ![dict exists $enable_nets [$enable getName]]} {
-      incr enable_missing
+# Top: each row chain passes every tile of its row twice, east and back; the
+# top's own chains hold its flops, balanced within each clock
+proc check_top_chains {} {
+  global settings target block
+  set columns [expr {[llength [tiles]] / 2}]
+  set broken 0
+  for {set chain 0} {$chain < [dict get $target tile_chains]} {incr chain} {
+    lassign [trace_chain scan_in\[$chain\]] flops tiles end
+    if {$end ne [list scan_out\[$chain\]] || $tiles != 2 * $columns || [llength $flops] > 0} {
+      fail "scan: scan_in\[$chain\] passes $tiles tile segments and [llength $flops] flops and ends at {$end}"
+      incr broken
     }
   }
-  if {$off_chain > 0} {
-    fail "scan: $off_chain of $scan_flops scan flops on no chain"
-  }
-  if {$enable_missing > 0} {
-    fail "scan: $enable_missing scan flops without scan_en"
-  }
-  if {[llength $lengths] > 0} {
-    set shortest [tcl::mathfunc::min {*}$lengths]
-    set longest [tcl::mathfunc::max {*}$lengths]
-    if {$longest - $shortest > 1} {
-      fail "scan: segments from $shortest to $longest flops"
+  set chain_count 0
+  foreach entry $settings(top_chains) {
+    lassign $entry clock first count
+    set lengths {}
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+      lassign [trace_chain scan_in\[$chain\]] flops tiles end
+      incr chain_count
+      if {$end ne [list scan_out\[$chain\]] || $tiles > 0 || [llength $flops] == 0} {
+        fail "scan: scan_in\[$chain\] holds [llength $flops] flops and $tiles tile segments and ends at {$end}"
+        incr broken
+        continue
+      }
+      foreach flop $flops {
+        if {[flop_clock $flop] ne $clock} {
+          fail "scan: [$flop getName] on the $clock chain scan_in\[$chain\] is clocked by [flop_clock $flop]"
+          incr broken
+          break
+        }
+      }
+      if {[is_scan_end_excluded [lindex $flops end]]} {
+        fail "scan: scan_in\[$chain\] ends on [[lindex $flops end] getName]"
+        incr broken
+      }
+      lappend lengths [llength $flops]
     }
-    if {$broken == 0 && $off_chain == 0 && $enable_missing == 0 && $longest - $shortest <= 1} {
-      pass "scan: [llength $lengths] segments of $shortest to $longest flops hold all $scan_flops scan flops"
+    if {[llength $lengths] > 0 && ![check_balance $clock $lengths]} {
+      incr broken
     }
   }
+  if {$chain_count != [dict get $target top_chains]} {
+    fail "scan: $chain_count chains of the top's own flops, target [dict get $target top_chains]"
+    incr broken
+  }
+  set scan_flops [check_scan_flops]
+  if {$broken == 0 && $scan_flops >= 0} {
+    pass "scan: [dict get $target tile_chains] row chains through $columns tiles each way and $chain_count chains of the top hold all $scan_flops scan flops"
+  }
+}
+
+proc is_scan_end_excluded {inst} {
+  set name [string map [list "\\" ""] [$inst getName]]
+  foreach pattern $::settings(scan_end_exclude) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Name the clock port of a flop, through buffers and clock gates
+proc flop_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set term [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$term eq "NULL"} {
+      return ""
+    }
+    set net [$term getNet]
+  }
+  return ""
 }
 
 # Nets that carry scan_en in its own polarity, through its buffer tree
@@ -469,6 +585,279 @@ proc scan_enable_nets {} {
   return $nets
 }
 
+set on_chain [dict create]
+set tile_master [expr {[info exists settings(tile_master)] ? $settings(tile_master) : ""}]
+
+proc tiles {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::tile_master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc memories {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $::settings(memory_masters) [[$inst getMaster] getName]] >= 0} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# East end of the strip: the rows that start at the core's west edge
+proc strip_east {} {
+  global block core
+  set east 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= [$core xMin] + 1} {
+      set east [expr {max($east, [$box xMax])}]
+    }
+  }
+  return $east
+}
+
+# Utilization of the strip: its cells, with every flop a scan flop, and SRAMs
+proc check_strip_utilization {} {
+  global block units die target utilization_tolerance
+  set east [strip_east]
+  set area 0.0
+  set plain_flops 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP" || [$master getName] eq $::tile_master} {
+      continue
+    }
+    if {[lindex [$inst getLocation] 0] >= $east} {
+      continue
+    }
+    if {[regexp {^(ASYNC_)?DFF} [$master getName]] && ![is_scan_excluded [$inst getName]]} {
+      incr plain_flops
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / ($units * $units)}]
+  }
+  set strip_area [expr {($east - [$die xMin]) * [$die dy] / ($units * $units)}]
+  set utilization [expr {100.0 * $area / $strip_area}]
+  if {$plain_flops > 0} {
+    fail "scan: $plain_flops flops are not scan flops at the floorplan"
+  }
+  set message [format "utilization %.2f %% of the strip, %.3f um wide (%.1f um2 of cells and SRAMs over %.1f um2)" \
+    $utilization [expr {$east / $units}] $area $strip_area]
+  if {abs($utilization - [dict get $target utilization]) > $utilization_tolerance} {
+    fail "$message, target [dict get $target utilization] %"
+  } else {
+    pass $message
+  }
+}
+
+# Channels of the array against their widths in the settings
+proc check_channel {name width wanted} {
+  global target
+  if {abs($width - $wanted) > 0.5 || $width > [dict get $target widest_channel]} {
+    fail [format "outline: %s %.3f um, planned %.1f um" $name $width $wanted]
+    return 0
+  }
+  return 1
+}
+
+proc check_array {} {
+  global settings units die
+  set south {}
+  set north {}
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  foreach inst [tiles] {
+    set box [$inst getBBox]
+    if {([$box yMin] + [$box yMax]) / 2 < $middle} {
+      lappend south $inst
+    } else {
+      lappend north $inst
+    }
+  }
+  set good 1
+  foreach row [list $south $north] orientation {R0 MX} name {south north} {
+    if {[llength $row] != [llength [tiles]] / 2} {
+      fail "macros: [llength $row] tiles in the $name row"
+      set good 0
+    }
+    set row [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $row]
+    set previous ""
+    foreach inst $row {
+      if {[$inst getOrient] ne $orientation} {
+        fail "macros: [$inst getName] in [$inst getOrient], the $name row is $orientation"
+        set good 0
+      }
+      if {$previous ne ""} {
+        set good [expr {[check_channel "channel after [$previous getName]" \
+          [expr {([[$inst getBBox] xMin] - [[$previous getBBox] xMax]) / $units}] $settings(column_channel)] && $good}]
+      }
+      set previous $inst
+    }
+    set first [lindex $row 0]
+    set last [lindex $row end]
+    set good [expr {[check_channel "$name strip channel" [expr {([[$first getBBox] xMin] - [strip_east]) / $units}] $settings(strip_channel)] && $good}]
+    set good [expr {[check_channel "$name east margin" [expr {([$die xMax] - [[$last getBBox] xMax]) / $units}] $settings(east_margin)] && $good}]
+  }
+  set south_top [tcl::mathfunc::max {*}[lmap inst $south {[$inst getBBox] yMax}]]
+  set north_bottom [tcl::mathfunc::min {*}[lmap inst $north {[$inst getBBox] yMin}]]
+  set good [expr {[check_channel "channel between the rows" [expr {($north_bottom - $south_top) / $units}] $settings(row_channel)] && $good}]
+
+  # SRAMs in the strip's west column, pins turned east, no macro overlapping another
+  set east [strip_east]
+  foreach inst [memories] {
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $settings(memory_orientation) || [$box xMax] > $east} {
+      fail "macros: [$inst getName] in [$inst getOrient] ending at x [expr {[$box xMax] / $units}] um"
+      set good 0
+    }
+  }
+  set macros [concat [tiles] [memories]]
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        fail "macros: [[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+        set good 0
+      }
+    }
+  }
+  if {$good} {
+    pass [format "macros: %d tiles, south R0 and north MX, channels as planned; %d SRAMs in %s west of x %.3f um" \
+      [llength [tiles]] [llength [memories]] $settings(memory_orientation) [expr {$east / $units}]]
+  }
+}
+
+# Each hop between tiles runs straight: the east pin of one tile faces the
+# west pin of the next on the same track
+proc check_hops {} {
+  global block units
+  set layer [[ord::get_db_tech] findLayer M4]
+  set hops 0
+  set bad 0
+  foreach net [$block getNets] {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 2 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lassign $iterms first second
+    if {[[[$first getInst] getMaster] getName] ne $::tile_master || [[[$second getInst] getMaster] getName] ne $::tile_master} {
+      continue
+    }
+    if {[$first getInst] eq [$second getInst]} {
+      continue
+    }
+    incr hops
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set a_y [expr {([$a yMin] + [$a yMax]) / 2}]
+    set b_y [expr {([$b yMin] + [$b yMax]) / 2}]
+    set facing [expr {[$a xMax] == [[[$first getInst] getBBox] xMax] && [$b xMin] == [[[$second getInst] getBBox] xMin] \
+      || [$b xMax] == [[[$second getInst] getBBox] xMax] && [$a xMin] == [[[$first getInst] getBBox] xMin]}]
+    if {$a_y != $b_y || !$facing || ![on_track $layer $a_y]} {
+      if {$bad < 10} {
+        fail [format "pins: hop %s from y %.3f to %.3f um" [$net getName] [expr {$a_y / $units}] [expr {$b_y / $units}]]
+      }
+      incr bad
+    }
+  }
+  if {$hops == 0} {
+    fail "pins: no hops between tiles"
+  } elseif {$bad == 0} {
+    pass "pins: $hops hops between tiles, each between facing pins on one M4 track"
+  } else {
+    fail "pins: $bad of $hops hops off their partner's track"
+  }
+}
+
+# Cells only in the strip, in the east margin, and in the channel between
+# the rows only as members of its fence, buffers of scan enable or clock
+proc check_top_keepouts {} {
+  global block units die settings
+  set east [strip_east]
+  set margin [expr {[$die xMax] - $settings(east_margin) * $units}]
+  set channel [$block findRegion array_channel]
+  if {$channel eq "NULL"} {
+    fail "keep-outs: no fence over the channel between the rows"
+    return
+  }
+  set fence [lindex [$channel getBoundaries] 0]
+  set misplaced 0
+  set in_channel 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= $east || [$box xMin] >= $margin} {
+      continue
+    }
+    set inside [expr {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]}]
+    if {$inside && [is_repeater $inst] && [drives_tree_pins $inst]} {
+      incr in_channel
+      continue
+    }
+    if {$misplaced < 10} {
+      fail "keep-outs: [$inst getName] ([$master getName]) at [lmap value [$inst getLocation] {expr {$value / $units}}]"
+    }
+    incr misplaced
+  }
+  if {$misplaced == 0} {
+    pass "keep-outs: cells in the strip and the east margin, $in_channel clock and scan enable buffers in the channel"
+  } else {
+    fail "keep-outs: $misplaced cells in the array or its channels"
+  }
+}
+
+# Tell whether a buffer feeds only tile clock or scan enable pins and other such buffers
+proc drives_tree_pins {inst} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {$load eq $output || ![$load isInputSignal]} {
+        continue
+      }
+      set load_inst [$load getInst]
+      set pin [[$load getMTerm] getName]
+      if {[[$load_inst getMaster] getName] eq $::tile_master && $pin in {clk scan_en}} {
+        continue
+      }
+      if {[is_repeater $load_inst] && [drives_tree_pins $load_inst]} {
+        continue
+      }
+      return 0
+    }
+  }
+  return 1
+}
+
+# Stream, register and test pins all on the west edge
+proc check_west_pins {} {
+  global block die settings
+  set off 0
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr count
+    set box [pin_box [$bterm getName]]
+    if {$box eq "" || [$box xMin] != [$die xMin] || [[$box getTechLayer] getName] ne $settings(pin_layer)} {
+      fail "pins: [$bterm getName] is not on the west edge on $settings(pin_layer)"
+      incr off
+    }
+  }
+  if {$off == 0} {
+    pass "pins: all $count signal pins on the west edge on $settings(pin_layer)"
+  }
+}
+
 switch $level {
   rne_tile {
     if {$stage eq "floorplan"} {
@@ -483,6 +872,20 @@ switch $level {
       check_north_pins
       check_supply_pins
       check_scan_chains
+    }
+  }
+  rne_top {
+    if {$stage eq "floorplan"} {
+      check_strip_utilization
+      check_array
+      check_west_pins
+    } else {
+      check_array
+      check_hops
+      check_top_keepouts
+      check_west_pins
+      check_supply_pins
+      check_top_chains
     }
   }
   default {

@@ -1,0 +1,97 @@
+# Top layout settings
+
+# Libraries
+set settings(top_module) rne_top
+set settings(vt_flavors) {LVT RVT SLVT}
+set settings(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+set settings(tile_master) rne_tile
+set settings(memory_masters) {fakeram_256x64 fakeram_256x128 fakeram7_64x28}
+set settings(macro_lefs) [concat \
+  [lmap memory $settings(memory_masters) {file join $::env(FLOW_HOME) platforms asap7 lef $memory.lef}] \
+  [list [file join $::repo_dir build rne_tile rne_tile.lef]]]
+set settings(macro_libs) [concat \
+  [lmap memory $settings(memory_masters) {file join $::env(FLOW_HOME) platforms asap7 lib NLDM $memory.lib}] \
+  [list [file join $::repo_dir build rne_tile rne_tile_@CORNER@.lib]]]
+
+# Floorplan: strip, channels and margins in microns
+set settings(utilization) 56.0
+set settings(strip_min_width) 30.0
+set settings(strip_channel) 5.0
+set settings(column_channel) 5.0
+set settings(row_channel) 10.0
+set settings(east_margin) 5.0
+set settings(die_margin_y) 2.7
+set settings(core_margin_x) 1.08
+set settings(memory_halo) 2.0
+set settings(macro_grid) 0.432
+
+# SRAMs in the west column from south to north, pins turned east
+set settings(memory_column) {
+  {u_reorder.g_parity\[0\].*}
+  {u_staging.g_parity\[0\].*}
+  {u_loader.*}
+  {u_staging.g_parity\[1\].*}
+  {u_reorder.g_parity\[1\].*}
+}
+set settings(memory_orientation) MY
+
+# Pins on the west edge, from south to north
+set settings(pin_layer) M6
+set settings(pin_groups) {
+  {llr_valid llr_data*}
+  {smp_valid smp_data*}
+  {clk rst_n scan_en test_mode scan_in* scan_out*}
+  {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}
+}
+set settings(tap_distance) 25
+set settings(tap_cell) TAPCELL_ASAP7_75t_R
+
+# Power grid
+set settings(rail_width) 0.018
+set settings(m5_width) 0.120
+set settings(m5_spacing) 0.072
+set settings(m5_pitch) 5.400
+set settings(m5_offset) 0.300
+set settings(m6_width) 0.288
+set settings(m6_spacing) 0.096
+set settings(m6_pitch) 5.400
+set settings(m6_offset) 0.513
+set settings(m7_width) 0.544
+set settings(m7_spacing) 0.096
+set settings(m7_pitch) 10.800
+set settings(m7_offset) 2.000
+set settings(m8_width) 1.600
+set settings(m8_spacing) 1.000
+set settings(m8_pitch) 20.000
+set settings(m8_offset) 5.000
+set settings(m9_width) 1.600
+set settings(m9_spacing) 1.000
+set settings(m9_pitch) 20.000
+set settings(m9_offset) 5.000
+set settings(memory_m5_pitch) 2.160
+set settings(memory_m5_offset) 1.000
+set settings(m6_m7_cut_pitch) 0.078
+set settings(m8_m9_cut_pitch) 0.114
+set settings(supply_pin_layer) M9
+
+# Scan: the reset synchronizers stay off the chains, no chain ends on a first stage
+set settings(scan_exclude) {u_core_reset.* u_port_reset.*}
+set settings(scan_end_exclude) {*meta_q*}
+set settings(free_test_ports) {scan_en}
+set settings(scan_enable_buffer) BUFx4_ASAP7_75t_R
+set settings(top_chains) {
+  {clk 16 4}
+  {reg_clk 20 1}
+}
+
+# Placement
+set settings(place_density) 0.65
+
+# Clock tree
+set settings(clock_wire_layer) M5
+
+# Routing
+set settings(signal_layers) M2-M7
+set settings(clock_layers) M4-M7
+set settings(max_routing_layer) M7
+set settings(layer_adjustment) 0.25
