@@ -85,7 +85,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/settings/rne_top.tcl",
     "sdc": [
       "constraints/rne_top_func.sdc"
     ]
