@@ -55,7 +55,7 @@ $(TILE_DIR)/routed.spef: $(TILE_DIR)/routed.odb ;
 # Views for the top: abstract and netlist, and a timing model per corner
 # from a session that loads that corner alone
 TILE_VIEW_STAGE ?= routed
-TILE_VIEWS := $(TILE_DIR)/rne_tile.lef $(TILE_DIR)/rne_tile.v $(TILE_DIR)/rne_tile_slow.lib $(TILE_DIR)/rne_tile_fast.lib
+TILE_VIEWS := $(TILE_DIR)/rne_tile.lef $(TILE_DIR)/rne_tile.v $(foreach corner,slow typical fast,$(TILE_DIR)/rne_tile_$(corner).lib)
 tile-views: $(TILE_VIEWS)
 
 $(TILE_DIR)/rne_tile.lef: export LAYOUT_VIEW_STAGE = $(TILE_VIEW_STAGE)
