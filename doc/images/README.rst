@@ -1,0 +1,22 @@
+======
+Images
+======
+
+The pictures in this folder are generated from the layout and committed
+with their generator. Rebuild them from a checkout with::
+
+    make tile-image top-image
+
+Each target draws a stage's DEF with OpenROAD's renderer (``save_image``,
+run headless with ``QT_QPA_PLATFORM=offscreen``), through the script
+``flow/lib/picture.tcl``. Supply nets are left out of the drawing so that the
+cells and pins can be seen.
+
+==========================  ==========================================================
+File                        Content
+==========================  ==========================================================
+``rne_tile_placed.png``     The tile after placement, chain pins on the west and east
+                            edges, clock and scan enable at the middle of the north edge
+``rne_top_placed.png``      The top after placement: the strip with the SRAM column on
+                            the west, the two rows of tiles and the channels
+==========================  ==========================================================
