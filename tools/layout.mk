@@ -4,4 +4,3 @@
 LAYOUT_THREADS := 4
 LAYOUT_TOOL ?= laypnr
 LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit
-LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) -version 2>/dev/null)
