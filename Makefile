@@ -38,17 +38,24 @@ synth-tile: $(TILE_SYNTH)/synth.v
 synth-top: $(TOP_SYNTH)/synth.v
 eqcheck-tile: $(TILE_EQCHECK)/verdict.txt
 
-# Early sign-off on the placed layout where it exists, else on the netlist
+# Early sign-off on the placed layout where it exists when the check runs,
+# else on the netlist. The layout is not rebuilt here, so that the check
+# judges what the flow last placed.
 TILE_PLACED := build/rne_tile/placed.def
 TOP_PLACED := build/rne_top/placed.def
-TILE_EARLY := $(if $(wildcard $(TILE_PLACED)),$(TILE_PLACED),$(TILE_SYNTH)/synth.v)
-TOP_EARLY := $(if $(wildcard $(TOP_PLACED)),$(TOP_PLACED),$(TOP_SYNTH)/synth.v)
 
-early-tile: $(TILE_EARLY)
-	$(SIGNOFF) run signoff/rne_tile.toml --early $< -j $(THREADS) --out build/signoff-rne_tile/early
+define early_signoff
+	@if [ -f $(2) ]; then judged=$(2); else judged=$(3); fi; \
+	  if [ $$judged = $(2) ] && [ $(2) -ot $(3) ]; then echo "early: $(2) is older than $(3)"; fi; \
+	  echo "early: $(1) on $$judged"; \
+	  $(SIGNOFF) run signoff/$(1).toml --early $$judged -j $(THREADS) --out build/signoff-$(1)/early
+endef
 
-early-top: $(TOP_EARLY)
-	$(SIGNOFF) run signoff/rne_top.toml --early $< -j $(THREADS) --out build/signoff-rne_top/early
+early-tile: $(TILE_SYNTH)/synth.v
+	$(call early_signoff,rne_tile,$(TILE_PLACED),$(TILE_SYNTH)/synth.v)
+
+early-top: $(TOP_SYNTH)/synth.v
+	$(call early_signoff,rne_top,$(TOP_PLACED),$(TOP_SYNTH)/synth.v)
 
 # Design files and bench on the RTL, for both levels
 design: design-tile design-top
@@ -59,5 +66,7 @@ design-tile:
 design-top:
 	$(SIGNOFF) run signoff/rne_top.toml --only lock,design,bench -j $(THREADS) --out build/signoff-rne_top/design
 
-# Continuous integration, with what the included files add to CI_TARGETS
-ci: design early-tile early-top eqcheck-tile $(CI_TARGETS)
+# Continuous integration: what the included files add to CI_TARGETS (the
+# layout through placement and its checks) comes first, so that the early
+# checks judge the placed designs
+ci: $(CI_TARGETS) design eqcheck-tile early-tile early-top
