@@ -1,0 +1,1781 @@
+// RNE top testbench
+
+`timescale 1ns / 1ps
+
+module rne_tb;
+  import rne_ref_pkg::*;
+
+  // Register map
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL = 16'h0004;
+  localparam logic [15:0] ADDR_STATUS = 16'h0008;
+  localparam logic [15:0] ADDR_ROUND_COUNT = 16'h000C;
+  localparam logic [15:0] ADDR_DROP_COUNT = 16'h0010;
+  localparam logic [15:0] ADDR_WEIGHT = 16'h0100;
+  localparam logic [31:0] ID_VALUE = 32'h524E_0001;
+
+  localparam int STATUS_LOAD_BUSY = 0;
+  localparam int STATUS_ACTIVE = 1;
+  localparam int STATUS_LOADED = 2;
+  localparam int STATUS_OVERFLOW = 8;
+
+  // Interface rules
+  localparam int CORE_RESET_CYCLES = 32;
+  localparam int REG_RESET_CYCLES = 4;
+  localparam int ROUND_CYCLES = 320;
+  localparam int FIRST_RESULT = 340;
+  localparam int LAST_RESULT = 720;
+
+  // Limits of the bench itself
+  localparam int REG_TIMEOUT = 2000;
+  localparam int MAX_REPORTS = 12;
+
+  // Run settings
+  string test_name;
+  int seed;
+  real clk_period;
+  real reg_period;
+  real reg_phase;
+  real clk_high;
+  real clk_low;
+  real reg_high;
+  real reg_low;
+  int watchdog_us;
+
+  // A wrong expected value for the beat with this number, only to show that
+  // the bench fails on it (+flip_expected=N); no run of the list sets it.
+  int flip_beat;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic smp_valid;
+  logic [47:0] smp_data;
+  logic llr_valid;
+  logic [95:0] llr_data;
+  logic reg_clk;
+  logic reg_rst_n;
+  logic reg_req;
+  logic reg_we;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en;
+  logic test_mode;
+  logic [20:0] scan_in;
+  logic [20:0] scan_out;
+
+  rne_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .smp_valid(smp_valid),
+    .smp_data(smp_data),
+    .llr_valid(llr_valid),
+    .llr_data(llr_data),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Results
+  int errors = 0;
+  longint checked_beats = 0;
+  int checked_rounds = 0;
+  int partial_rounds = 0;
+  longint ignored_beats = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // Random numbers
+  // The bench keeps its own generator so that every simulator draws the same
+  // traffic and weights from one seed.
+  logic [63:0] rng_state;
+
+  function automatic logic [31:0] rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[63:32] ^ rng_state[31:0];
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return low + int'(rand32() % (high - low + 1));
+  endfunction
+
+  function automatic logic [47:0] rand_beat();
+    logic [63:0] bits;
+    bits = {rand32(), rand32()};
+    return bits[47:0];
+  endfunction
+
+  // Clocks and edge bookkeeping
+  longint cycle = 0;
+  realtime reg_next_edge = 0;
+  realtime clk_fall_time = 0;
+  realtime reg_last_edge = 0;
+
+  task automatic run_clk();
+    forever begin
+      #(clk_low) clk = 1'b1;
+      #(clk_high) clk = 1'b0;
+      clk_fall_time = $realtime;
+    end
+  endtask
+
+  task automatic run_reg_clk();
+    reg_next_edge = reg_phase;
+    #(reg_phase);
+    forever begin
+      reg_clk = 1'b1;
+      reg_last_edge = $realtime;
+      reg_next_edge = $realtime + reg_high;
+      #(reg_high);
+      reg_clk = 1'b0;
+      reg_last_edge = $realtime;
+      reg_next_edge = $realtime + reg_low;
+      #(reg_low);
+    end
+  endtask
+
+  // Wait to a point far from every edge of both clocks
+  task automatic quiet_point();
+    @(negedge clk);
+    #0.05;
+    while (reg_next_edge - $realtime < 0.03 || $realtime - reg_last_edge < 0.03) begin
+      @(negedge clk);
+      #0.05;
+    end
+  endtask
+
+  // Stream model
+  // Every beat that the block may accept is queued here with the newest
+  // weight epoch in force when it arrived; a drain adds a marker.
+  logic [47:0] pend_data[$];
+  bit pend_marker[$];
+  int pend_epoch[$];
+  longint pend_cycle[$];
+
+  int stream_sent = 0;
+  logic [47:0] stream_prev = '0;
+  int stream_round = 0;
+  int max_drop = 0;
+  longint drops_since_reset = 0;
+  int rounds_since_reset = 0;
+  int reset_generation = 0;
+
+  // Weight epochs, one for each load
+  rne_weights images[$];
+  int acked_epoch = -1;
+  int last_epoch = -1;
+  bit load_pending = 1'b0;
+  logic [27:0] weight_model[64];
+  bit weight_known[64] = '{default: 1'b0};
+
+  // Round log for the figures
+  longint round_first_cycle[$];
+  realtime round_first_time[$];
+  longint round_ready_cycle[$];
+  int round_epoch[$];
+
+  function automatic void push_beat(logic [47:0] data);
+    pend_data.push_back(data);
+    pend_marker.push_back(1'b0);
+    pend_epoch.push_back(acked_epoch);
+    pend_cycle.push_back(cycle);
+    stream_sent++;
+  endfunction
+
+  function automatic void push_marker(int epoch);
+    pend_data.push_back('0);
+    pend_marker.push_back(1'b1);
+    pend_epoch.push_back(epoch);
+    pend_cycle.push_back(cycle);
+    stream_sent = 0;
+  endfunction
+
+  function automatic void pop_items(int count);
+    for (int k = 0; k < count; k++) begin
+      void'(pend_data.pop_front());
+      void'(pend_marker.pop_front());
+      void'(pend_epoch.pop_front());
+      void'(pend_cycle.pop_front());
+    end
+  endfunction
+
+  function automatic int beats_before_marker();
+    for (int k = 0; k < pend_marker.size(); k++)
+      if (pend_marker[k])
+        return k;
+    return pend_marker.size();
+  endfunction
+
+  function automatic int pending_beats();
+    int count;
+    count = 0;
+    for (int k = 0; k < pend_marker.size(); k++)
+      if (!pend_marker[k])
+        count++;
+    return count;
+  endfunction
+
+  // Input recorder
+  // A beat counts from the third rising edge of clk after rst_n rises.
+  int core_edges = 0;
+  realtime core_out_time = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      core_edges = 0;
+    end else if (core_edges < 1000000) begin
+      core_edges++;
+      if (core_edges == 2)
+        core_out_time = $realtime;
+    end
+    if (smp_valid === 1'b1) begin
+      if (rst_n && core_edges >= 3)
+        push_beat(smp_data);
+      else
+        ignored_beats++;
+    end
+  end
+
+  // Output collection
+  logic [95:0] out_beats[256];
+  int out_count = 0;
+  int run_length = 0;
+  int round_top_epoch = -1;
+  int edges_since_fall = 0;
+  bit flush_pending = 1'b0;
+  bit core_reset_acted = 1'b0;
+
+  always @(negedge rst_n) begin
+    edges_since_fall = 0;
+    flush_pending = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n && edges_since_fall < 1000000)
+      edges_since_fall++;
+  end
+
+  always @(negedge clk) begin
+    if (core_reset_acted && $isunknown(llr_valid))
+      fail("llr_valid is unknown");
+
+    if (!rst_n && edges_since_fall >= 2) begin
+      core_reset_acted = 1'b1;
+      if (llr_valid !== 1'b0)
+        fail("llr_valid is not 0 from the second clk edge of a core reset");
+      if (flush_pending) begin
+        if (out_count > 0)
+          resolve_round(out_count);
+        flush_stream();
+        flush_pending = 1'b0;
+      end
+    end else if (core_reset_acted && llr_valid === 1'b1) begin
+      if ($isunknown(llr_data))
+        fail("llr_data is unknown while llr_valid is high");
+      if (out_count == 0) begin
+        round_first_cycle.push_back(cycle);
+        round_first_time.push_back($realtime);
+        round_top_epoch = images.size() - 1;
+      end
+      out_beats[out_count] = llr_data;
+      out_count++;
+      run_length++;
+      if (out_count == ROUND_BEATS) begin
+        resolve_round(ROUND_BEATS);
+        out_count = 0;
+      end
+    end else if (run_length > 0) begin
+      if (rst_n && run_length % ROUND_BEATS != 0)
+        fail($sformatf("llr_valid ran for %0d beats, not whole rounds of 256", run_length));
+      run_length = 0;
+    end
+  end
+
+  function automatic void flush_stream();
+    pop_items(pend_data.size());
+    stream_sent = 0;
+    stream_prev = '0;
+    stream_round = 0;
+    next_drops.delete();
+    drops_since_reset = 0;
+    rounds_since_reset = 0;
+    out_count = 0;
+    run_length = 0;
+    load_pending = 1'b0;
+    reset_generation++;
+  endfunction
+
+  // Reference of one window from a candidate alignment
+  function automatic logic [383:0] window_of(rne_weights weights, logic [47:0] beats[258], int window);
+    logic [287:0] samples;
+    for (int k = 0; k < 6; k++)
+      samples[48*k +: 48] = beats[4*window + k];
+    return weights.window(samples);
+  endfunction
+
+  function automatic bit window_matches(logic [383:0] expected, int window, int received);
+    for (int b = 0; b < 4; b++)
+      if (4 * window + b < received && out_beats[4 * window + b] !== expected[96*b +: 96])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic logic [47:0] item_or_zero(int index, int limit);
+    if (index < limit)
+      return pend_data[index];
+    return '0;
+  endfunction
+
+  // Round resolution
+  // The block drops a beat only when the staging SRAM of its round still
+  // holds an unfed round, and the next accepted beat takes its place. The
+  // SRAM of a round is free once the round's first beat has been accepted,
+  // so drops can only fall at a round's first position. The bench therefore
+  // keeps, for each round start, the drop counts 0 to max_drop that explain
+  // the last window of the round before it (whose backward pass reads the
+  // first beat of the next round) and takes the first of them that also
+  // explains the first window of the round. Every beat is then checked
+  // against that stream, and the drop total must equal DROP_COUNT. A round
+  // may use the weights of any load issued before its output began, but none
+  // older than a load acknowledged before one of its beats arrived, and the
+  // weights never go back to an older load.
+  int next_drops[$];
+
+  function automatic void explain_round(int received);
+    logic [47:0] beats[258];
+    logic [383:0] expected;
+    for (int offset = 0; offset + 5 < pend_data.size() && offset < 4096; offset++) begin
+      beats[0] = (offset == 0) ? stream_prev : pend_data[offset - 1];
+      for (int k = 0; k < 5; k++)
+        beats[k + 1] = pend_data[offset + k];
+      for (int e = images.size() - 1; e >= 0; e--) begin
+        expected = window_of(images[e], beats, 0);
+        if (window_matches(expected, 0, received)) begin
+          $display("  note: the first window matches queued beat %0d (of %0d, %0d before the next drain) with epoch %0d",
+                   offset, pend_data.size(), beats_before_marker(), e);
+          return;
+        end
+        beats[0] = '0;
+        expected = window_of(images[e], beats, 0);
+        if (window_matches(expected, 0, received)) begin
+          $display("  note: the first window matches queued beat %0d after zeros (of %0d, %0d before the next drain) with epoch %0d",
+                   offset, pend_data.size(), beats_before_marker(), e);
+          return;
+        end
+        beats[0] = (offset == 0) ? stream_prev : pend_data[offset - 1];
+      end
+    end
+    $display("  note: the first window matches no queued beat");
+  endfunction
+
+  function automatic void resolve_round(int received);
+    logic [47:0] beats[258];
+    logic [383:0] expected;
+    logic [95:0] expected_beat;
+    int drops[$];
+    int available;
+    int chosen_drop;
+    int chosen_epoch;
+    int low_epoch;
+    int need_epoch;
+    int count;
+    int tail;
+    int overlap_index;
+    bit found;
+    bit ends;
+    bit may_end;
+    int mismatches;
+
+    // Skip drains that found an empty stream
+    while (pend_marker.size() > 0 && pend_marker[0] && stream_round == 0)
+      pop_items(1);
+
+    available = beats_before_marker();
+    if (available == 0) begin
+      fail($sformatf("a round of output came with no input beat left to explain it (%0d beats)", received));
+      checked_beats += received;
+      return;
+    end
+    if (round_top_epoch < 0) begin
+      fail("output came before any weight load was issued");
+      return;
+    end
+
+    drops = next_drops;
+    if (drops.size() == 0)
+      for (int d = 0; d <= max_drop && d < available; d++)
+        drops.push_back(d);
+    low_epoch = (last_epoch > 0) ? last_epoch : 0;
+
+    // Choose the drop count and the epoch
+    found = 1'b0;
+    chosen_drop = drops[0];
+    chosen_epoch = round_top_epoch;
+    foreach (drops[n]) begin
+      if (!found && drops[n] < available) begin
+        count = (available - drops[n] < ROUND_BEATS) ? available - drops[n] : ROUND_BEATS;
+        need_epoch = -1;
+        for (int k = drops[n]; k <= drops[n] + count && k < pend_epoch.size(); k++)
+          if (pend_epoch[k] > need_epoch)
+            need_epoch = pend_epoch[k];
+        beats[0] = stream_prev;
+        for (int k = 0; k < 5; k++)
+          beats[k + 1] = (k < count) ? pend_data[drops[n] + k] : '0;
+        for (int e = round_top_epoch; e >= low_epoch && e >= need_epoch && !found; e--) begin
+          expected = window_of(images[e], beats, 0);
+          if (window_matches(expected, 0, received)) begin
+            found = 1'b1;
+            chosen_drop = drops[n];
+            chosen_epoch = e;
+          end
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("round %0d of the stream: no drop count of %0d candidates and no weight epoch in %0d..%0d explains its first window",
+                     stream_round, drops.size(), low_epoch, round_top_epoch));
+      explain_round(received);
+      if (chosen_drop >= available)
+        chosen_drop = 0;
+    end
+
+    // Fill the round buffer
+    count = (available - chosen_drop < ROUND_BEATS) ? available - chosen_drop : ROUND_BEATS;
+    beats[0] = stream_prev;
+    for (int k = 0; k < ROUND_BEATS; k++)
+      beats[k + 1] = (k < count) ? pend_data[chosen_drop + k] : '0;
+
+    // Find the beats that may follow the round
+    tail = available - chosen_drop - count;
+    ends = (tail == 0);
+    may_end = 1'b0;
+    next_drops.delete();
+    beats[257] = '0;
+    if (ends) begin
+      if (available == pend_marker.size())
+        fail($sformatf("round %0d of the stream was sent before its next beat or a drain", stream_round));
+    end else begin
+      for (int t = 0; t <= max_drop && t < tail; t++) begin
+        beats[257] = pend_data[chosen_drop + count + t];
+        expected = window_of(images[chosen_epoch], beats, 63);
+        if (received < ROUND_BEATS || window_matches(expected, 63, received))
+          next_drops.push_back(t);
+      end
+      if (tail <= max_drop && available < pend_marker.size()) begin
+        beats[257] = '0;
+        expected = window_of(images[chosen_epoch], beats, 63);
+        may_end = window_matches(expected, 63, received);
+      end
+      if (next_drops.size() == 0 && may_end) begin
+        ends = 1'b1;
+      end else if (next_drops.size() == 0) begin
+        fail($sformatf("round %0d of the stream: no following beat explains its last window", stream_round));
+        next_drops.push_back(0);
+      end
+      beats[257] = ends ? '0 : pend_data[chosen_drop + count + next_drops[0]];
+    end
+
+    // Check every beat
+    mismatches = 0;
+    for (int j = 0; 4 * j < received; j++) begin
+      expected = window_of(images[chosen_epoch], beats, j);
+      for (int b = 0; b < 4 && 4 * j + b < received; b++) begin
+        expected_beat = expected[96*b +: 96];
+        if (checked_beats == longint'(flip_beat))
+          expected_beat[0] = ~expected_beat[0];
+        if (out_beats[4 * j + b] !== expected_beat) begin
+          mismatches++;
+          if (mismatches <= MAX_REPORTS)
+            fail($sformatf("round %0d beat %0d: got %h, expected %h", stream_round, 4 * j + b,
+                           out_beats[4 * j + b], expected_beat));
+        end
+        if (case_active && case_next < case_output_count) begin
+          if (out_beats[4 * j + b] !== case_output[case_next][95:0]) begin
+            case_mismatches++;
+            if (case_mismatches <= MAX_REPORTS)
+              fail($sformatf("case beat %0d: got %h, the model expects %h", case_next, out_beats[4 * j + b],
+                             case_output[case_next][95:0]));
+          end
+          case_next++;
+        end
+        checked_beats++;
+      end
+    end
+    if (mismatches > MAX_REPORTS)
+      fail($sformatf("round %0d: %0d beats differ in all", stream_round, mismatches));
+
+    if (received == ROUND_BEATS) begin
+      checked_rounds++;
+      rounds_since_reset++;
+    end else begin
+      partial_rounds++;
+    end
+    overlap_index = ends ? available : chosen_drop + count + next_drops[0];
+    round_ready_cycle.push_back((overlap_index < pend_cycle.size()) ? pend_cycle[overlap_index] : cycle);
+    round_epoch.push_back(chosen_epoch);
+    if (chosen_drop > 0)
+      $display("  round %0d of the stream: %0d beats dropped at its start", stream_round, chosen_drop);
+
+    // Commit the round
+    drops_since_reset += chosen_drop;
+    last_epoch = chosen_epoch;
+    if (ends) begin
+      drops_since_reset += tail;
+      pop_items(available);
+      if (pend_marker.size() > 0)
+        pop_items(1);
+      stream_prev = '0;
+      stream_round = 0;
+      next_drops.delete();
+    end else begin
+      stream_prev = beats[256];
+      pop_items(chosen_drop + count);
+      stream_round++;
+    end
+  endfunction
+
+  // Register port checks
+  int reg_edges_in_core_reset = 0;
+  bit ack_blocked = 1'b0;
+  bit ack_blocked_at_edge = 1'b0;
+  bit ack_previous = 1'b0;
+  int reg_edges_in_reg_reset = 0;
+  bit reg_zero_required = 1'b0;
+  bit reg_reset_acted = 1'b0;
+
+  realtime core_fall_time = 0;
+  realtime core_rise_time = 0;
+  realtime reg_rise_edge_time = 0;
+  realtime req_rise_time = 0;
+
+  always @(posedge reg_req)
+    req_rise_time = $realtime;
+
+  always @(negedge rst_n) begin
+    reg_edges_in_core_reset = 0;
+    core_fall_time = $realtime;
+  end
+
+  always @(posedge rst_n)
+    core_rise_time = $realtime;
+
+  always @(negedge reg_rst_n)
+    reg_edges_in_reg_reset = 0;
+
+  always @(posedge reg_clk) begin
+    if (!rst_n) begin
+      reg_edges_in_core_reset++;
+      if (reg_edges_in_core_reset >= 2)
+        ack_blocked = 1'b1;
+    end else if (core_edges >= 2) begin
+      ack_blocked = 1'b0;
+    end
+    ack_blocked_at_edge = ack_blocked;
+    reg_rise_edge_time = $realtime;
+
+    if (!reg_rst_n) begin
+      reg_edges_in_reg_reset++;
+      if (reg_edges_in_reg_reset >= 2) begin
+        reg_zero_required = 1'b1;
+        reg_reset_acted = 1'b1;
+      end
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (reg_reset_acted && $isunknown(reg_ack))
+      fail("reg_ack is unknown");
+    if (reg_ack === 1'b1 && !ack_previous && ack_blocked_at_edge)
+      fail($sformatf("reg_ack rose at the reg_clk edge at %0.3f ns, the %0d after rst_n fell at %0.3f ns (request raised at %0.3f ns)",
+                     reg_rise_edge_time, reg_edges_in_core_reset, core_fall_time, req_rise_time));
+    if (reg_zero_required && (reg_ack !== 1'b0 || reg_rdata !== 32'h0))
+      fail($sformatf("reg_ack %b, reg_rdata %h after a register reset, before a new transfer", reg_ack, reg_rdata));
+    ack_previous = (reg_ack === 1'b1);
+  end
+
+  // Register transfers
+  bit reg_busy = 1'b0;
+  bit reg_abort = 1'b0;
+  bit reg_raise_now = 1'b0;
+  realtime reg_last_end = -1;
+
+  // Requests change, and acknowledges are read, 100 ps after a rising edge
+  // of reg_clk, which is the earliest a requester can react to the block.
+  task automatic port_edge();
+    @(posedge reg_clk);
+    #0.1;
+  endtask
+
+  task automatic reg_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit done);
+    int waited;
+    done = 1'b0;
+    read_data = '0;
+    while (reg_busy || reg_abort)
+      port_edge();
+    reg_busy = 1'b1;
+    if (reg_raise_now)
+      reg_raise_now = 1'b0;
+    else if (reg_last_end != $realtime)
+      port_edge();
+    waited = 0;
+    while (reg_ack !== 1'b0 && !reg_abort && waited < REG_TIMEOUT) begin
+      port_edge();
+      waited++;
+    end
+    if (!reg_abort) begin
+      reg_we = write;
+      reg_addr = address;
+      reg_wdata = data;
+      reg_req = 1'b1;
+      reg_zero_required = 1'b0;
+      waited = 0;
+      while (!done && !reg_abort) begin
+        port_edge();
+        if (reg_abort) begin
+        end else if (reg_ack === 1'b1) begin
+          read_data = reg_rdata;
+          done = 1'b1;
+        end else if (++waited > REG_TIMEOUT) begin
+          fail($sformatf("no reg_ack for %s of %h", write ? "a write" : "a read", address));
+          break;
+        end
+      end
+      reg_req = 1'b0;
+      waited = 0;
+      while (done && reg_ack !== 1'b0 && !reg_abort) begin
+        port_edge();
+        if (++waited > REG_TIMEOUT) begin
+          fail($sformatf("reg_ack stayed high after the request of %h fell", address));
+          break;
+        end
+      end
+    end
+    reg_last_end = $realtime;
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit done;
+    reg_transfer(1'b1, address, data, ignored, done);
+    if (done && address[15:8] == 8'h01)
+      note_weight_write(address[7:2], data[27:0]);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    bit done;
+    reg_transfer(1'b0, address, '0, data, done);
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    bit done;
+    reg_transfer(1'b0, address, '0, data, done);
+    if (done && data !== expected)
+      fail($sformatf("%s: read %h from %h, expected %h", what, data, address, expected));
+  endtask
+
+  function automatic void note_weight_write(int word, logic [27:0] value);
+    weight_model[word] = value;
+    weight_known[word] = 1'b1;
+  endfunction
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(ADDR_STATUS, status);
+    if (status & ~32'h0000_0107)
+      fail($sformatf("STATUS reserved bits set: %h", status));
+  endtask
+
+  // Control writes and loads
+  task automatic ctrl_write(input bit load, input bit drain);
+    image_t image;
+    rne_weights weights;
+    if (load && !load_pending) begin
+      image = '0;
+      for (int a = 0; a < IMAGE_WORDS; a++) begin
+        if (!weight_known[a])
+          fail($sformatf("a load was issued with WEIGHT[%0d] never written", a));
+        image[28*a +: 28] = weight_model[a];
+      end
+      weights = new(image);
+      images.push_back(weights);
+      load_pending = 1'b1;
+    end
+    reg_write(ADDR_CTRL, {30'h0, drain, load});
+    if (load)
+      acked_epoch = images.size() - 1;
+    if (drain)
+      push_marker(acked_epoch);
+  endtask
+
+  task automatic wait_load_done();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[STATUS_LOAD_BUSY] && polls < 400);
+    if (status[STATUS_LOAD_BUSY])
+      fail("STATUS.LOAD_BUSY did not fall");
+    if (!status[STATUS_LOADED])
+      fail("STATUS.LOADED is 0 after a load");
+    load_pending = 1'b0;
+  endtask
+
+  task automatic write_image(input image_t image);
+    for (int a = 0; a < IMAGE_WORDS; a++)
+      reg_write(ADDR_WEIGHT + 16'(4 * a), {4'h0, image[28*a +: 28]});
+  endtask
+
+  task automatic load_image(input image_t image);
+    longint first;
+    first = cycle;
+    write_image(image);
+    ctrl_write(1'b1, 1'b0);
+    wait_load_done();
+    $display("  weights loaded (epoch %0d) in %0d cycles", images.size() - 1, cycle - first);
+  endtask
+
+  // Weight images
+  function automatic void set_field(ref image_t image, input int offset, input int bits, input int value);
+    for (int k = 0; k < bits; k++)
+      image[offset + k] = value[k];
+  endfunction
+
+  function automatic image_t random_image(bit mild);
+    image_t image;
+    image = '0;
+    for (int k = 0; k < IMAGE_BITS; k += 28)
+      image[k +: 28] = 28'(rand32());
+    // Keep the biases moderate so that outputs depend on the input
+    if (mild) begin
+      for (int dir = 0; dir < 2; dir++)
+        for (int k = 0; k < 16; k++)
+          set_field(image, 400 * dir + 240 + 8 * k, 8, rand_range(-48, 48));
+      for (int o = 0; o < 2; o++)
+        set_field(image, 800 + 8 * o, 8, rand_range(-16, 16));
+    end
+    return image;
+  endfunction
+
+  // Input driving
+  // Beats are driven after the falling edge of clk and taken at the next
+  // rising edge.
+  bit traffic_stop = 1'b0;
+  bit traffic_running = 1'b0;
+
+  task automatic stop_traffic();
+    traffic_stop = 1'b1;
+    while (traffic_running)
+      @(negedge clk);
+    traffic_stop = 1'b0;
+  endtask
+
+  task automatic send(input logic [47:0] data);
+    if ($realtime != clk_fall_time)
+      @(negedge clk);
+    smp_valid = 1'b1;
+    smp_data = data;
+    @(negedge clk);
+  endtask
+
+  task automatic idle(input int cycles);
+    if (cycles > 0 && $realtime != clk_fall_time)
+      @(negedge clk);
+    for (int k = 0; k < cycles; k++) begin
+      smp_valid = 1'b0;
+      smp_data = rand_beat();
+      @(negedge clk);
+    end
+  endtask
+
+  // Beat source
+  int extreme_run = 0;
+  int extreme_value = 0;
+  bit extreme_data = 1'b0;
+
+  function automatic logic [47:0] next_beat();
+    logic [47:0] beat;
+    if (!extreme_data)
+      return rand_beat();
+    for (int i = 0; i < 8; i++) begin
+      if (extreme_run == 0) begin
+        extreme_run = rand_range(4, 120);
+        case (rand_range(0, 3))
+          0: extreme_value = 31;
+          1: extreme_value = -32;
+          2: extreme_value = 100;
+          default: extreme_value = rand_range(-32, 31);
+        endcase
+      end
+      extreme_run--;
+      beat[6*i +: 6] = (extreme_value == 100) ? 6'(rand32()) : 6'(extreme_value);
+    end
+    return beat;
+  endfunction
+
+  task automatic pace_beats(input int count);
+    traffic_running = 1'b1;
+    for (int k = 0; k < count && !traffic_stop; k++) begin
+      send(next_beat());
+      if (k % 4 == 3)
+        idle(1);
+    end
+    smp_valid = 1'b0;
+    traffic_running = 1'b0;
+  endtask
+
+  // Random gaps, held under 4 beats in 5 by a small credit bucket
+  task automatic random_beats(input int count);
+    int credit;
+    int sent;
+    traffic_running = 1'b1;
+    credit = 0;
+    sent = 0;
+    while (sent < count && !traffic_stop) begin
+      credit += 4;
+      if (credit > 40)
+        credit = 40;
+      if (credit >= 5 && rand_range(0, 99) < 85) begin
+        credit -= 5;
+        send(next_beat());
+        sent++;
+      end else begin
+        idle(1);
+      end
+      if (rand_range(0, 999) < 4)
+        for (int gap = rand_range(1, 60); gap > 0 && !traffic_stop; gap--)
+          idle(1);
+    end
+    smp_valid = 1'b0;
+    traffic_running = 1'b0;
+  endtask
+
+  task automatic burst_beats(input int count, input int length, input int spacing);
+    traffic_running = 1'b1;
+    for (int k = 0; k < count && !traffic_stop; k++) begin
+      send(next_beat());
+      if (k % length == length - 1)
+        idle(spacing);
+    end
+    smp_valid = 1'b0;
+    traffic_running = 1'b0;
+  endtask
+
+  task automatic rate_beats(input int count, input int per, input int period);
+    traffic_running = 1'b1;
+    for (int k = 0; k < count && !traffic_stop; k++) begin
+      send(next_beat());
+      if (k % per == per - 1)
+        idle(period - per);
+    end
+    smp_valid = 1'b0;
+    traffic_running = 1'b0;
+  endtask
+
+  // Stream end
+  task automatic end_stream();
+    idle(8);
+    ctrl_write(1'b0, 1'b1);
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while ((status[STATUS_ACTIVE] || status[STATUS_LOAD_BUSY]) && polls < 600);
+    if (status[STATUS_ACTIVE])
+      fail("STATUS.ACTIVE did not fall");
+    idle(16);
+    if (pending_beats() != 0)
+      fail($sformatf("%0d accepted beats never came out", pending_beats()));
+  endtask
+
+  // Counters against the bench
+  task automatic check_counters(input bit expect_loaded, input bit check_overflow);
+    logic [31:0] data;
+    logic [31:0] status;
+    reg_read(ADDR_ROUND_COUNT, data);
+    if (data !== 32'(rounds_since_reset))
+      fail($sformatf("ROUND_COUNT %0d, the bench saw %0d rounds", data, rounds_since_reset));
+    reg_read(ADDR_DROP_COUNT, data);
+    if (data !== 32'(drops_since_reset))
+      fail($sformatf("DROP_COUNT %0d, the stream lost %0d beats", data, drops_since_reset));
+    read_status(status);
+    if (status[STATUS_LOAD_BUSY] || status[STATUS_ACTIVE])
+      fail($sformatf("STATUS %h is not idle", status));
+    if (status[STATUS_LOADED] !== expect_loaded)
+      fail($sformatf("STATUS.LOADED %b, expected %b", status[STATUS_LOADED], expect_loaded));
+    if (check_overflow && status[STATUS_OVERFLOW] !== (drops_since_reset > 0))
+      fail($sformatf("STATUS.OVERFLOW %b with %0d drops", status[STATUS_OVERFLOW], drops_since_reset));
+    $display("  counters: %0d rounds, %0d drops, STATUS %h", rounds_since_reset, drops_since_reset, status);
+  endtask
+
+  // Register traffic beside the stream
+  bit chatter_stop = 1'b0;
+  bit chatter_running = 1'b0;
+  int chatter_reads = 0;
+
+  task automatic chatter();
+    logic [31:0] data;
+    int choice;
+    int word;
+    int earlier;
+    int generation;
+    bit done;
+    chatter_running = 1'b1;
+    while (!chatter_stop) begin
+      choice = rand_range(0, 5);
+      generation = reset_generation;
+      earlier = rounds_since_reset;
+      case (choice)
+        0: expect_read(ADDR_ID, ID_VALUE, "ID");
+        1: begin
+          word = rand_range(0, 63);
+          reg_transfer(1'b0, ADDR_WEIGHT + 16'(4 * word), '0, data, done);
+          if (done && weight_known[word] && data !== {4'h0, weight_model[word]})
+            fail($sformatf("WEIGHT[%0d] read %h, expected %h", word, data, weight_model[word]));
+        end
+        2: read_status(data);
+        3: begin
+          reg_read(ADDR_ROUND_COUNT, data);
+          if (generation == reset_generation && (int'(data) < earlier - 1 || int'(data) > rounds_since_reset))
+            fail($sformatf("ROUND_COUNT %0d while the bench saw %0d to %0d rounds", data, earlier, rounds_since_reset));
+        end
+        4: begin
+          reg_read(ADDR_DROP_COUNT, data);
+          if (generation == reset_generation && longint'(data) < drops_since_reset)
+            fail($sformatf("DROP_COUNT %0d below the %0d drops seen in the output", data, drops_since_reset));
+        end
+        default: expect_read(16'h0014 + 16'(4 * rand_range(0, 58)), 32'h0, "reserved address");
+      endcase
+      chatter_reads++;
+      repeat (rand_range(0, 12))
+        @(negedge reg_clk);
+    end
+    chatter_running = 1'b0;
+  endtask
+
+  task automatic stop_chatter();
+    chatter_stop = 1'b1;
+    wait (!chatter_running);
+    chatter_stop = 1'b0;
+  endtask
+
+  // Resets
+  // Each reset is asserted away from both clocks' edges and held for exactly
+  // its minimum time.
+  function automatic int core_reset_cycles();
+    int cycles;
+    cycles = CORE_RESET_CYCLES;
+    while (cycles * clk_period < REG_RESET_CYCLES * reg_period)
+      cycles++;
+    return cycles;
+  endfunction
+
+  function automatic real reg_reset_time();
+    if (REG_RESET_CYCLES * reg_period >= REG_RESET_CYCLES * clk_period)
+      return REG_RESET_CYCLES * reg_period;
+    return REG_RESET_CYCLES * clk_period;
+  endfunction
+
+  task automatic core_reset_pulse();
+    quiet_point();
+    rst_n = 1'b0;
+    #(core_reset_cycles() * clk_period);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse();
+    @(negedge reg_clk);
+    #0.1;
+    reg_rst_n = 1'b0;
+    reg_abort = 1'b1;
+    reg_req = 1'b0;
+    #(reg_reset_time());
+    reg_rst_n = 1'b1;
+    reg_abort = 1'b0;
+  endtask
+
+  // Send junk while the core is in reset and in the two cycles after it, so
+  // that the caller's next beat meets the third rising edge after rst_n rises
+  task automatic drive_through_core_reset();
+    quiet_point();
+    rst_n = 1'b0;
+    for (int k = 0; k < core_reset_cycles(); k++) begin
+      smp_valid = 1'b1;
+      smp_data = rand_beat();
+      #(clk_period);
+    end
+    rst_n = 1'b1;
+    smp_data = rand_beat();
+    @(negedge clk);
+    smp_data = rand_beat();
+    @(negedge clk);
+  endtask
+
+  // Start of every run
+  task automatic start_block();
+    smp_valid = 1'b0;
+    smp_data = '0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(core_reset_cycles() * clk_period);
+    quiet_point();
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    repeat (4)
+      @(negedge reg_clk);
+    expect_read(ADDR_ID, ID_VALUE, "ID after reset");
+    expect_read(ADDR_STATUS, 32'h0, "STATUS after reset");
+    @(negedge clk);
+  endtask
+
+  // Sustained workload
+  task automatic test_workload();
+    image_t image;
+    longint span;
+    longint start;
+    longint ready;
+    longint latency;
+    longint latency_min;
+    longint latency_max;
+    real rate;
+
+    start_block();
+    max_drop = 0;
+    image = random_image(1'b1);
+    load_image(image);
+    // Send the first beats of round 13 so that round 12 starts on time
+    $display("workload: 13 rounds at 4 beats in 5");
+    pace_beats(13 * ROUND_BEATS + 8);
+    while (rounds_since_reset < 13 && cycle < 20000)
+      @(negedge clk);
+    expect_read(ADDR_ROUND_COUNT, 32'd13, "ROUND_COUNT after the workload");
+    expect_read(ADDR_DROP_COUNT, 32'd0, "DROP_COUNT after the workload");
+    expect_read(ADDR_STATUS, 32'h0000_0006, "STATUS with round 13 staged");
+
+    // Measure from the first beat of round 2 to the first beat of round 12
+    if (round_first_cycle.size() < 13) begin
+      fail($sformatf("only %0d rounds came out", round_first_cycle.size()));
+      return;
+    end
+    span = round_first_cycle[12] - round_first_cycle[2];
+    rate = 10.0 * 2048.0 / real'(span);
+    $display("workload: 10 rounds in %0d cycles", span);
+    $display("FIGURE symbols_per_cycle %0.4f", rate);
+    $display("FIGURE workload_from_ns %0.3f", round_first_time[2]);
+    $display("FIGURE workload_to_ns %0.3f", round_first_time[12]);
+    if (20480 * 10 < 64 * span)
+      fail($sformatf("%0.4f symbols a cycle is below 6.4", rate));
+
+    // Hold each round's first output beat to the result window after the
+    // earliest cycle in which the round could have started
+    start = -longint'(ROUND_CYCLES);
+    latency_min = 1 << 30;
+    latency_max = 0;
+    for (int r = 0; r < 13; r++) begin
+      ready = round_ready_cycle[r] + 1;
+      start = (ready > start + ROUND_CYCLES) ? ready : start + ROUND_CYCLES;
+      latency = round_first_cycle[r] - start;
+      if (latency < latency_min)
+        latency_min = latency;
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency < FIRST_RESULT || latency > LAST_RESULT + 16)
+        fail($sformatf("round %0d: first output %0d cycles after its earliest start", r, latency));
+    end
+    $display("workload: first output %0d to %0d cycles after the earliest round start", latency_min, latency_max);
+  endtask
+
+  // Random traffic, gaps and weights
+  task automatic test_random();
+    image_t image;
+    int length;
+
+    start_block();
+    max_drop = 300;
+    image = random_image(1'b0);
+    load_image(image);
+    fork
+      chatter();
+    join_none
+    for (int s = 0; s < 3; s++) begin
+      length = rand_range(100, 420);
+      $display("random: stream %0d of %0d beats", s, length);
+      random_beats(length);
+      if (rand_range(0, 1) == 1)
+        idle(rand_range(0, 300));
+      end_stream();
+
+      // Write new weights while the stream drains, then load them
+      if (s == 1) begin
+        image = random_image(1'b0);
+        write_image(image);
+        wait_idle();
+        ctrl_write(1'b1, 1'b0);
+        wait_load_done();
+        $display("  weights reloaded (epoch %0d)", images.size() - 1);
+      end
+    end
+    wait_idle();
+    stop_chatter();
+    $display("random: %0d register reads beside the stream", chatter_reads);
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  // Bursts at eight samples a cycle, then overflow
+  task automatic test_burst();
+    image_t image;
+    logic [31:0] drops;
+    logic [31:0] data;
+    logic [31:0] status;
+
+    start_block();
+    max_drop = 600;
+    image = random_image(1'b1);
+    load_image(image);
+
+    $display("burst: 64-beat bursts every 88 cycles, then 96-beat bursts every 136");
+    burst_beats(ROUND_BEATS, 64, 24);
+    burst_beats(ROUND_BEATS + 17, 96, 40);
+    expect_read(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after bursts under 6.4 samples a cycle");
+    read_status(status);
+    if (status[STATUS_OVERFLOW])
+      fail("STATUS.OVERFLOW is set after bursts under 6.4 samples a cycle");
+
+    $display("burst: 600 beats at one a cycle, then one in two");
+    rate_beats(560, 1, 1);
+    rate_beats(200, 1, 2);
+    idle(200);
+    reg_read(ADDR_DROP_COUNT, drops);
+    read_status(status);
+    $display("burst: DROP_COUNT %0d, STATUS %h", drops, status);
+    if (drops == 0)
+      fail("no beat was dropped at eight samples a cycle");
+    if (!status[STATUS_OVERFLOW])
+      fail("STATUS.OVERFLOW is 0 after drops");
+
+    // Clear OVERFLOW while no beat drops
+    reg_write(ADDR_STATUS, 32'h0000_0107);
+    read_status(status);
+    if (status[STATUS_OVERFLOW] || !status[STATUS_LOADED])
+      fail($sformatf("STATUS %h after a write of 1 to OVERFLOW, LOADED and LOAD_BUSY", status));
+    expect_read(ADDR_DROP_COUNT, drops, "DROP_COUNT after clearing OVERFLOW");
+
+    // Clear it again while beats drop at 7.2 samples a cycle
+    $display("burst: 9 beats in 10 cycles, clearing OVERFLOW once beats drop");
+    fork
+      rate_beats(600, 9, 10);
+      begin
+        do
+          reg_read(ADDR_DROP_COUNT, data);
+        while (data == drops && traffic_running);
+        reg_write(ADDR_STATUS, 32'h0000_0100);
+        drops = data;
+      end
+    join
+    rate_beats(350, 9, 10);
+    read_status(status);
+    reg_read(ADDR_DROP_COUNT, data);
+    $display("burst: DROP_COUNT %0d, STATUS %h", data, status);
+    if (data <= drops)
+      fail("no beat was dropped at 7.2 samples a cycle after OVERFLOW was cleared");
+    if (!status[STATUS_OVERFLOW])
+      fail("STATUS.OVERFLOW is 0 though beats dropped after it was cleared");
+
+    rate_beats(150, 1, 2);
+    end_stream();
+    wait_idle();
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  // Register map
+  task automatic check_register_map();
+    logic [15:0] reserved[4];
+    reserved = '{16'h0014, 16'h00FC, 16'h0200, 16'hFFFC};
+    $display("weights: register map");
+    expect_read(ADDR_ID + 16'h3, ID_VALUE, "ID with low address bits set");
+    expect_read(ADDR_CTRL, 32'h0, "CTRL");
+    expect_read(ADDR_STATUS, 32'h0, "STATUS before a load");
+    foreach (reserved[k])
+      expect_read(reserved[k], 32'h0, "reserved address");
+    reg_write(16'h0014, 32'hFFFF_FFFF);
+    expect_read(16'h0014, 32'h0, "reserved address after a write");
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    expect_read(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_write(ADDR_ROUND_COUNT, 32'hFFFF_FFFF);
+    expect_read(ADDR_ROUND_COUNT, 32'h0, "ROUND_COUNT after a write");
+    reg_write(ADDR_WEIGHT + 16'(4 * 63), 32'hFFFF_FFFF);
+    expect_read(ADDR_WEIGHT + 16'(4 * 63), 32'h0FFF_FFFF, "WEIGHT[63] bits 31 to 28");
+    reg_write(ADDR_WEIGHT + 16'(4 * 30) + 16'h3, 32'h9234_5678);
+    expect_read(ADDR_WEIGHT + 16'(4 * 30) + 16'h1, 32'h0234_5678, "WEIGHT[30] with low address bits set");
+    expect_read(ADDR_WEIGHT + 16'(4 * 63), 32'h0FFF_FFFF, "WEIGHT[63] after a write to WEIGHT[30]");
+  endtask
+
+  // Weight loads and the requests that meet them
+  task automatic test_weights();
+    image_t image;
+    image_t image_c;
+    image_t image_d;
+    int first;
+    int load_epoch;
+
+    start_block();
+    max_drop = 300;
+    check_register_map();
+    image = random_image(1'b1);
+    load_image(image);
+
+    // Load while rounds run, a second load while it is pending, and weight
+    // accesses that wait for it
+    $display("weights: load while rounds run");
+    image_c = random_image(1'b1);
+    image_d = random_image(1'b1);
+    first = round_epoch.size();
+    fork
+      pace_beats(2 * ROUND_BEATS + 10);
+      write_image(image_c);
+    join
+    fork
+      pace_beats(150);
+      begin
+        ctrl_write(1'b1, 1'b0);
+        load_epoch = images.size() - 1;
+        ctrl_write(1'b1, 1'b0);
+        expect_read(ADDR_WEIGHT + 16'(4 * 7), {4'h0, image_c[28*7 +: 28]}, "WEIGHT[7] while a load is pending");
+        write_image(image_d);
+      end
+    join
+    wait_load_done();
+    if (images.size() - 1 != load_epoch)
+      fail("the bench counted two loads");
+    pace_beats(ROUND_BEATS + 24);
+
+    // Drain twice, then a stream that ends with a load and a drain in one
+    // write, which its last round must already use
+    $display("weights: drain twice, then load and drain in one write");
+    end_stream();
+    ctrl_write(1'b0, 1'b1);
+    pace_beats(280);
+    idle(100);
+    ctrl_write(1'b1, 1'b1);
+    wait_load_done();
+    pace_beats(200);
+    end_stream();
+    wait_idle();
+    for (int r = first; r < round_epoch.size(); r++)
+      $display("  round %0d after the first load used epoch %0d", r - first, round_epoch[r]);
+    if (round_epoch.size() != first + 7)
+      fail($sformatf("%0d rounds came out, expected 7", round_epoch.size() - first));
+    else if (round_epoch[first + 2] != load_epoch || round_epoch[first + 4] != load_epoch ||
+             round_epoch[first + 5] != load_epoch + 1 || round_epoch[first + 6] != load_epoch + 1)
+      fail("the rounds did not use the weights of the loads before them");
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  // Resets
+  task automatic both_resets(input bit same_length);
+    quiet_point();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reg_abort = 1'b1;
+    reg_req = 1'b0;
+    if (same_length) begin
+      #(core_reset_cycles() * clk_period);
+      rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+      reg_abort = 1'b0;
+    end else begin
+      #(reg_reset_time());
+      reg_rst_n = 1'b1;
+      reg_abort = 1'b0;
+      #(core_reset_cycles() * clk_period - reg_reset_time());
+      rst_n = 1'b1;
+    end
+  endtask
+
+  task automatic read_after_register_reset(input string what);
+    wait (reg_rst_n === 1'b1);
+    reg_raise_now = 1'b1;
+    expect_read(ADDR_ID, ID_VALUE, what);
+  endtask
+
+  task automatic random_until_reset(input int cycles);
+    fork
+      random_beats(1000000);
+    join_none
+    repeat (cycles)
+      @(negedge clk);
+    stop_traffic();
+  endtask
+
+  task automatic test_resets();
+    image_t image;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [27:0] earlier;
+    bit done;
+    bit write;
+    int word;
+    int target;
+
+    start_block();
+    max_drop = 0;
+    image = random_image(1'b1);
+    load_image(image);
+    for (int a = 40; a < 46; a++)
+      reg_write(ADDR_WEIGHT + 16'(4 * a), rand32() & 32'h0FFF_FFFF);
+
+    // Register resets in each cycle of a transfer while the stream runs
+    fork
+      pace_beats(2 * ROUND_BEATS + 30);
+    join_none
+    for (int k = 0; k < 9; k++) begin
+      word = 40 + k % 6;
+      write = k[0];
+      value = rand32() & 32'h0FFF_FFFF;
+      earlier = weight_model[word];
+      $display("resets: register reset %0d reg_clk cycles into a %s", k, write ? "write" : "read");
+      fork
+        reg_transfer(write, ADDR_WEIGHT + 16'(4 * word), value, data, done);
+        begin
+          while (reg_req !== 1'b1)
+            @(negedge reg_clk);
+          repeat (k)
+            @(negedge reg_clk);
+          reg_reset_pulse();
+        end
+      join
+      if (done && !write && data !== {4'h0, earlier})
+        fail($sformatf("WEIGHT[%0d] read %h before a register reset, expected %h", word, data, earlier));
+
+      // Raise the next request in the first reg_clk cycle after the reset
+      if (k % 3 != 2)
+        reg_raise_now = 1'b1;
+      if (k % 2 == 0)
+        expect_read(ADDR_ID, ID_VALUE, "ID raised at the end of a register reset");
+      else
+        expect_read(ADDR_WEIGHT + 16'(4 * k), {4'h0, weight_model[k]}, "WEIGHT raised at the end of a register reset");
+
+      // An abandoned write may still have taken effect
+      reg_read(ADDR_WEIGHT + 16'(4 * word), data);
+      if (write && data !== {4'h0, earlier} && data !== value)
+        fail($sformatf("WEIGHT[%0d] holds %h after an abandoned write of %h over %h", word, data, value, earlier));
+      note_weight_write(word, data[27:0]);
+    end
+
+    // A request raised while the register reset is low is not served
+    $display("resets: request during a register reset");
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_abort = 1'b1;
+    repeat (2)
+      @(negedge reg_clk);
+    reg_we = 1'b0;
+    reg_addr = ADDR_ID;
+    reg_req = 1'b1;
+    repeat (3)
+      @(negedge reg_clk);
+    reg_req = 1'b0;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    reg_abort = 1'b0;
+    expect_read(ADDR_ID, ID_VALUE, "ID after a register reset");
+    expect_read(ADDR_STATUS, 32'h0000_0006, "STATUS after register resets");
+
+    // Core reset while a round is sent
+    $display("resets: core reset while a round is sent");
+    while (traffic_running)
+      @(negedge clk);
+    target = rounds_since_reset + 1;
+    fork
+      pace_beats(1000000);
+    join_none
+    while (rounds_since_reset < target || out_count < 100)
+      @(negedge clk);
+    stop_traffic();
+    fork
+      drive_through_core_reset();
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        reg_raise_now = 1'b1;
+        expect_read(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT raised at the end of a core reset");
+      end
+    join_any
+    pace_beats(300);
+
+    // Core reset while the new stream's first round is fed, with a request
+    // raised during the reset
+    $display("resets: core reset while a round is fed");
+    fork
+      core_reset_pulse();
+      begin
+        wait (rst_n === 1'b0);
+        #2;
+        expect_read(ADDR_WEIGHT + 16'(4 * 3), {4'h0, weight_model[3]}, "WEIGHT[3] raised in a core reset");
+      end
+    join
+    expect_read(ADDR_STATUS, 32'h0, "STATUS after a core reset");
+    expect_read(ADDR_ROUND_COUNT, 32'h0, "ROUND_COUNT after a core reset");
+    expect_read(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after a core reset");
+
+    // Both resets from random traffic and register reads
+    fork
+      chatter();
+    join_none
+    $display("resets: both resets at their own minimum lengths during random traffic");
+    random_until_reset(rand_range(200, 600));
+    fork
+      both_resets(1'b0);
+      read_after_register_reset("ID raised at the end of both resets");
+    join
+    $display("resets: both resets of equal length during random traffic");
+    random_until_reset(rand_range(200, 600));
+    fork
+      both_resets(1'b1);
+      read_after_register_reset("ID raised at the end of both resets");
+    join
+    random_beats(rand_range(100, 300));
+    end_stream();
+    wait_idle();
+    stop_chatter();
+    check_counters(1'b0, 1'b1);
+  endtask
+
+  // Core reset in each reg_clk phase of a register transfer
+  task automatic test_reset_race();
+    image_t image;
+    logic [31:0] data;
+    logic [31:0] value;
+    bit done;
+    int word;
+    int kind;
+
+    start_block();
+    max_drop = 0;
+    image = random_image(1'b1);
+    load_image(image);
+    pace_beats(ROUND_BEATS + 60);
+    end_stream();
+    for (int a = 32; a < 42; a++)
+      reg_write(ADDR_WEIGHT + 16'(4 * a), rand32() & 32'h0FFF_FFFF);
+    wait_idle();
+    check_counters(1'b1, 1'b1);
+
+    for (int step = 0; step < 18; step++) begin
+      word = 32 + step % 10;
+      kind = step % 3;
+      value = rand32() & 32'h0FFF_FFFF;
+      fork
+        begin
+          case (kind)
+            0: reg_transfer(1'b0, ADDR_ID, '0, data, done);
+            1: reg_transfer(1'b0, ADDR_WEIGHT + 16'(4 * word), '0, data, done);
+            default: reg_transfer(1'b1, ADDR_WEIGHT + 16'(4 * word), value, data, done);
+          endcase
+        end
+        begin
+          wait (reg_req === 1'b1);
+          #(step * reg_period / 2.0);
+          core_reset_pulse();
+        end
+      join
+      if (!done)
+        fail($sformatf("step %0d: the transfer did not complete", step));
+      else if (kind == 0 && data !== ID_VALUE)
+        fail($sformatf("step %0d: ID read %h across a core reset", step, data));
+      else if (kind == 1 && data !== {4'h0, weight_model[word]})
+        fail($sformatf("step %0d: WEIGHT[%0d] read %h across a core reset, expected %h", step, word, data, weight_model[word]));
+      if (kind == 2) begin
+        note_weight_write(word, value[27:0]);
+        expect_read(ADDR_WEIGHT + 16'(4 * word), value, "WEIGHT written across a core reset");
+      end
+    end
+    $display("reset_race: 18 transfers, each with a core reset %0.1f ns later than the one before", reg_period / 2.0);
+    expect_read(ADDR_STATUS, 32'h0, "STATUS after the core resets");
+    expect_read(ADDR_ROUND_COUNT, 32'h0, "ROUND_COUNT after the core resets");
+  endtask
+
+  // Hidden sums of n at their extremes
+  // The forward pass holds Un at -8 and bh at -128, so h at 127 gives
+  // -8160; the backward pass holds bh at 127, so h at -128 gives 8160. The
+  // update gate is shut (z = 0) and the reset gate open (r = 128).
+  function automatic image_t extreme_image();
+    image_t image;
+    int base;
+    image = random_image(1'b1);
+    for (int dir = 0; dir < 2; dir++) begin
+      base = 400 * dir;
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          set_field(image, base + 4 * (16 * 0 + 4 * i + j), 4, 0);
+          set_field(image, base + 4 * (16 * 1 + 4 * i + j), 4, 0);
+          set_field(image, base + 4 * (16 * 2 + 4 * i + j), 4, -8);
+        end
+        set_field(image, base + 192 + 4 * (4 * 0 + i), 4, 0);
+        set_field(image, base + 192 + 4 * (4 * 1 + i), 4, 0);
+        set_field(image, base + 192 + 4 * (4 * 2 + i), 4, 7);
+        set_field(image, base + 240 + 8 * (4 * 0 + i), 8, -128);
+        set_field(image, base + 240 + 8 * (4 * 1 + i), 8, 127);
+        set_field(image, base + 240 + 8 * (4 * 2 + i), 8, (dir == 0) ? 127 : -127);
+        set_field(image, base + 240 + 8 * (4 * 3 + i), 8, (dir == 0) ? -128 : 127);
+      end
+    end
+    return image;
+  endfunction
+
+  task automatic test_extreme_n();
+    image_t image;
+    string names[5];
+    int differ;
+    int low;
+    int high;
+    names = '{"workload.0", "extreme_n.0", "saturate.0", "drain.0", "drain.1"};
+
+    // Hold the bench reference to every model case first
+    differ = 0;
+    foreach (names[n]) begin
+      read_case(names[n]);
+      differ += reference_against_case(names[n]);
+    end
+    if (differ != 0)
+      fail($sformatf("the bench reference and the model differ on %0d beats", differ));
+
+    // Run the model's case through the block
+    start_block();
+    max_drop = 0;
+    read_case("extreme_n.0");
+    $display("extreme_n: the model's case through the block");
+    image = case_image();
+    load_image(image);
+    case_next = 0;
+    case_active = 1'b1;
+    for (int k = 0; k < case_input_count; k++) begin
+      send(case_input[k][47:0]);
+      if (k % 4 == 3)
+        idle(1);
+    end
+    smp_valid = 1'b0;
+    end_stream();
+
+    // Then the bench's own extreme weights
+    image = extreme_image();
+    write_image(image);
+    wait_idle();
+    case_active = 1'b0;
+    if (case_next != case_output_count)
+      fail($sformatf("%0d of %0d beats of the model's case came out", case_next, case_output_count));
+    if (case_mismatches != 0)
+      fail($sformatf("the block and the model differ on %0d beats", case_mismatches));
+    $display("extreme_n: the bench's own extreme weights");
+    ctrl_write(1'b1, 1'b0);
+    wait_load_done();
+    extreme_data = 1'b1;
+    pace_beats(160);
+    end_stream();
+    wait_idle();
+    check_counters(1'b1, 1'b1);
+
+    low = 0;
+    high = 0;
+    foreach (images[e]) begin
+      $display("extreme_n: epoch %0d reached hidden sums of n from %0d to %0d", e, images[e].hidden_min, images[e].hidden_max);
+      if (images[e].hidden_min > -8160 || images[e].hidden_max < 8160)
+        fail("the weights did not drive the hidden sums of n to both extremes");
+    end
+  endtask
+
+  // Model cases
+  // Arrays carry one bit above the data, which $readmemh clears on every
+  // line that it fills, to find the end of each file.
+  logic [28:0] case_weights[IMAGE_WORDS];
+  logic [48:0] case_input[4096];
+  logic [96:0] case_output[4096];
+  int case_input_count = 0;
+  int case_output_count = 0;
+  bit case_active = 1'b0;
+  int case_next = 0;
+  int case_mismatches = 0;
+
+  task automatic read_case(input string name);
+    string path;
+    for (int k = 0; k < IMAGE_WORDS; k++)
+      case_weights[k] = {1'b1, 28'h0};
+    for (int k = 0; k < 4096; k++) begin
+      case_input[k] = {1'b1, 48'h0};
+      case_output[k] = {1'b1, 96'h0};
+    end
+    path = {"tests/cases/", name, ".weights.hex"};
+    $readmemh(path, case_weights);
+    path = {"tests/cases/", name, ".input.hex"};
+    $readmemh(path, case_input);
+    path = {"tests/cases/", name, ".expected.hex"};
+    $readmemh(path, case_output);
+    for (int k = 0; k < IMAGE_WORDS; k++)
+      if (case_weights[k][28])
+        fail($sformatf("case %s: weight word %0d is missing", name, k));
+    case_input_count = 0;
+    while (case_input_count < 4096 && !case_input[case_input_count][48])
+      case_input_count++;
+    case_output_count = 0;
+    while (case_output_count < 4096 && !case_output[case_output_count][96])
+      case_output_count++;
+    if (case_input_count == 0 || case_output_count != ROUND_BEATS * ((case_input_count + ROUND_BEATS - 1) / ROUND_BEATS))
+      fail($sformatf("case %s: %0d input beats do not fit %0d output beats", name, case_input_count, case_output_count));
+  endtask
+
+  function automatic image_t case_image();
+    image_t image;
+    for (int a = 0; a < IMAGE_WORDS; a++)
+      image[28*a +: 28] = case_weights[a][27:0];
+    return image;
+  endfunction
+
+  // Compare the bench reference with the model on one case, without the block
+  function automatic int reference_against_case(input string name);
+    rne_weights weights;
+    image_t image;
+    logic [47:0] beats[258];
+    logic [383:0] expected;
+    int index;
+    int differ;
+    image = case_image();
+    weights = new(image);
+    differ = 0;
+    for (int r = 0; r < case_output_count / ROUND_BEATS; r++) begin
+      for (int k = 0; k < 258; k++) begin
+        index = ROUND_BEATS * r - 1 + k;
+        beats[k] = (index >= 0 && index < case_input_count) ? case_input[index][47:0] : '0;
+      end
+      for (int j = 0; j < 64; j++) begin
+        expected = window_of(weights, beats, j);
+        for (int b = 0; b < 4; b++)
+          if (expected[96*b +: 96] !== case_output[ROUND_BEATS * r + 4 * j + b][95:0]) begin
+            differ++;
+            if (differ <= 4)
+              fail($sformatf("case %s beat %0d: the bench reference gives %h, the model %h", name,
+                             ROUND_BEATS * r + 4 * j + b, expected[96*b +: 96], case_output[ROUND_BEATS * r + 4 * j + b][95:0]));
+          end
+      end
+    end
+    $display("cases: %s, %0d input and %0d output beats, hidden sums of n from %0d to %0d, %0d beats differ",
+             name, case_input_count, case_output_count, weights.hidden_min, weights.hidden_max, differ);
+    return differ;
+  endfunction
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "burst": test_burst();
+      "weights": test_weights();
+      "resets": test_resets();
+      "reset_race": test_reset_race();
+      "extreme_n": test_extreme_n();
+      default: fail({"unknown test ", test_name});
+    endcase
+  endtask
+
+  // Run control
+  initial begin
+    clk = 1'b0;
+    reg_clk = 1'b0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    smp_valid = 1'b0;
+    smp_data = '0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 0.889;
+    if (!$value$plusargs("reg_period_ns=%f", reg_period))
+      reg_period = 4.0;
+    if (!$value$plusargs("reg_phase_ns=%f", reg_phase))
+      reg_phase = 1.317;
+    if (!$value$plusargs("flip_expected=%d", flip_beat))
+      flip_beat = -1;
+    if (!$value$plusargs("watchdog_us=%d", watchdog_us))
+      watchdog_us = 15;
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+    void'(rand32());
+
+    // Split each period into whole picoseconds
+    clk_high = $floor(clk_period * 500.0) / 1000.0;
+    clk_low = clk_period - clk_high;
+    reg_high = $floor(reg_period * 500.0) / 1000.0;
+    reg_low = reg_period - reg_high;
+
+    $display("bench: test %s, seed %0d, clk %0.3f ns, reg_clk %0.3f ns, reg_clk phase %0.3f ns",
+             test_name, seed, clk_period, reg_period, reg_phase);
+    fork
+      run_clk();
+      run_reg_clk();
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: the run did not end within %0d us", watchdog_us));
+        finish_run();
+      end
+    join_none
+
+    run_test();
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("bench: %0d beats checked in %0d whole and %0d cut rounds, %0d input beats ignored in reset, %0d cycles",
+             checked_beats, checked_rounds, partial_rounds, ignored_beats, cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (checked_beats == 0)
+      fail("no output beat was checked");
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $error("bench failed with %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+endmodule
