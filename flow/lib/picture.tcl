@@ -12,7 +12,7 @@ foreach lef [split $::env(PICTURE_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells and pins over the grid, without rails and straps
+# Draw cells and pins, without the supply nets
 set options {}
 foreach control {{Nets/Power} {Nets/Ground}} {
   lappend options -display_option [list $control false]
