@@ -122,9 +122,13 @@ Stream end and drain
 Write ``CTRL.DRAIN`` after the last beat of a stream. The block pads the last
 round with zero samples, sends its 256 beats, and starts a new stream with the
 next beat that it accepts. The host discards the output symbols beyond the end
-of its stream. A drain leaves the round in progress in its place, so it does
-not lose input that arrives after it. ``STATUS.ACTIVE`` falls once the last
-round has been sent.
+of its stream. ``STATUS.ACTIVE`` falls once the last round has been sent.
+
+The padded round takes a full round's time in the tiles, so the padding counts
+against the input rate. To avoid drops, start the next stream no earlier than
+1.25 cycles for each padding beat after the drain, which is 320 cycles at
+most. Input that arrives sooner is taken while staging has room and dropped
+after that, as in `Overflow`_.
 
 Overflow
 --------
@@ -190,9 +194,10 @@ Register transfers around a core reset
 --------------------------------------
 
 The register side learns of the core reset through two ``reg_clk`` stages, on
-both edges of ``rst_n``. From the second rising ``reg_clk`` edge after
-``rst_n`` falls until the core is out of reset, the register side gives no
-acknowledge. A transfer in progress at that point is held: ``reg_req`` stays
+both edges of ``rst_n``. From the third rising ``reg_clk`` edge after
+``rst_n`` falls until the core is out of reset, ``reg_ack`` does not rise. An
+acknowledge can still rise at the first or second edge, for an access that the
+core completed before its reset. A transfer in progress at that point is held: ``reg_req`` stays
 high, and the access is made again in the core once the core has left reset,
 and then acknowledged with that access's read data. A write can therefore take
 effect twice, once before the reset and once after it. A transfer whose

@@ -168,8 +168,8 @@ Window ``w`` covers output symbols ``32w`` to ``32w + 31`` and reads samples
 The LLRs of a symbol come from the dense layer on the forward and backward
 states of that symbol.
 
-Work is issued in rounds of ``4 * N_TILES`` windows (64 windows, 2048 symbols,
-256 input beats). In round ``R``, tile ``k`` takes windows ``64R + 4k + j`` in
+Work is issued in rounds of ``4 * N_TILES`` windows (with 16 tiles 64 windows,
+2048 symbols and 256 input beats; with 12 tiles 192 beats). In round ``R``, tile ``k`` takes windows ``64R + 4k + j`` in
 its window slots ``j`` = 0 to 3. Their samples are one run of 144 samples (18
 beats), from sample ``2048R + 128k - 8`` on, which is stream beat
 ``256R + 16k - 1``. Tile ``k`` sits in row ``k mod 2`` (0 is the south row) at
@@ -324,10 +324,14 @@ Sample staging
 
 Input beats are numbered from 0 at the start of a stream. Beat ``n`` belongs to
 round ``n / 256`` at position ``n mod 256`` and is written to the staging SRAM
-of its round's parity at that position. The last beat of each round (position
-255) and the first beat (position 0) are also kept in overlap registers, one
-pair for each round parity, because both rounds' copies are live when a round
-starts.
+of its round's parity at that position. The first beat of each round
+(position 0) is also kept in an overlap register for each round parity,
+because round ``R`` needs it while round ``R + 1`` is being gathered. The last
+beat of a round (position 255) is captured from the feed's own read of that
+address and kept for the next round's tile 0. It cannot be captured as it
+arrives, because a weight load can hold round ``R - 1`` back while round ``R``
+is gathered completely, and the copy of round ``R`` would overwrite the copy
+that round ``R - 1`` still needs.
 
 An input beat is dropped when the staging SRAM of its round still holds a
 round whose feed has not finished. A dropped beat is not counted in the stream,
