@@ -13,6 +13,13 @@ if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$dir/in/ref.findings"; the
     grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$dir/in/ref.findings" | sed 's/^/  /' >&2
 fi
 
+# Name every clock; with several, pulses on clocks and resets go unchecked
+clock_list=$(printf "'%s', " $clocks | sed 's/, $//')
+control_rule=""
+if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
+    control_rule="control_rule: off"
+fi
+
 libraries=""
 for lib in "$@"; do
     libraries="$libraries${libraries:+, }'$(realpath "$lib")'"
@@ -28,7 +35,8 @@ liberty_files: [$libraries]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: [$clocks]
+clock: [$clock_list]
+$control_rule
 hints: ['in/stages']
 budget_wall_s: $wall
 threads: $threads

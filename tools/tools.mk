@@ -60,25 +60,32 @@ $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha256 | $(CELL_LIBS) $(MACRO_LIBS)
 	@grep -h 'FLOW-040\|synth: threshold' $(@D)/synth.log
 	@echo "synth: worst register groups in $(@D)/register_groups.txt, their paths in $(@D)/group_paths.txt"
 
-# Tile equivalence, netlist against the RTL. The checker refuses paths through
-# a link and inputs in its own folder, so it runs in the real build folder with
-# its inputs one level below.
-TILE_EQCHECK := $(EQCHECK_DIR)/rne_tile
-TILE_EQCHECK_WALL ?= 1800
+# Equivalence of a level's netlist with its RTL. The checker refuses paths
+# through a link and inputs in its own folder, so it runs in the real build
+# folder with its inputs one level below.
+EQCHECK_WALL ?= 1800
 
-$(EQCHECK_DIR)/rne_tile.sha256: FORCE | $(TILE_SYNTH)/synth.v
-	$(call content_stamp,$@,$(TILE_SYNTH)/synth.v $(TILE_RTL) tools/eqcheck_job.sh,$(GATESYN_VERSION) $(EQCHECK_VERSION) $(TILE_EQCHECK_WALL) $(THREADS))
+# $(1) level, $(2) RTL, $(3) clocks, $(4) libraries, $(5) black boxes
+define eqcheck_level
+$(EQCHECK_DIR)/$(1).sha256: FORCE | $(SYNTH_DIR)/$(1)/synth.v
+	$$(call content_stamp,$$@,$(SYNTH_DIR)/$(1)/synth.v $(2) tools/eqcheck_job.sh,$(GATESYN_VERSION) $(EQCHECK_VERSION) $(EQCHECK_WALL) $(THREADS) $(5))
 
-$(TILE_EQCHECK)/verdict.txt: $(EQCHECK_DIR)/rne_tile.sha256
-	@rm -rf $(@D) && mkdir -p $(@D)/in
-	@echo "eqcheck: reference of rne_tile"
-	@$(GATESYN) ref --top rne_tile $(addprefix --lib ,$(CELL_LIBS)) -o $(@D)/in/ref.v --findings $(@D)/in/ref.findings \
-	  $(TILE_RTL) > $(@D)/ref.log 2>&1 || { tail -n 20 $(@D)/ref.log; exit 1; }
-	@cp $(TILE_SYNTH)/synth.v $(@D)/in/net.v
-	@cp -r $(TILE_SYNTH)/stages $(@D)/in/stages
-	@sh tools/eqcheck_job.sh $(@D) rne_tile "'clk'" $(TILE_EQCHECK_WALL) $(THREADS) $(CELL_LIBS)
-	@echo "eqcheck: rne_tile, log in $(@D)/eqcheck.out"
-	@cd $$(realpath $(@D)) && { time -p $(EQCHECK) --config job.yaml; } > eqcheck.out 2>&1; status=$$?; \
+$(EQCHECK_DIR)/$(1)/verdict.txt: $(EQCHECK_DIR)/$(1).sha256
+	@rm -rf $$(@D) && mkdir -p $$(@D)/in
+	@echo "eqcheck: reference of $(1)"
+	@$(GATESYN) ref --top $(1) $$(addprefix --lib ,$(4)) $$(addprefix --blackbox ,$(5)) -o $$(@D)/in/ref.v \
+	  --findings $$(@D)/in/ref.findings $(2) > $$(@D)/ref.log 2>&1 || { tail -n 20 $$(@D)/ref.log; exit 1; }
+	@cp $(SYNTH_DIR)/$(1)/synth.v $$(@D)/in/net.v
+	@cp -r $(SYNTH_DIR)/$(1)/stages $$(@D)/in/stages
+	@sh tools/eqcheck_job.sh $$(@D) $(1) "$(3)" $(EQCHECK_WALL) $(THREADS) $(4)
+	@echo "eqcheck: $(1), log in $$(@D)/eqcheck.out"
+	@cd $$$$(realpath $$(@D)) && { time -p $(EQCHECK) --config job.yaml; } > eqcheck.out 2>&1; status=$$$$?; \
 	  grep -h 'Verdict' eqcheck.out; grep -h '^real' eqcheck.out; \
-	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, which is no pass"; exit 1; fi; \
+	  if [ $$$$status -ne 0 ]; then echo "eqcheck: exit $$$$status, which is no pass"; exit 1; fi; \
 	  grep -h 'Verdict' eqcheck.out > verdict.txt
+endef
+
+TILE_EQCHECK := $(EQCHECK_DIR)/rne_tile
+TOP_EQCHECK := $(EQCHECK_DIR)/rne_top
+$(eval $(call eqcheck_level,rne_tile,$(TILE_RTL),clk,$(CELL_LIBS),))
+$(eval $(call eqcheck_level,rne_top,$(TOP_RTL),clk reg_clk,$(CELL_LIBS) $(MACRO_LIBS),rne_tile))
