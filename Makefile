@@ -32,11 +32,12 @@ include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
 
-.PHONY: synth-tile synth-top eqcheck-tile early-tile early-top design design-tile design-top ci
+.PHONY: synth-tile synth-top eqcheck-tile eqcheck-top early-tile early-top design design-tile design-top ci
 
 synth-tile: $(TILE_SYNTH)/synth.v
 synth-top: $(TOP_SYNTH)/synth.v
 eqcheck-tile: $(TILE_EQCHECK)/verdict.txt
+eqcheck-top: $(TOP_EQCHECK)/verdict.txt
 
 # Early sign-off on the placed layout where it exists when the check runs,
 # else on the netlist. The layout is not rebuilt here, so that the check
@@ -69,4 +70,4 @@ design-top:
 # Continuous integration: what the included files add to CI_TARGETS (the
 # layout through placement and its checks) comes first, so that the early
 # checks judge the placed designs
-ci: $(CI_TARGETS) design eqcheck-tile early-tile early-top
+ci: $(CI_TARGETS) design eqcheck-tile eqcheck-top early-tile early-top
