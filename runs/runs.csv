@@ -3,3 +3,8 @@ tile_scan_enable_free,2026-12-23,d5d8492,rne_tile,cts,0.2,0,-5.1,,,29343,5602,"s
 tile_first_route,2026-12-23,347efcd,rne_tile,routed,5.4,0,-0.1,0,0,53964,5511,"63.504 x 126.900 um at 62.00%; placed WNS +27.7 ps; cells include fillers; hold buffers 4.1% of area"
 top_first_place,2026-12-23,05c9367,rne_top,placed,34.7,0,-6.7,,,3896,133979,"586.494 x 269.460 um, strip 32.022 um at 56.03%; area counts tiles and SRAMs; SRAM timing typical-only"
 floorplan_check_bad_input,2026-12-23,05c9367,rne_tile,check,,,,,,,,"floorplan target check fails on a moved pin, a cut scan link and a flipped tile"
+synth_first,2026-12-23,40ba2c8,rne_tile,synth,-88.5,-276265,,,,24482,4357.6,"first synthesis, RTL from the work tree; 8,470 flops; ideal-clock slack, layout estimate +3 ps; SLVT 9.0%"
+synth_first,2026-12-23,2dae26a,rne_top,synth,-58.2,-1629,,,,2872,4663.6,"first synthesis, tiles as black boxes with default pin budgets; cells and area count the five SRAMs, not the tiles"
+synth_latest,2026-12-23,ba7f000,rne_tile,synth,-78.8,-272849,,,,23869,4284.2,"tile control RTL from the work tree before its commit; 8,383 flops; layout estimate +5 ps; SLVT 8.9%"
+synth_latest,2026-12-23,ba7f000,rne_top,synth,-89.8,-1691,,,,2805,4658.6,"tiles as black boxes with the first routed tile's slow view; cells and area count the SRAMs, not the tiles"
+synth_top_12_tiles,2026-12-23,ba7f000,rne_top,synth,-65.1,-838,,,,2819,,"sizing trial at N_TILES = 12; 16 tiles come nearer to 494,000 cells"
