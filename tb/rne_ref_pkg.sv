@@ -1,6 +1,8 @@
 // RNE reference arithmetic
 
 package rne_ref_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   localparam int IMAGE_BITS = 840;
   localparam int IMAGE_WORDS = 30;

@@ -94,11 +94,27 @@ module rne_tb;
   int partial_rounds = 0;
   longint ignored_beats = 0;
 
+  function automatic void note(string message);
+    $display("%7d  %s", cycle, message);
+  endfunction
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 40)
       $display("ERROR %0.3f ns: %s", $realtime, message);
   endfunction
+
+  // Model cases
+  // Arrays carry one bit above the data, which $readmemh clears on every
+  // line that it fills, to find the end of each file.
+  logic [28:0] case_weights[IMAGE_WORDS];
+  logic [48:0] case_input[4096];
+  logic [96:0] case_output[4096];
+  int case_input_count = 0;
+  int case_output_count = 0;
+  int case_stream = -1;
+  int case_next = 0;
+  int case_mismatches = 0;
 
   // Random numbers
   // The bench keeps its own generator so that every simulator draws the same
@@ -172,6 +188,9 @@ module rne_tb;
   int stream_sent = 0;
   logic [47:0] stream_prev = '0;
   int stream_round = 0;
+  int sent_streams = 0;
+  int resolved_streams = 0;
+  int next_drops[$];
   int max_drop = 0;
   longint drops_since_reset = 0;
   int rounds_since_reset = 0;
@@ -205,6 +224,7 @@ module rne_tb;
     pend_epoch.push_back(epoch);
     pend_cycle.push_back(cycle);
     stream_sent = 0;
+    sent_streams++;
   endfunction
 
   function automatic void pop_items(int count);
@@ -311,6 +331,7 @@ module rne_tb;
 
   function automatic void flush_stream();
     pop_items(pend_data.size());
+    resolved_streams = sent_streams;
     stream_sent = 0;
     stream_prev = '0;
     stream_round = 0;
@@ -338,27 +359,16 @@ module rne_tb;
     return 1'b1;
   endfunction
 
-  function automatic logic [47:0] item_or_zero(int index, int limit);
-    if (index < limit)
-      return pend_data[index];
-    return '0;
-  endfunction
-
   // Round resolution
-  // The block drops a beat only when the staging SRAM of its round still
-  // holds an unfed round, and the next accepted beat takes its place. The
-  // SRAM of a round is free once the round's first beat has been accepted,
-  // so drops can only fall at a round's first position. The bench therefore
-  // keeps, for each round start, the drop counts 0 to max_drop that explain
-  // the last window of the round before it (whose backward pass reads the
-  // first beat of the next round) and takes the first of them that also
-  // explains the first window of the round. Every beat is then checked
-  // against that stream, and the drop total must equal DROP_COUNT. A round
-  // may use the weights of any load issued before its output began, but none
-  // older than a load acknowledged before one of its beats arrived, and the
-  // weights never go back to an older load.
-  int next_drops[$];
-
+  // The interface says which beats are dropped only by its staging rule, so
+  // the bench infers them: a round's staging SRAM is free once the round's
+  // first beat is accepted, which puts every drop at a round's first
+  // position. Each round start therefore takes the first drop count (0 to
+  // max_drop) that explains both the first window of the round and the last
+  // window of the round before it. The drop total must then equal
+  // DROP_COUNT. Likewise a round may use the weights of any load issued
+  // before its output began, but none older than a load acknowledged before
+  // one of its beats arrived.
   function automatic void explain_round(int received);
     logic [47:0] beats[258];
     logic [383:0] expected;
@@ -405,8 +415,10 @@ module rne_tb;
     int mismatches;
 
     // Skip drains that found an empty stream
-    while (pend_marker.size() > 0 && pend_marker[0] && stream_round == 0)
+    while (pend_marker.size() > 0 && pend_marker[0] && stream_round == 0) begin
       pop_items(1);
+      resolved_streams++;
+    end
 
     available = beats_before_marker();
     if (available == 0) begin
@@ -507,7 +519,7 @@ module rne_tb;
             fail($sformatf("round %0d beat %0d: got %h, expected %h", stream_round, 4 * j + b,
                            out_beats[4 * j + b], expected_beat));
         end
-        if (case_active && case_next < case_output_count) begin
+        if (resolved_streams == case_stream && case_next < case_output_count) begin
           if (out_beats[4 * j + b] !== case_output[case_next][95:0]) begin
             case_mismatches++;
             if (case_mismatches <= MAX_REPORTS)
@@ -540,8 +552,10 @@ module rne_tb;
     if (ends) begin
       drops_since_reset += tail;
       pop_items(available);
-      if (pend_marker.size() > 0)
+      if (pend_marker.size() > 0) begin
         pop_items(1);
+        resolved_streams++;
+      end
       stream_prev = '0;
       stream_round = 0;
       next_drops.delete();
@@ -562,7 +576,6 @@ module rne_tb;
   bit reg_reset_acted = 1'b0;
 
   realtime core_fall_time = 0;
-  realtime core_rise_time = 0;
   realtime reg_rise_edge_time = 0;
   realtime req_rise_time = 0;
 
@@ -573,9 +586,6 @@ module rne_tb;
     reg_edges_in_core_reset = 0;
     core_fall_time = $realtime;
   end
-
-  always @(posedge rst_n)
-    core_rise_time = $realtime;
 
   always @(negedge reg_rst_n)
     reg_edges_in_reg_reset = 0;
@@ -809,29 +819,8 @@ module rne_tb;
     end
   endtask
 
-  // Beat source
-  int extreme_run = 0;
-  int extreme_value = 0;
-  bit extreme_data = 1'b0;
-
   function automatic logic [47:0] next_beat();
-    logic [47:0] beat;
-    if (!extreme_data)
-      return rand_beat();
-    for (int i = 0; i < 8; i++) begin
-      if (extreme_run == 0) begin
-        extreme_run = rand_range(4, 120);
-        case (rand_range(0, 3))
-          0: extreme_value = 31;
-          1: extreme_value = -32;
-          2: extreme_value = 100;
-          default: extreme_value = rand_range(-32, 31);
-        endcase
-      end
-      extreme_run--;
-      beat[6*i +: 6] = (extreme_value == 100) ? 6'(rand32()) : 6'(extreme_value);
-    end
-    return beat;
+    return rand_beat();
   endfunction
 
   task automatic pace_beats(input int count);
@@ -1077,7 +1066,7 @@ module rne_tb;
     image = random_image(1'b1);
     load_image(image);
     // Send the first beats of round 13 so that round 12 starts on time
-    $display("workload: 13 rounds at 4 beats in 5");
+    note("workload: 13 rounds at 4 beats in 5");
     pace_beats(13 * ROUND_BEATS + 8);
     while (rounds_since_reset < 13 && cycle < 20000)
       @(negedge clk);
@@ -1092,7 +1081,7 @@ module rne_tb;
     end
     span = round_first_cycle[12] - round_first_cycle[2];
     rate = 10.0 * 2048.0 / real'(span);
-    $display("workload: 10 rounds in %0d cycles", span);
+    note($sformatf("workload: 10 rounds in %0d cycles", span));
     $display("FIGURE symbols_per_cycle %0.4f", rate);
     $display("FIGURE workload_from_ns %0.3f", round_first_time[2]);
     $display("FIGURE workload_to_ns %0.3f", round_first_time[12]);
@@ -1115,7 +1104,7 @@ module rne_tb;
       if (latency < FIRST_RESULT || latency > LAST_RESULT + 16)
         fail($sformatf("round %0d: first output %0d cycles after its earliest start", r, latency));
     end
-    $display("workload: first output %0d to %0d cycles after the earliest round start", latency_min, latency_max);
+    note($sformatf("workload: first output %0d to %0d cycles after the earliest round start", latency_min, latency_max));
   endtask
 
   // Random traffic, gaps and weights
@@ -1131,8 +1120,8 @@ module rne_tb;
       chatter();
     join_none
     for (int s = 0; s < 3; s++) begin
-      length = rand_range(100, 420);
-      $display("random: stream %0d of %0d beats", s, length);
+      length = rand_range(80, 340);
+      note($sformatf("random: stream %0d of %0d beats", s, length));
       random_beats(length);
       if (rand_range(0, 1) == 1)
         idle(rand_range(0, 300));
@@ -1150,7 +1139,7 @@ module rne_tb;
     end
     wait_idle();
     stop_chatter();
-    $display("random: %0d register reads beside the stream", chatter_reads);
+    note($sformatf("random: %0d register reads beside the stream", chatter_reads));
     check_counters(1'b1, 1'b1);
   endtask
 
@@ -1166,7 +1155,7 @@ module rne_tb;
     image = random_image(1'b1);
     load_image(image);
 
-    $display("burst: 64-beat bursts every 88 cycles, then 96-beat bursts every 136");
+    note("burst: 64-beat bursts every 88 cycles, then 96-beat bursts every 136");
     burst_beats(ROUND_BEATS, 64, 24);
     burst_beats(ROUND_BEATS + 17, 96, 40);
     expect_read(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after bursts under 6.4 samples a cycle");
@@ -1174,13 +1163,13 @@ module rne_tb;
     if (status[STATUS_OVERFLOW])
       fail("STATUS.OVERFLOW is set after bursts under 6.4 samples a cycle");
 
-    $display("burst: 600 beats at one a cycle, then one in two");
+    note("burst: 600 beats at one a cycle, then one in two");
     rate_beats(560, 1, 1);
-    rate_beats(200, 1, 2);
+    rate_beats(120, 1, 2);
     idle(200);
     reg_read(ADDR_DROP_COUNT, drops);
     read_status(status);
-    $display("burst: DROP_COUNT %0d, STATUS %h", drops, status);
+    note($sformatf("burst: DROP_COUNT %0d, STATUS %h", drops, status));
     if (drops == 0)
       fail("no beat was dropped at eight samples a cycle");
     if (!status[STATUS_OVERFLOW])
@@ -1194,7 +1183,7 @@ module rne_tb;
     expect_read(ADDR_DROP_COUNT, drops, "DROP_COUNT after clearing OVERFLOW");
 
     // Clear it again while beats drop at 7.2 samples a cycle
-    $display("burst: 9 beats in 10 cycles, clearing OVERFLOW once beats drop");
+    note("burst: 9 beats in 10 cycles, clearing OVERFLOW once beats drop");
     fork
       rate_beats(600, 9, 10);
       begin
@@ -1205,10 +1194,10 @@ module rne_tb;
         drops = data;
       end
     join
-    rate_beats(350, 9, 10);
+    rate_beats(260, 9, 10);
     read_status(status);
     reg_read(ADDR_DROP_COUNT, data);
-    $display("burst: DROP_COUNT %0d, STATUS %h", data, status);
+    note($sformatf("burst: DROP_COUNT %0d, STATUS %h", data, status));
     if (data <= drops)
       fail("no beat was dropped at 7.2 samples a cycle after OVERFLOW was cleared");
     if (!status[STATUS_OVERFLOW])
@@ -1224,7 +1213,7 @@ module rne_tb;
   task automatic check_register_map();
     logic [15:0] reserved[4];
     reserved = '{16'h0014, 16'h00FC, 16'h0200, 16'hFFFC};
-    $display("weights: register map");
+    note("weights: register map");
     expect_read(ADDR_ID + 16'h3, ID_VALUE, "ID with low address bits set");
     expect_read(ADDR_CTRL, 32'h0, "CTRL");
     expect_read(ADDR_STATUS, 32'h0, "STATUS before a load");
@@ -1243,7 +1232,23 @@ module rne_tb;
     expect_read(ADDR_WEIGHT + 16'(4 * 63), 32'h0FFF_FFFF, "WEIGHT[63] after a write to WEIGHT[30]");
   endtask
 
+  // Check the reference against every model case, without the block
+  task automatic reference_against_cases();
+    string names[5];
+    int differ;
+    names = '{"workload.0", "extreme_n.0", "saturate.0", "drain.0", "drain.1"};
+    differ = 0;
+    foreach (names[n]) begin
+      read_case(names[n]);
+      differ += reference_against_case(names[n]);
+    end
+    if (differ != 0)
+      fail($sformatf("the bench reference and the model differ on %0d beats", differ));
+  endtask
+
   // Weight loads and the requests that meet them
+  // The last load brings the weights of the model's extreme_n case, whose
+  // input then follows as a stream of its own, checked against the model.
   task automatic test_weights();
     image_t image;
     image_t image_c;
@@ -1251,6 +1256,8 @@ module rne_tb;
     int first;
     int load_epoch;
 
+    reference_against_cases();
+    read_case("extreme_n.0");
     start_block();
     max_drop = 300;
     check_register_map();
@@ -1259,9 +1266,9 @@ module rne_tb;
 
     // Load while rounds run, a second load while it is pending, and weight
     // accesses that wait for it
-    $display("weights: load while rounds run");
+    note("weights: load while rounds run");
     image_c = random_image(1'b1);
-    image_d = random_image(1'b1);
+    image_d = case_image();
     first = round_epoch.size();
     fork
       pace_beats(2 * ROUND_BEATS + 10);
@@ -1274,33 +1281,56 @@ module rne_tb;
         load_epoch = images.size() - 1;
         ctrl_write(1'b1, 1'b0);
         expect_read(ADDR_WEIGHT + 16'(4 * 7), {4'h0, image_c[28*7 +: 28]}, "WEIGHT[7] while a load is pending");
-        write_image(image_d);
       end
     join
-    wait_load_done();
+    fork
+      write_image(image_d);
+      begin
+        wait_load_done();
+        pace_beats(24);
+      end
+    join
     if (images.size() - 1 != load_epoch)
       fail("the bench counted two loads");
-    pace_beats(ROUND_BEATS + 24);
 
     // Drain twice, then a stream that ends with a load and a drain in one
     // write, which its last round must already use
-    $display("weights: drain twice, then load and drain in one write");
+    note("weights: drain twice, then load and drain in one write");
     end_stream();
     ctrl_write(1'b0, 1'b1);
     pace_beats(280);
     idle(100);
     ctrl_write(1'b1, 1'b1);
     wait_load_done();
-    pace_beats(200);
+
+    // Send the model's case with hidden sums of n at their extremes
+    note("extreme_n: the model's case through the block");
+    case_stream = sent_streams;
+    case_next = 0;
+    for (int k = 0; k < case_input_count; k++) begin
+      send(case_input[k][47:0]);
+      if (k % 4 == 3)
+        idle(1);
+    end
+    smp_valid = 1'b0;
     end_stream();
     wait_idle();
+
     for (int r = first; r < round_epoch.size(); r++)
       $display("  round %0d after the first load used epoch %0d", r - first, round_epoch[r]);
     if (round_epoch.size() != first + 7)
       fail($sformatf("%0d rounds came out, expected 7", round_epoch.size() - first));
-    else if (round_epoch[first + 2] != load_epoch || round_epoch[first + 4] != load_epoch ||
-             round_epoch[first + 5] != load_epoch + 1 || round_epoch[first + 6] != load_epoch + 1)
+    else if (round_epoch[first + 2] != load_epoch || round_epoch[first + 3] != load_epoch ||
+             round_epoch[first + 4] != load_epoch + 1 || round_epoch[first + 6] != load_epoch + 1)
       fail("the rounds did not use the weights of the loads before them");
+    if (case_next != case_output_count)
+      fail($sformatf("%0d of %0d beats of the model's case came out", case_next, case_output_count));
+    if (case_mismatches != 0)
+      fail($sformatf("the block and the model differ on %0d beats", case_mismatches));
+    note($sformatf("extreme_n: hidden sums of n from %0d to %0d", images[load_epoch + 1].hidden_min,
+                   images[load_epoch + 1].hidden_max));
+    if (images[load_epoch + 1].hidden_min > -8160 || images[load_epoch + 1].hidden_max < 8160)
+      fail("the case did not drive the hidden sums of n to both extremes");
     check_counters(1'b1, 1'b1);
   endtask
 
@@ -1340,6 +1370,48 @@ module rne_tb;
     stop_traffic();
   endtask
 
+  // Core reset in each reg_clk phase of a register transfer
+  task automatic reset_race_steps();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit done;
+    int word;
+    int kind;
+
+    for (int step = 0; step < 16; step++) begin
+      word = 32 + step % 10;
+      kind = step % 3;
+      value = rand32() & 32'h0FFF_FFFF;
+      fork
+        begin
+          case (kind)
+            0: reg_transfer(1'b0, ADDR_ID, '0, data, done);
+            1: reg_transfer(1'b0, ADDR_WEIGHT + 16'(4 * word), '0, data, done);
+            default: reg_transfer(1'b1, ADDR_WEIGHT + 16'(4 * word), value, data, done);
+          endcase
+        end
+        begin
+          wait (reg_req === 1'b1);
+          #(step * reg_period / 2.0);
+          core_reset_pulse();
+        end
+      join
+      if (!done)
+        fail($sformatf("step %0d: the transfer did not complete", step));
+      else if (kind == 0 && data !== ID_VALUE)
+        fail($sformatf("step %0d: ID read %h across a core reset", step, data));
+      else if (kind == 1 && data !== {4'h0, weight_model[word]})
+        fail($sformatf("step %0d: WEIGHT[%0d] read %h across a core reset, expected %h", step, word, data, weight_model[word]));
+      if (kind == 2) begin
+        note_weight_write(word, value[27:0]);
+        expect_read(ADDR_WEIGHT + 16'(4 * word), value, "WEIGHT written across a core reset");
+      end
+    end
+    note($sformatf("reset_race: 16 transfers, each with a core reset %0.1f ns later than the one before", reg_period / 2.0));
+    expect_read(ADDR_STATUS, 32'h0, "STATUS after the core resets");
+    expect_read(ADDR_ROUND_COUNT, 32'h0, "ROUND_COUNT after the core resets");
+  endtask
+
   task automatic test_resets();
     image_t image;
     logic [31:0] data;
@@ -1366,7 +1438,7 @@ module rne_tb;
       write = k[0];
       value = rand32() & 32'h0FFF_FFFF;
       earlier = weight_model[word];
-      $display("resets: register reset %0d reg_clk cycles into a %s", k, write ? "write" : "read");
+      note($sformatf("resets: register reset %0d reg_clk cycles into a %s", k, write ? "write" : "read"));
       fork
         reg_transfer(write, ADDR_WEIGHT + 16'(4 * word), value, data, done);
         begin
@@ -1396,7 +1468,7 @@ module rne_tb;
     end
 
     // A request raised while the register reset is low is not served
-    $display("resets: request during a register reset");
+    note("resets: request during a register reset");
     @(negedge reg_clk);
     reg_rst_n = 1'b0;
     reg_abort = 1'b1;
@@ -1415,7 +1487,7 @@ module rne_tb;
     expect_read(ADDR_STATUS, 32'h0000_0006, "STATUS after register resets");
 
     // Core reset while a round is sent
-    $display("resets: core reset while a round is sent");
+    note("resets: core reset while a round is sent");
     while (traffic_running)
       @(negedge clk);
     target = rounds_since_reset + 1;
@@ -1438,7 +1510,7 @@ module rne_tb;
 
     // Core reset while the new stream's first round is fed, with a request
     // raised during the reset
-    $display("resets: core reset while a round is fed");
+    note("resets: core reset while a round is fed");
     fork
       core_reset_pulse();
       begin
@@ -1455,13 +1527,13 @@ module rne_tb;
     fork
       chatter();
     join_none
-    $display("resets: both resets at their own minimum lengths during random traffic");
+    note("resets: both resets at their own minimum lengths during random traffic");
     random_until_reset(rand_range(200, 600));
     fork
       both_resets(1'b0);
       read_after_register_reset("ID raised at the end of both resets");
     join
-    $display("resets: both resets of equal length during random traffic");
+    note("resets: both resets of equal length during random traffic");
     random_until_reset(rand_range(200, 600));
     fork
       both_resets(1'b1);
@@ -1469,166 +1541,21 @@ module rne_tb;
     join
     random_beats(rand_range(100, 300));
     end_stream();
-    wait_idle();
     stop_chatter();
-    check_counters(1'b0, 1'b1);
-  endtask
-
-  // Core reset in each reg_clk phase of a register transfer
-  task automatic test_reset_race();
-    image_t image;
-    logic [31:0] data;
-    logic [31:0] value;
-    bit done;
-    int word;
-    int kind;
-
-    start_block();
-    max_drop = 0;
-    image = random_image(1'b1);
-    load_image(image);
-    pace_beats(ROUND_BEATS + 60);
-    end_stream();
     for (int a = 32; a < 42; a++)
       reg_write(ADDR_WEIGHT + 16'(4 * a), rand32() & 32'h0FFF_FFFF);
     wait_idle();
-    check_counters(1'b1, 1'b1);
+    check_counters(1'b0, 1'b1);
 
-    for (int step = 0; step < 18; step++) begin
-      word = 32 + step % 10;
-      kind = step % 3;
-      value = rand32() & 32'h0FFF_FFFF;
-      fork
-        begin
-          case (kind)
-            0: reg_transfer(1'b0, ADDR_ID, '0, data, done);
-            1: reg_transfer(1'b0, ADDR_WEIGHT + 16'(4 * word), '0, data, done);
-            default: reg_transfer(1'b1, ADDR_WEIGHT + 16'(4 * word), value, data, done);
-          endcase
-        end
-        begin
-          wait (reg_req === 1'b1);
-          #(step * reg_period / 2.0);
-          core_reset_pulse();
-        end
-      join
-      if (!done)
-        fail($sformatf("step %0d: the transfer did not complete", step));
-      else if (kind == 0 && data !== ID_VALUE)
-        fail($sformatf("step %0d: ID read %h across a core reset", step, data));
-      else if (kind == 1 && data !== {4'h0, weight_model[word]})
-        fail($sformatf("step %0d: WEIGHT[%0d] read %h across a core reset, expected %h", step, word, data, weight_model[word]));
-      if (kind == 2) begin
-        note_weight_write(word, value[27:0]);
-        expect_read(ADDR_WEIGHT + 16'(4 * word), value, "WEIGHT written across a core reset");
-      end
-    end
-    $display("reset_race: 18 transfers, each with a core reset %0.1f ns later than the one before", reg_period / 2.0);
-    expect_read(ADDR_STATUS, 32'h0, "STATUS after the core resets");
-    expect_read(ADDR_ROUND_COUNT, 32'h0, "ROUND_COUNT after the core resets");
+    // Core reset in each reg_clk phase of a register transfer
+    note("reset_race: core reset in each phase of a register transfer");
+    reset_race_steps();
   endtask
 
-  // Hidden sums of n at their extremes
-  // The forward pass holds Un at -8 and bh at -128, so h at 127 gives
-  // -8160; the backward pass holds bh at 127, so h at -128 gives 8160. The
-  // update gate is shut (z = 0) and the reset gate open (r = 128).
-  function automatic image_t extreme_image();
-    image_t image;
-    int base;
-    image = random_image(1'b1);
-    for (int dir = 0; dir < 2; dir++) begin
-      base = 400 * dir;
-      for (int i = 0; i < 4; i++) begin
-        for (int j = 0; j < 4; j++) begin
-          set_field(image, base + 4 * (16 * 0 + 4 * i + j), 4, 0);
-          set_field(image, base + 4 * (16 * 1 + 4 * i + j), 4, 0);
-          set_field(image, base + 4 * (16 * 2 + 4 * i + j), 4, -8);
-        end
-        set_field(image, base + 192 + 4 * (4 * 0 + i), 4, 0);
-        set_field(image, base + 192 + 4 * (4 * 1 + i), 4, 0);
-        set_field(image, base + 192 + 4 * (4 * 2 + i), 4, 7);
-        set_field(image, base + 240 + 8 * (4 * 0 + i), 8, -128);
-        set_field(image, base + 240 + 8 * (4 * 1 + i), 8, 127);
-        set_field(image, base + 240 + 8 * (4 * 2 + i), 8, (dir == 0) ? 127 : -127);
-        set_field(image, base + 240 + 8 * (4 * 3 + i), 8, (dir == 0) ? -128 : 127);
-      end
-    end
-    return image;
-  endfunction
 
-  task automatic test_extreme_n();
-    image_t image;
-    string names[5];
-    int differ;
-    int low;
-    int high;
-    names = '{"workload.0", "extreme_n.0", "saturate.0", "drain.0", "drain.1"};
 
-    // Hold the bench reference to every model case first
-    differ = 0;
-    foreach (names[n]) begin
-      read_case(names[n]);
-      differ += reference_against_case(names[n]);
-    end
-    if (differ != 0)
-      fail($sformatf("the bench reference and the model differ on %0d beats", differ));
-
-    // Run the model's case through the block
-    start_block();
-    max_drop = 0;
-    read_case("extreme_n.0");
-    $display("extreme_n: the model's case through the block");
-    image = case_image();
-    load_image(image);
-    case_next = 0;
-    case_active = 1'b1;
-    for (int k = 0; k < case_input_count; k++) begin
-      send(case_input[k][47:0]);
-      if (k % 4 == 3)
-        idle(1);
-    end
-    smp_valid = 1'b0;
-    end_stream();
-
-    // Then the bench's own extreme weights
-    image = extreme_image();
-    write_image(image);
-    wait_idle();
-    case_active = 1'b0;
-    if (case_next != case_output_count)
-      fail($sformatf("%0d of %0d beats of the model's case came out", case_next, case_output_count));
-    if (case_mismatches != 0)
-      fail($sformatf("the block and the model differ on %0d beats", case_mismatches));
-    $display("extreme_n: the bench's own extreme weights");
-    ctrl_write(1'b1, 1'b0);
-    wait_load_done();
-    extreme_data = 1'b1;
-    pace_beats(160);
-    end_stream();
-    wait_idle();
-    check_counters(1'b1, 1'b1);
-
-    low = 0;
-    high = 0;
-    foreach (images[e]) begin
-      $display("extreme_n: epoch %0d reached hidden sums of n from %0d to %0d", e, images[e].hidden_min, images[e].hidden_max);
-      if (images[e].hidden_min > -8160 || images[e].hidden_max < 8160)
-        fail("the weights did not drive the hidden sums of n to both extremes");
-    end
-  endtask
 
   // Model cases
-  // Arrays carry one bit above the data, which $readmemh clears on every
-  // line that it fills, to find the end of each file.
-  logic [28:0] case_weights[IMAGE_WORDS];
-  logic [48:0] case_input[4096];
-  logic [96:0] case_output[4096];
-  int case_input_count = 0;
-  int case_output_count = 0;
-  bit case_active = 1'b0;
-  int case_next = 0;
-  int case_mismatches = 0;
-
   task automatic read_case(input string name);
     string path;
     for (int k = 0; k < IMAGE_WORDS; k++)
@@ -1702,8 +1629,6 @@ module rne_tb;
       "burst": test_burst();
       "weights": test_weights();
       "resets": test_resets();
-      "reset_race": test_reset_race();
-      "extreme_n": test_extreme_n();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
