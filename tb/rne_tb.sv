@@ -396,6 +396,41 @@ module rne_tb;
     $display("  note: the first window matches no queued beat");
   endfunction
 
+  // A stream can lose every beat when it follows a drain too closely; that
+  // is taken only when no drop count explains the round by the stream
+  // itself and the next stream's first beats do.
+  function automatic bit whole_stream_dropped(int received);
+    logic [47:0] beats[258];
+    logic [383:0] expected;
+    int available;
+    int next;
+    available = beats_before_marker();
+    if (available == 0 || available > max_drop || available == pend_marker.size())
+      return 1'b0;
+    beats[0] = '0;
+    for (int e = images.size() - 1; e >= 0 && e >= last_epoch; e--)
+      for (int d = 0; d < available; d++) begin
+        beats[0] = (d == 0) ? stream_prev : '0;
+        for (int k = 0; k < 5; k++)
+          beats[k + 1] = (d + k < available) ? pend_data[d + k] : '0;
+        expected = window_of(images[e], beats, 0);
+        if (window_matches(expected, 0, received))
+          return 1'b0;
+      end
+    next = available + 1;
+    if (next + 5 > pend_data.size())
+      return 1'b0;
+    beats[0] = '0;
+    for (int k = 0; k < 5; k++)
+      beats[k + 1] = pend_marker[next + k] ? '0 : pend_data[next + k];
+    for (int e = images.size() - 1; e >= 0 && e >= last_epoch; e--) begin
+      expected = window_of(images[e], beats, 0);
+      if (window_matches(expected, 0, received))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void resolve_round(int received);
     logic [47:0] beats[258];
     logic [383:0] expected;
@@ -414,9 +449,17 @@ module rne_tb;
     bit may_end;
     int mismatches;
 
-    // Skip drains that found an empty stream
+    // Skip drains that found an empty stream, and streams whose every beat
+    // was dropped (their drains found an empty stream too)
     while (pend_marker.size() > 0 && pend_marker[0] && stream_round == 0) begin
       pop_items(1);
+      resolved_streams++;
+    end
+    while (stream_round == 0 && whole_stream_dropped(received)) begin
+      available = beats_before_marker();
+      $display("  a stream of %0d beats was dropped whole", available);
+      drops_since_reset += available;
+      pop_items(available + 1);
       resolved_streams++;
     end
 
@@ -899,8 +942,17 @@ module rne_tb;
     if (status[STATUS_ACTIVE])
       fail("STATUS.ACTIVE did not fall");
     idle(16);
-    if (pending_beats() != 0)
+
+    // Beats of a stream that never came out can only have been dropped,
+    // which DROP_COUNT must then show
+    if (pending_beats() != 0 && max_drop > 0 && stream_round == 0) begin
+      note($sformatf("%0d beats never came out and count as dropped", pending_beats()));
+      drops_since_reset += pending_beats();
+      pop_items(pend_data.size());
+      resolved_streams = sent_streams;
+    end else if (pending_beats() != 0) begin
       fail($sformatf("%0d accepted beats never came out", pending_beats()));
+    end
   endtask
 
   // Counters against the bench
