@@ -69,11 +69,18 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=burst +seed=2",
+      "+test=weights +seed=3 +reg_period_ns=4.03 +reg_phase_ns=0.731",
+      "+test=resets +seed=4 +reg_period_ns=3.97 +reg_phase_ns=2.113"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/stream.py",

@@ -636,7 +636,7 @@ module rne_tb;
   always @(posedge reg_clk) begin
     if (!rst_n) begin
       reg_edges_in_core_reset++;
-      if (reg_edges_in_core_reset >= 2)
+      if (reg_edges_in_core_reset >= 3)
         ack_blocked = 1'b1;
     end else if (core_edges >= 2) begin
       ack_blocked = 1'b0;
@@ -1726,9 +1726,18 @@ module rne_tb;
 
     $display("bench: test %s, seed %0d, clk %0.3f ns, reg_clk %0.3f ns, reg_clk phase %0.3f ns",
              test_name, seed, clk_period, reg_period, reg_phase);
+    // Hold the design's assertions off until the first core reset has
+    // reached every tile, because a random start state breaks their
+    // invariants before then.
+    $assertoff;
     fork
       run_clk();
       run_reg_clk();
+      begin
+        @(posedge rst_n);
+        repeat (48) @(posedge clk);
+        $asserton;
+      end
       begin
         #(watchdog_us * 1000.0);
         fail($sformatf("watchdog: the run did not end within %0d us", watchdog_us));
