@@ -103,7 +103,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_FLOW) $(TILE_VIEW
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb flow/rne_top/pdn.tcl
 	$(call layout_stage,rne_top,pdn,$(TOP_NETLIST),$(TOP_FLOW_SDC),pdn)
 
-$(TOP_DIR)/placed.odb: $(TOP_DIR)/pdn.odb flow/rne_top/place.tcl scripts/scan/stitch_chains.tcl scripts/scan/swap_flops.tcl
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/pdn.odb flow/rne_top/place.tcl scripts/scan/stitch_chains.tcl scripts/scan/swap_flops.tcl scripts/clock/array_tree.tcl
 	$(call layout_stage,rne_top,place,$(TOP_NETLIST),$(TOP_FLOW_SDC),placed)
 
 $(TOP_DIR)/%.def $(TOP_DIR)/%.sdc: $(TOP_DIR)/%.odb ;
@@ -118,5 +118,65 @@ top-check: $(TOP_DIR)/floorplan.def $(TOP_DIR)/placed.def scripts/checks/floorpl
 
 top-image: $(TOP_DIR)/placed.def flow/lib/picture.tcl
 	$(call layout_image,$(TOP_DIR)/placed.def,doc/images/rne_top_placed.png,$(TOP_LEFS),1000)
+
+# Top clock trees, routing, fill and GDS
+.PHONY: top-cts top-route top-final top-gds top-bumps top-clock top-ir top-routed-image
+top-cts: $(TOP_DIR)/cts.odb
+top-route: $(TOP_DIR)/routed.odb
+top-final: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb flow/rne_top/cts.tcl scripts/clock/array_tree.tcl scripts/clock/lockups.tcl
+	$(call layout_stage,rne_top,cts,$(TOP_NETLIST),$(TOP_FLOW_SDC),cts)
+
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/cts.odb flow/rne_top/route.tcl
+	$(call layout_stage,rne_top,route,$(TOP_NETLIST),$(TOP_FLOW_SDC),routed)
+
+$(TOP_DIR)/routed.spef: $(TOP_DIR)/routed.odb ;
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/routed.odb flow/rne_top/final.tcl
+	$(call layout_stage,rne_top,final,$(TOP_NETLIST),$(TOP_FLOW_SDC),final)
+
+# Stream the final DEF with the kit's cell layouts and the tile's GDS; the
+# SRAMs have no layout in the kit and stay empty cells
+TOP_KIT_DIR := $(FLOW_HOME)/platforms/asap7
+TOP_GDS_LEFS := $(TOP_KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(TOP_KIT_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(TOP_LEFS)
+TOP_CELL_GDS := $(foreach tag,L R SL,$(TOP_KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(TILE_DIR)/final.gds
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/rne_top/gds.py $(TILE_DIR)/final.gds
+	@echo "gds: $@, log in $@.log"
+	@$(TIME) -f 'gds: $@ took %e s, %M kB' klayout -zz -rd def_file=$(TOP_DIR)/final.def -rd out_file=$@ \
+	  -rd layer_tech=$(TOP_KIT_DIR)/KLayout/asap7.lyt -rd pin_datatype=251 -rd allow_empty='fakeram.*' \
+	  -rd lef_files="$(TOP_GDS_LEFS)" -rd cell_gds="$(TOP_CELL_GDS)" \
+	  -r flow/rne_top/gds.py > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@grep '^gds:' $@.log
+
+# Bump feed points for the IR check, generated from the final DEF. The
+# sign-off reads the committed copy, and compares it with the built one.
+$(TOP_DIR)/bumps.toml: $(TOP_DIR)/final.def scripts/power/bump_sources.py
+	$(PYTHON) scripts/power/bump_sources.py --def $(TOP_DIR)/final.def --toml $@ --vsrc $(TOP_DIR)/bumps
+
+top-bumps: $(TOP_DIR)/bumps.toml
+	@cmp -s $< signoff/rne_top.bumps.toml || { cp $< signoff/rne_top.bumps.toml; echo "bumps: signoff/rne_top.bumps.toml renewed"; }
+
+# Array clock leaves and skew at each corner, on the routed wires
+top-clock: $(foreach corner,slow typical fast,$(TOP_DIR)/reports/clock_$(corner).rpt)
+
+$(TOP_DIR)/reports/clock_%.rpt: $(TOP_DIR)/final.odb $(TOP_DIR)/routed.spef flow/rne_top/clock_report.tcl
+	LAYOUT_VIEW_CORNER=$* LAYOUT_SDC=$(TOP_FLOW_SDC) LAYOUT_DIR=$(TOP_DIR) \
+	  $(LAYOUT_RUN) flow/rne_top/clock_report.tcl > $(TOP_DIR)/logs/clock_$*.log 2>&1 \
+	  || { tail -n 30 $(TOP_DIR)/logs/clock_$*.log; exit 1; }
+	@grep '^clock:' $(TOP_DIR)/logs/clock_$*.log
+
+# The flow's own IR drop over the bump pads, with the tile's power estimated
+top-ir: $(TOP_DIR)/reports/ir.rpt
+
+$(TOP_DIR)/reports/ir.rpt: $(TOP_DIR)/final.odb $(TOP_DIR)/routed.spef $(TOP_DIR)/bumps.toml flow/rne_top/ir.tcl
+	LAYOUT_SDC=$(TOP_FLOW_SDC) LAYOUT_DIR=$(TOP_DIR) $(LAYOUT_RUN) flow/rne_top/ir.tcl > $(TOP_DIR)/logs/ir.log 2>&1 \
+	  || { tail -n 30 $(TOP_DIR)/logs/ir.log; exit 1; }
+	@grep 'Net  \|Worstcase IR\|Percentage' $@
+
+top-routed-image: $(TOP_DIR)/final.def flow/lib/picture.tcl
+	$(call layout_image,$(TOP_DIR)/final.def,doc/images/rne_top_routed.png,$(TOP_LEFS),1000)
 
 CI_TARGETS += tile-check top-check

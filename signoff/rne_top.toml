@@ -1,6 +1,6 @@
 # RNE top sign-off
 
-include = "signoff/rne_top.limits.toml"
+include = ["signoff/rne_top.limits.toml", "signoff/rne_top.bumps.toml"]
 design = "designs/rne_top.json"
 
 [files]
@@ -81,3 +81,14 @@ reason = "access fields, held from the request until the acknowledge returns, re
 scheme = "qualified"
 from = ["u_registers.core_read_data*"]
 reason = "read data, held from the acknowledge until the request falls, taken in reg_clk after u_bridge.u_ack_sync"
+
+# Lockup latches on the top's scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a top scan chain steps between the chain ends' clock branch and the strip's tree; they pass scan data on the falling edge of the launching branch and are open only in shift"
+
+# Bump feed points, generated from the final DEF by scripts/power/bump_sources.py
+[[rebuilt]]
+committed = "signoff/rne_top.bumps.toml"
+built = "build/rne_top/bumps.toml"

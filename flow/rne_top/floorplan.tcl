@@ -148,13 +148,32 @@ foreach tile $tiles {
 }
 
 # Stack the SRAMs along the west edge with their pins turned east, spread
-# evenly over the die height
+# evenly over the die height. Each goes up from its row onto the step that
+# puts its M4 pins on the top's M4 tracks, since the router reaches no pin
+# between tracks.
+proc pin_track_offset {master layer_name} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq $layer_name} {
+          return [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        }
+      }
+    }
+  }
+  error "floorplan: [$master getName] has no signal pin on $layer_name"
+}
 set gap [expr {($die_height - $memory_height) / ([llength $memories] + 1)}]
 set y $gap
 foreach inst $memories {
   set height [expr {[[$inst getMaster] getHeight] / $units}]
-  set y_snapped [expr {round($y / $row_height) * $row_height}]
-  place_macro -macro_name [$inst getName] -location [list $settings(core_margin_x) $y_snapped] \
+  set origin [expr {round(round($y / $row_height) * $row_height * $units)}]
+  set pin_y [pin_track_offset [$inst getMaster] M4]
+  set origin [expr {$origin + ((($track_origin - $pin_y - $origin) % $track_pitch) + $track_pitch) % $track_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $settings(core_margin_x) [expr {$origin / $units}]] \
     -orientation $settings(memory_orientation) -exact
   $inst setPlacementStatus FIRM
   set y [expr {$y + $height + $gap}]

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $::repo_dir scripts scan stitch_chains.tcl]
+source [file join $::repo_dir scripts clock array_tree.tcl]
 load_stage pdn
 
 # Keep the hops between tiles as plain wires, so that they run straight
@@ -27,56 +28,22 @@ foreach net [$block getNets] {
 set_dont_touch [get_nets $hops]
 puts "place: [llength $hops] hop nets between tiles kept as plain wires"
 
-# Run scan enable along the channel between the rows: one buffer at each
-# column drives that column's two tiles and the next column's buffer
+# Run scan enable along the channel between the rows as a tree of the same
+# shape as the array clock's, on the rows below the middle, with a leaf at
+# each column for its two tiles
 set units [$block getDbUnitsPerMicron]
-set channel [$block findRegion array_channel]
-set channel_box [lindex [$channel getBoundaries] 0]
-set channel_group [$block findGroup array_channel]
-set buffer_master [[ord::get_db] findMaster $settings(scan_enable_buffer)]
-set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
-set middle_y [expr {([$channel_box yMin] + [$channel_box yMax]) / 2}]
-set middle_x [expr {([$channel_box xMin] + [$channel_box xMax]) / 2}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] <= $middle_y && $middle_y < [$box yMax] && [$box xMin] <= $middle_x && $middle_x < [$box xMax]} {
-    set channel_row $row
-  }
-}
-set row_y [lindex [$channel_row getOrigin] 1]
-set row_orient [$channel_row getOrient]
-set columns [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $settings(tile_master)} {
-    dict lappend columns [lindex [$inst getLocation] 0] $inst
-  }
-}
 set enable_net [[$block findBTerm scan_en] getNet]
-set feed $enable_net
-set index 0
-foreach x [lsort -integer [dict keys $columns]] {
-  set buffer [odb::dbInst_create $block $buffer_master scan_en_column_$index]
-  set tile_width [[[lindex [dict get $columns $x] 0] getMaster] getWidth]
-  set site_x [expr {(($x + $tile_width / 2) / [$site getWidth]) * [$site getWidth]}]
-  $buffer setLocation $site_x $row_y
-  $buffer setOrient $row_orient
-  $buffer setPlacementStatus FIRM
-  $channel_group addInst $buffer
-  [$buffer findITerm A] connect $feed
-  set column_net [odb::dbNet_create $block scan_en_column_$index]
-  [$buffer findITerm Y] connect $column_net
-  foreach tile [dict get $columns $x] {
-    set pin [$tile findITerm scan_en]
-    $pin disconnect
-    $pin connect $column_net
-  }
-  set feed $column_net
-  incr index
+lassign $settings(scan_enable_rows) row_offset row_step
+set tree [build_channel_tree scan_en_array $enable_net [tile_columns $settings(tile_master) scan_en] {} \
+  [expr {[strip_east_edge] - round($settings(array_trunk_margin) * $units)}] $row_offset $row_step \
+  $settings(scan_enable_buffer) $settings(scan_enable_node_buffer) $settings(scan_enable_trunk_buffer) \
+  $settings(scan_enable_trunk_step) {}]
+foreach inst [dict get $tree cells] {
+  $inst setPlacementStatus FIRM
 }
 global_connect
-set_dont_touch [get_cells scan_en_column_*]
-set_dont_touch [get_nets scan_en_column_*]
-puts "place: scan enable buffered at $index columns in the channel"
+set_dont_touch [get_cells scan_en_array_*]
+set_dont_touch [get_nets scan_en_array_*]
 
 # Place once for the scan order
 global_placement -density $settings(place_density)
@@ -106,7 +73,8 @@ if {[dict size $by_clock] > 0} {
 # Place again with timing and routes in view
 global_placement -timing_driven -routability_driven -density $settings(place_density)
 
-# Repair slew, load and fanout
+# Put a buffer on every port that switches, then repair slew, load and fanout
+buffer_ports
 estimate_parasitics -placement
 repair_design
 

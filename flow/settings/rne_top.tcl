@@ -61,24 +61,36 @@ set settings(m7_spacing) 0.096
 set settings(m7_pitch) 10.800
 set settings(m7_offset) 2.000
 set settings(m8_width) 1.600
-set settings(m8_spacing) 1.000
+set settings(m8_spacing) 8.400
 set settings(m8_pitch) 20.000
 set settings(m8_offset) 5.000
 set settings(m9_width) 1.600
-set settings(m9_spacing) 1.000
+set settings(m9_spacing) 8.400
 set settings(m9_pitch) 20.000
 set settings(m9_offset) 5.000
 set settings(memory_m5_pitch) 2.160
 set settings(memory_m5_offset) 1.000
-set settings(m6_m7_cut_pitch) 0.078
+set settings(m6_m7_cut_pitch) {0.34 0.08}
 set settings(m8_m9_cut_pitch) 0.114
 set settings(supply_pin_layer) M9
+
+# IR drop estimate of the flow: M8 and M9 resistance from the extraction
+# rules, the tile's power as its routed netlist draws at an activity of 0.1
+# at the typical corner (the sign-off takes the tile's own workload run)
+set settings(m8_resistance) 8.4e-3
+set settings(m9_resistance) 8.9e-3
+set settings(tile_power_mw) 27.0
+set settings(ir_activity) 0.1
 
 # Scan: the reset synchronizers stay off the chains, no chain ends on a first stage
 set settings(scan_exclude) {u_core_reset.* u_port_reset.*}
 set settings(scan_end_exclude) {*meta_q*}
 set settings(free_test_ports) {scan_en}
 set settings(scan_enable_buffer) BUFx4_ASAP7_75t_R
+set settings(scan_enable_node_buffer) BUFx8_ASAP7_75t_R
+set settings(scan_enable_trunk_buffer) BUFx12f_ASAP7_75t_R
+set settings(scan_enable_trunk_step) 150.0
+set settings(scan_enable_rows) {-1 -1}
 set settings(top_chains) {
   {clk 16 4}
   {reg_clk 20 1}
@@ -89,9 +101,36 @@ set settings(place_density) 0.65
 
 # Clock tree
 set settings(clock_wire_layer) M5
+set settings(cts_buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set settings(cts_root_buffer) BUFx12_ASAP7_75t_R
+set settings(cts_max_skew) 20
+set settings(chain_end_pattern) {g_row*.u_chain_end.*}
+set settings(array_leaf_buffer) BUFx12f_ASAP7_75t_R
+set settings(array_node_buffer) BUFx16f_ASAP7_75t_R
+set settings(array_trunk_buffer) BUFx24_ASAP7_75t_R
+set settings(array_trunk_step) 300.0
+set settings(array_trunk_margin) 2.0
+set settings(array_clock_rows) {1 1}
+set settings(array_clock_rule) {-spacing {M6:M7 *2}}
+set settings(clock_delay_buffer) BUFx4_ASAP7_75t_R
+set settings(clock_late_derate) 1.05
+set settings(lockup_latch) DLLx1_ASAP7_75t_R
+set settings(hold_margin) 5
+set settings(array_leaf_skew) 40.0
+set settings(array_skew) 100.0
+
+# Hold repair may use the library's delay cells, which the platform bars with
+# the other fractional cells. The ports' hold is set by the derates on the
+# whole clock latency, and these cells pad it at half the area of buffers.
+set settings(hold_cells) {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 
 # Routing
 set settings(signal_layers) M2-M7
-set settings(clock_layers) M4-M7
+# Clock trunks on the two top routing layers, because the array tree's
+# wires span the die and their resistance sets its latency
+set settings(clock_layers) M6-M7
 set settings(max_routing_layer) M7
 set settings(layer_adjustment) 0.25
+
+# Fill
+set settings(fillers) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
