@@ -104,7 +104,7 @@ foreach iterm $memory_pins {
   $buffer setLocation [expr {[$memory_box xMax] + round($settings(memory_halo) * $units)}] $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set net [odb::dbNet_create $block [$buffer getName]]
+  set net [odb::dbNet_create $block [$buffer getName]_net]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   lappend memory_clock_cells $buffer
@@ -127,9 +127,9 @@ set chain_end_leaf [dict get $tree extra]
 global_connect
 
 # Build the chain ends' own tree below their leaf
-clock_tree_synthesis -clk_nets [list [$chain_end_leaf getName]] -root_buf $settings(cts_root_buffer) \
-  -buf_list $settings(cts_buffers) -max_skew $settings(cts_max_skew)
 set chain_end_net [[$chain_end_leaf findITerm Y] getNet]
+clock_tree_synthesis -clk_nets [list [$chain_end_net getName]] -root_buf $settings(cts_root_buffer) \
+  -buf_list $settings(cts_buffers) -max_skew $settings(cts_max_skew)
 
 # Move the root of the strip's tree from the port to the chain-end leaf.
 # The strip's paths to and from the chain ends then share the clock up to

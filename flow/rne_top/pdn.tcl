@@ -26,8 +26,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $settings(m6_m7_cut_pitch)
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $settings(m8_m9_cut_pitch)
 
-# Join the tiles' M6 pins from the M7 straps
-define_pdn_grid -name tiles -macro -cells $settings(tile_master) -voltage_domains CORE
+# Join the tiles' M6 pins from the M7 straps, with the core's lower straps
+# kept a halo away from the tiles' edges
+define_pdn_grid -name tiles -macro -cells $settings(tile_master) -voltage_domains CORE \
+  -halo [list $settings(tile_halo) $settings(tile_halo) $settings(tile_halo) $settings(tile_halo)]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $settings(m6_m7_cut_pitch)
 
 # Cross the SRAMs' M4 pins with M5 straps, joined to the M6 straps above

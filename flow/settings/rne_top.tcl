@@ -46,7 +46,10 @@ set settings(pin_groups) {
 set settings(tap_distance) 25
 set settings(tap_cell) TAPCELL_ASAP7_75t_R
 
-# Power grid
+# Power grid. M6 to M9 run at half the pitch that the cells alone would
+# need, because each SRAM draws several mW through a footprint of a few
+# hundred um2 and the strip's share of the drop is set by the path from
+# the M9 straps down to the SRAMs' M4 pins.
 set settings(rail_width) 0.018
 set settings(m5_width) 0.120
 set settings(m5_spacing) 0.072
@@ -54,20 +57,21 @@ set settings(m5_pitch) 5.400
 set settings(m5_offset) 0.300
 set settings(m6_width) 0.288
 set settings(m6_spacing) 0.096
-set settings(m6_pitch) 5.400
+set settings(m6_pitch) 2.700
 set settings(m6_offset) 0.513
 set settings(m7_width) 0.544
 set settings(m7_spacing) 0.096
-set settings(m7_pitch) 10.800
+set settings(m7_pitch) 5.400
 set settings(m7_offset) 2.000
 set settings(m8_width) 1.600
-set settings(m8_spacing) 8.400
-set settings(m8_pitch) 20.000
+set settings(m8_spacing) 3.400
+set settings(m8_pitch) 10.000
 set settings(m8_offset) 5.000
 set settings(m9_width) 1.600
-set settings(m9_spacing) 8.400
-set settings(m9_pitch) 20.000
+set settings(m9_spacing) 3.400
+set settings(m9_pitch) 10.000
 set settings(m9_offset) 5.000
+set settings(tile_halo) 0.500
 set settings(memory_m5_pitch) 2.160
 set settings(memory_m5_offset) 1.000
 set settings(m6_m7_cut_pitch) {0.34 0.08}

@@ -91,9 +91,9 @@ proc place_tree_buffer {name master_name x y} {
   return $inst
 }
 
-# Drive a new net of the buffer's name from its output
+# Drive a new net, named after the buffer, from its output
 proc buffer_output_net {inst} {
-  set net [odb::dbNet_create [ord::get_db_block] [$inst getName]]
+  set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_net]
   [$inst findITerm Y] connect $net
   return $net
 }
@@ -340,7 +340,7 @@ proc balance_clock_branch {name leaf_net sinks target master} {
 
 proc insert_delay {name head master location} {
   set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins [$head getName]/[expr {[$head findITerm A] ne "NULL" ? "A" : "CLK"}]] \
-    -location $location -buffer_name ${name}_delay -net_name ${name}_delay]
+    -location $location -buffer_name ${name}_delay -net_name ${name}_delay_net]
   if {[catch {get_full_name $buffer} buffer_name]} {
     set buffer_name [$buffer getName]
   }

@@ -76,7 +76,7 @@ proc insert_lockups {in_port branch_of latch_master} {
     $latch setPlacementStatus PLACED
     [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
     [$latch findITerm D] connect $net
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     [$latch findITerm Q] connect $output
     $scan_input disconnect
     $scan_input connect $output

@@ -53,16 +53,34 @@ def read_def(path):
     return die, min(tile_x), straps
 
 
-def strap_centers(straps, low, high):
-    return sorted((a + b) / 2 for a, b, _, _ in straps if low <= (a + b) / 2 <= high)
-
-
 def pad_rows(y_low, y_high, pad, pitch):
     """Centres of alternate VDD and VSS pad rows, half a pitch apart, centred on the span."""
     step = pitch / 2
     count = int(math.floor((y_high - y_low - pad) / step)) + 1
     first = y_low + (y_high - y_low - (count - 1) * step) / 2
     return [first + i * step for i in range(count)]
+
+
+def covered(x, size, straps):
+    """Straps that lie wholly across the width of a pad centred at x."""
+    return [strap for strap in straps if strap[0] >= x - size / 2 and strap[1] <= x + size / 2]
+
+
+def best_column(straps, start, pitch, size):
+    """First VDD column at or east of start, on a 10 nm step within one
+    pitch, where the VDD pad and the VSS pad half a pitch east cover the
+    most straps of their own rail, the fewer of the two counting first."""
+    best = None
+    for step in range(int(round(pitch * 100))):
+        x = start + step / 100.0
+        vdd = len(covered(x, size, straps["VDD"]))
+        vss = len(covered(x + pitch / 2, size, straps["VSS"]))
+        score = (min(vdd, vss), vdd + vss, -step)
+        if best is None or score > best[0]:
+            best = (score, x)
+    if best[0][0] == 0:
+        sys.exit(f"bumps: no column near x {start:.3f} um gives both rails a strap under their pads")
+    return best[1]
 
 
 def points_under(pad_x, pad_y, size, straps):
@@ -93,36 +111,28 @@ def main():
     x0, y0, x1, y1 = die
     pads = {"VDD": [], "VSS": []}
 
-    # Strip, west of the array: small pads centred on their own rail's straps
-    rows = pad_rows(y0, y1, STRIP_PAD, STRIP_PITCH)
+    # Strip, west of the array, then the array: a column of VDD pads every
+    # pitch and a column of VSS pads half a pitch east of it, placed where
+    # each pad covers the most straps of its own rail
     strip_east = x0
-    for net in ("VDD", "VSS"):
-        for x in strap_centers(straps[net], x0 + STRIP_PAD / 2, array_x - STRIP_PAD / 2):
-            for index, y in enumerate(rows):
-                if (index % 2 == 0) == (net == "VDD"):
-                    pads[net].append(("strip", x, y, STRIP_PAD))
-                    strip_east = max(strip_east, x + STRIP_PAD / 2)
-
-    # Array: large pads, each VDD pad halfway between a VDD strap and the
-    # point a pitch before the VSS strap that its VSS neighbour covers, so
-    # that both pads cover a strap of their own rail
-    vdd = strap_centers(straps["VDD"], array_x, x1)
-    vss = strap_centers(straps["VSS"], array_x, x1)
-    anchor = vdd[0]
-    partner = min(vss, key=lambda x: abs(x - (anchor + ARRAY_PITCH / 2)))
-    shift = (partner - ARRAY_PITCH / 2 - anchor) / 2
-    column = anchor + shift
-    while column - ARRAY_PITCH > strip_east + PAD_GAP + ARRAY_PAD / 2:
-        column -= ARRAY_PITCH
-    rows = pad_rows(y0, y1, ARRAY_PAD, ARRAY_PITCH)
-    while column - ARRAY_PAD / 2 < x1:
-        for net, x in (("VDD", column), ("VSS", column + ARRAY_PITCH / 2)):
-            if x - ARRAY_PAD / 2 < strip_east + PAD_GAP or x + ARRAY_PAD / 2 > x1:
-                continue
-            for index, y in enumerate(rows):
-                if (index % 2 == 0) == (net == "VDD"):
-                    pads[net].append(("array", x, y, ARRAY_PAD))
-        column += ARRAY_PITCH
+    for region, size, pitch, low, high in (
+            ("strip", STRIP_PAD, STRIP_PITCH, x0, array_x),
+            ("array", ARRAY_PAD, ARRAY_PITCH, None, x1)):
+        if low is None:
+            low = strip_east + PAD_GAP
+        first = best_column(straps, low + size / 2, pitch, size)
+        rows = pad_rows(y0, y1, size, pitch)
+        column = first - pitch
+        while column - size / 2 <= high:
+            for net, x in (("VDD", column), ("VSS", column + pitch / 2)):
+                if x - size / 2 < low or x + size / 2 > high:
+                    continue
+                for index, y in enumerate(rows):
+                    if (index % 2 == 0) == (net == "VDD"):
+                        pads[net].append((region, x, y, size))
+                        if region == "strip":
+                            strip_east = max(strip_east, x + size / 2)
+            column += pitch
 
     # Feed points under each pad, on its rail's M9 straps
     sources = {}
