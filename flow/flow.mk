@@ -24,7 +24,7 @@ define layout_stage
 	@if [ -f build/$(1)/reports/$(5).rpt ]; then grep -v '^$$' build/$(1)/reports/$(5).rpt; fi
 endef
 
-.PHONY: tile-floorplan tile-pdn tile-place tile-cts tile-route tile-views tile-check tile-image
+.PHONY: tile-floorplan tile-pdn tile-place tile-cts tile-route tile-final tile-views tile-check tile-image tile-routed-image
 .PHONY: top-floorplan top-pdn top-place top-check top-image
 
 tile-floorplan: $(TILE_DIR)/floorplan.odb
@@ -32,6 +32,7 @@ tile-pdn: $(TILE_DIR)/pdn.odb
 tile-place: $(TILE_DIR)/placed.odb
 tile-cts: $(TILE_DIR)/cts.odb
 tile-route: $(TILE_DIR)/routed.odb
+tile-final: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds
 
 $(TILE_DIR)/floorplan.odb: $(TILE_NETLIST) $(TILE_FLOW_SDC) $(TILE_FLOW) flow/rne_tile/floorplan.tcl scripts/scan/swap_flops.tcl
 	$(call layout_stage,rne_tile,floorplan,$(TILE_NETLIST),$(TILE_FLOW_SDC),floorplan)
@@ -47,6 +48,22 @@ $(TILE_DIR)/cts.odb: $(TILE_DIR)/placed.odb flow/rne_tile/cts.tcl
 
 $(TILE_DIR)/routed.odb: $(TILE_DIR)/cts.odb flow/rne_tile/route.tcl
 	$(call layout_stage,rne_tile,route,$(TILE_NETLIST),$(TILE_FLOW_SDC),routed)
+
+$(TILE_DIR)/final.odb: $(TILE_DIR)/routed.odb flow/rne_tile/final.tcl
+	$(call layout_stage,rne_tile,final,$(TILE_NETLIST),$(TILE_FLOW_SDC),final)
+
+# Stream the final DEF with the kit's cell layouts
+TILE_KIT_DIR := $(FLOW_HOME)/platforms/asap7
+TILE_GDS_LEFS := $(TILE_KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(TILE_KIT_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+TILE_CELL_GDS := $(foreach tag,L R SL,$(TILE_KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.def scripts/gds/merge.py
+	@echo "gds: $@, log in $@.log"
+	@$(TIME) -f 'gds: $@ took %e s, %M kB' klayout -zz -rd def_file=$(TILE_DIR)/final.def -rd out_file=$@ \
+	  -rd layer_tech=$(TILE_KIT_DIR)/KLayout/asap7.lyt -rd pin_datatype=251 \
+	  -rd lef_files="$(TILE_GDS_LEFS)" -rd cell_gds="$(TILE_CELL_GDS)" \
+	  -r scripts/gds/merge.py > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@grep '^gds:' $@.log
 
 # Each stage writes its DEF and constraints beside the database
 $(TILE_DIR)/%.def $(TILE_DIR)/%.sdc: $(TILE_DIR)/%.odb ;
@@ -86,6 +103,9 @@ endef
 
 tile-image: $(TILE_DIR)/placed.def flow/lib/picture.tcl
 	$(call layout_image,$(TILE_DIR)/placed.def,doc/images/rne_tile_placed.png,,400)
+
+tile-routed-image: $(TILE_DIR)/final.def flow/lib/picture.tcl
+	$(call layout_image,$(TILE_DIR)/final.def,doc/images/rne_tile_routed.png,,400)
 
 # Top, on the tile's views
 TOP_DIR := build/rne_top

@@ -16,7 +16,7 @@ set_propagated_clock [all_clocks]
 # Repair setup, then hold with a margin for the flat timing of the array
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $settings(hold_margin)
+repair_tile_hold
 detailed_placement
 check_placement
 

@@ -35,6 +35,23 @@ foreach segment $segments band $bands {
   stitch_segment $in_port $out_port $order
 }
 
+# Buffer each scan output, whose last flop also drives logic inside
+set buffer_master [[ord::get_db] findMaster $settings(scan_out_buffer)]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out_* [$bterm getName]]} {
+    continue
+  }
+  set flop_net [$bterm getNet]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  set port_net [odb::dbNet_create $block $name]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $flop_net
+  [$buffer findITerm Y] connect $port_net
+}
+global_connect
+
 # Place again with timing and routes in view
 global_placement -timing_driven -routability_driven -density $settings(place_density)
 

@@ -12,7 +12,7 @@ global_route -congestion_report_file [file join $::report_dir congestion.rpt]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $settings(hold_margin)
+repair_tile_hold
 detailed_placement
 global_route -end_incremental
 
@@ -20,11 +20,6 @@ global_route -end_incremental
 lassign [split $settings(signal_layers) -] bottom_layer top_layer
 detailed_route -output_drc [file join $::report_dir drc.rpt] \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-
-# Fill the rows
-filler_placement $settings(fillers)
-global_connect
-check_placement
 
 # Save before extraction, which drops the router's patches
 write_stage routed

@@ -3,7 +3,9 @@
 # Libraries
 set settings(top_module) rne_tile
 set settings(vt_flavors) {LVT RVT SLVT}
-set settings(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+# Keep the clock inverters off data nets, where repair took a CKINVDCx20 as
+# an inverter on a scan path
+set settings(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* CKINVDC*_ASAP7*}
 set settings(macro_lefs) {}
 set settings(macro_libs) {}
 
@@ -34,9 +36,11 @@ set settings(scan_pairs) {
 
 # Power grid
 set settings(rail_width) 0.018
+# M5 straps every 2.7 um keep the thin M1 and M2 rails short under clusters
+# of clock leaf buffers, which at 5.4 um dropped 0.62% against the 0.5% budget
 set settings(m5_width) 0.120
 set settings(m5_spacing) 0.072
-set settings(m5_pitch) 5.400
+set settings(m5_pitch) 2.700
 set settings(m5_offset) 0.300
 set settings(m6_width) 0.288
 set settings(m6_spacing) 0.096
@@ -47,6 +51,7 @@ set settings(supply_pin_layer) M6
 # Scan
 set settings(scan_exclude) {}
 set settings(free_test_ports) {scan_en}
+set settings(scan_out_buffer) BUFx2_ASAP7_75t_L
 set settings(scan_segments_per_direction) 8
 
 # Placement
@@ -55,9 +60,15 @@ set settings(place_density) 0.70
 # Clock tree
 set settings(clock_wire_layer) M5
 set settings(cts_max_skew) 30
-set settings(cts_buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set settings(cts_root_buffer) BUFx12_ASAP7_75t_R
+# LVT clock buffers give a shorter tree, so less of its latency is lost to
+# the derates on the port paths, which are timed against the mean arrival
+set settings(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set settings(cts_root_buffer) BUFx12_ASAP7_75t_L
 set settings(hold_margin) 5
+
+# Pad hold with LVT buffers alone. Their delay grows least from FF to SS, so
+# the padding that the input ports need at FF costs them the least setup at SS.
+set settings(hold_dont_use) {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
 
 # Routing
 set settings(signal_layers) M2-M6
