@@ -1,0 +1,3 @@
+`verilator_config
+// Keep the tile one module for all its instances
+no_inline -module "rne_tile"
