@@ -162,7 +162,7 @@ set lockups {}
 foreach entry $settings(top_chains) {
   lassign $entry clock first count
   for {set chain $first} {$chain < $first + $count} {incr chain} {
-    lappend lockups {*}[insert_lockups scan_in\[$chain\] clock_branch $settings(lockup_latch)]
+    lappend lockups {*}[insert_lockups scan_in\[$chain\] clock_branch $settings(lockup_latch) $settings(scan_end_exclude)]
   }
 }
 global_connect

@@ -56,8 +56,9 @@ proc scan_link {flop next} {
 # Put a lockup latch at every step of a chain between two branches, as
 # branch_of names them. The latch is open while the launching flop's clock
 # is low, so the data that the flop launches reaches the other branch half
-# a cycle later, whatever the skew between the branches.
-proc insert_lockups {in_port branch_of latch_master} {
+# a cycle later, whatever the skew between the branches. Launching flops
+# that match launch_exclude get no latch.
+proc insert_lockups {in_port branch_of latch_master {launch_exclude {}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $latch_master]
   set flops [chain_flops $in_port]
@@ -66,6 +67,14 @@ proc insert_lockups {in_port branch_of latch_master} {
     set flop [lindex $flops [expr {$index - 1}]]
     set next [lindex $flops $index]
     if {[{*}$branch_of $flop] eq [{*}$branch_of $next]} {
+      continue
+    }
+
+    # A synchronizer's first stage may feed nothing but its second stage, so
+    # its step keeps no latch and hold repair covers it
+    set launch_name [string map [list "\\" ""] [$flop getName]]
+    if {[lsearch -exact [lmap pattern $launch_exclude {string match $pattern $launch_name}] 1] >= 0} {
+      puts "lockup: $in_port steps between branches after [$flop getName], a synchronizer stage, without a latch"
       continue
     }
     lassign [scan_link $flop $next] net scan_input
