@@ -1,5 +1,6 @@
 # Top GDS from the final DEF
 
+import os
 import re
 
 import pya
@@ -10,7 +11,8 @@ technology = pya.Technology()
 technology.load(layer_tech)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = lef_files.split()
+# The reader takes LEF paths from the DEF's folder, so give them whole
+config.lef_files = [os.path.abspath(path) for path in lef_files.split()]
 # All cell layouts go into one library. A cell that is already there is
 # kept, so that the tile's GDS brings its own cell alone and its copies of
 # the kit's cells give way to the kit's.
