@@ -8,3 +8,4 @@ synth_first,2026-12-23,2dae26a,rne_top,synth,-58.2,-1629,,,,2872,4663.6,"first s
 synth_latest,2026-12-23,ba7f000,rne_tile,synth,-78.8,-272849,,,,23869,4284.2,"tile control RTL from the work tree before its commit; 8,383 flops; layout estimate +5 ps; SLVT 8.9%"
 synth_latest,2026-12-23,ba7f000,rne_top,synth,-89.8,-1691,,,,2805,4658.6,"tiles as black boxes with the first routed tile's slow view; cells and area count the SRAMs, not the tiles"
 synth_top_12_tiles,2026-12-23,ba7f000,rne_top,synth,-65.1,-838,,,,2819,,"sizing trial at N_TILES = 12; 16 tiles come nearer to 494,000 cells"
+own_checks_bad_input,2026-12-24,2b8f744,rne_top,flat,393.9,0,49.0,,,,,"flat timing of the assembled array: worst hop setup at SS, hold at FF; every own check passes and was seen to fail on a bad input; an earlier top missed the array skew with derates (117.8 ps)"

@@ -155,8 +155,8 @@ $(CHECKS_DIR)/utilization/%.txt: $(CHECKS_DIR)/stamps/utilization_%.sha256
 $(CHECKS_DIR)/utilization.txt: $(CHECKS_DIR)/utilization/rne_tile.txt $(CHECKS_DIR)/utilization/rne_top.txt
 	@cat $^ > $@
 
-# Scan shift through every chain of the final netlists, in Verilator with
-# run-time copies of the kit's cell models: the kit gives RVT alone, so the
+# Scan shift through every chain of the final netlists, with run-time
+# copies of the kit's cell models: the kit gives RVT alone, so the
 # LVT and SLVT cells are copies with their names, and the UDPs stay in the
 # RVT files alone. Each flop's output gets 100 ps, because the clock tree
 # and the clock gates are zero-delay in simulation, so a flop behind more of
@@ -182,7 +182,7 @@ TOP_SCAN_CHAINS := $(foreach chain,$(shell seq 0 20),--chain scan_in[$(chain)]:s
 
 STAMP_scan_rne_tile := $(CHECK_TILE_NETLIST) scripts/checks/scan_chains.py tests/scan/tb_scan_tile.sv tests/scan/scan_shift.svh
 STAMP_scan_rne_top := $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) scripts/checks/scan_chains.py tests/scan/tb_scan_top.sv \
-  tests/scan/scan_shift.svh tests/scan/rne_tile.vlt $(wildcard rtl/models/*.sv)
+  tests/scan/scan_shift.svh $(wildcard rtl/models/*.sv)
 
 $(SCAN_DIR)/rne_tile.txt: $(CHECKS_DIR)/stamps/scan_rne_tile.sha256 $(CHECK_CELL_MODELS)
 	$(call run_bench,$@,scan_shift_rne_tile,$(SCAN_DIR)/rne_tile.log,scan,\
@@ -193,16 +193,17 @@ $(SCAN_DIR)/rne_tile.txt: $(CHECKS_DIR)/stamps/scan_rne_tile.sha256 $(CHECK_CELL
 	    $(CHECK_CELL_MODELS) tests/scan/tb_scan_tile.sv $(CHECK_TILE_NETLIST) > $(SCAN_DIR)/rne_tile_build.log 2>&1 \
 	  && $(SCAN_DIR)/rne_tile_obj/tb_scan_tile +chains=$(SCAN_DIR)/rne_tile.chains +verilator+rand+reset+2)
 
-# The top's chains pass through the tiles, whose segments the tile's trace gives
+# The top's chains pass through the tiles, whose segments the tile's trace
+# gives. The top runs in the four-state simulator: Verilator's build of the
+# 16 tiles and the strip took over 15 minutes and 10 GB before compiling.
 $(SCAN_DIR)/rne_top.txt: $(CHECKS_DIR)/stamps/scan_rne_top.sha256 $(CHECK_CELL_MODELS) $(SCAN_DIR)/rne_tile.txt
+	@mkdir -p $(@D)
+	@printf '%s\n' $(CHECK_CELL_MODELS) $(wildcard rtl/models/*.sv) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) \
+	  tests/scan/tb_scan_top.sv > $(SCAN_DIR)/rne_top.f
 	$(call run_bench,$@,scan_shift_rne_top,$(SCAN_DIR)/rne_top.log,scan,\
 	  $(PYTHON) scripts/checks/scan_chains.py --top rne_top --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_TILE_NETLIST) \
 	    $(TOP_SCAN_CHAINS) --segments $(SCAN_DIR)/rne_tile.chains --block rne_tile --out $(SCAN_DIR)/rne_top.chains \
-	  && echo "scan: building the top's bench" \
-	  && $(SCAN_VERILATOR) --top-module tb_scan_top -Mdir $(SCAN_DIR)/rne_top_obj -o tb_scan_top tests/scan/rne_tile.vlt \
-	    $(CHECK_CELL_MODELS) $(wildcard rtl/models/*.sv) tests/scan/tb_scan_top.sv $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) \
-	    > $(SCAN_DIR)/rne_top_build.log 2>&1 \
-	  && $(SCAN_DIR)/rne_top_obj/tb_scan_top +chains=$(SCAN_DIR)/rne_top.chains +verilator+rand+reset+2)
+	  && $(call check_sim_netlist,$(SCAN_DIR)/rne_top.f,tb_scan_top,tests/scan,+chains=$(SCAN_DIR)/rne_top.chains))
 
 $(CHECKS_DIR)/scan_shift.txt: $(SCAN_DIR)/rne_tile.txt $(SCAN_DIR)/rne_top.txt
 	@cat $^ > $@
@@ -214,7 +215,7 @@ XPROP_RTL := $(shell find rtl -name '*_pkg.sv' | sort) $(shell find rtl -name '*
 $(XPROP_DIR)/rtl.txt: $(XPROP_RTL) tests/xprop/tb_xprop.sv $(CHECK_CELL_MODELS)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(XPROP_RTL) $(CHECK_CELL_MODELS) tests/xprop/tb_xprop.sv > $(XPROP_DIR)/rtl.f
-	$(call run_bench,$@,xprop_rtl,$(XPROP_DIR)/rtl.log,xprop,$(CHECK_SIM_RUN) -f $(XPROP_DIR)/rtl.f --top tb_xprop)
+	$(call run_bench,$@,xprop_rtl,$(XPROP_DIR)/rtl.log,xprop,$(call check_sim,$(XPROP_DIR)/rtl.f,tb_xprop,tests/xprop,))
 
 STAMP_xprop_netlist := $(CHECK_TILE_SYNTH) $(CHECK_TOP_SYNTH) $(wildcard rtl/models/*.sv) tests/xprop/tb_xprop.sv
 
@@ -222,7 +223,7 @@ $(XPROP_DIR)/netlist.txt: $(CHECKS_DIR)/stamps/xprop_netlist.sha256 $(CHECK_CELL
 	@mkdir -p $(@D)
 	@printf '%s\n' $(CHECK_CELL_MODELS) $(wildcard rtl/models/*.sv) $(CHECK_TILE_SYNTH) $(CHECK_TOP_SYNTH) tests/xprop/tb_xprop.sv > $(XPROP_DIR)/netlist.f
 	$(call run_bench,$@,xprop_netlist,$(XPROP_DIR)/netlist.log,xprop,\
-	  $(CHECK_SIM_RUN) $(CHECK_SIM_NETLIST) -f $(XPROP_DIR)/netlist.f --top tb_xprop)
+	  $(call check_sim_netlist,$(XPROP_DIR)/netlist.f,tb_xprop,tests/xprop,))
 
 $(CHECKS_DIR)/xprop.txt: $(XPROP_DIR)/rtl.txt $(XPROP_DIR)/netlist.txt
 	@cat $^ > $@

@@ -42,12 +42,10 @@ proc finish {} {
 
 # Inputs, each of which must exist
 say "$corner corner, $mode mode"
-set missing 0
 foreach name {FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_TILE_SPEF} {
   set path [expr {[info exists ::env($name)] ? $::env($name) : ""}]
   if {$path eq "" || ![file readable $path]} {
     figure flat_timing_inputs 0 "cannot read $name ($path)"
-    incr missing
   } else {
     say "input $name $path"
   }
