@@ -31,6 +31,7 @@ include tools/tools.mk
 # Layout and the reference model
 -include flow/flow.mk
 -include model/model.mk
+include scripts/checks/checks.mk
 
 .PHONY: synth-tile synth-top eqcheck-tile eqcheck-top early-tile early-top design design-tile design-top ci
 
@@ -67,7 +68,24 @@ design-tile:
 design-top:
 	$(SIGNOFF) run signoff/rne_top.toml --only lock,design,bench -j $(THREADS) --out build/signoff-rne_top/design
 
-# Continuous integration: what the included files add to CI_TARGETS (the
-# layout through placement and its checks) comes first, so that the early
-# checks judge the placed designs
-ci: $(CI_TARGETS) design eqcheck-tile eqcheck-top early-tile early-top
+# Mutants and coverage of the RTL, through the top's bench, which holds
+# every tile
+.PHONY: mutants
+mutants:
+	$(SIGNOFF) run signoff/rne_top.toml --only mutants,coverage -j $(THREADS) --out build/signoff-rne_top/mutants
+
+# Continuous integration: the model, the layout through placement and its
+# target checks (CI_TARGETS, from the included files), then the bench,
+# mutants, equivalence and the early checks on the placed designs
+ci: model-test cases-check $(CI_TARGETS) design mutants eqcheck-tile eqcheck-top early-tile early-top
+
+# Sign-off: every level to GDS, the command on each level in turn, then the
+# project's own checks
+.PHONY: signoff signoff-tile signoff-top
+signoff: signoff-tile signoff-top own-checks
+
+signoff-tile: tile-final tile-views
+	$(SIGNOFF) run signoff/rne_tile.toml -j $(THREADS)
+
+signoff-top: signoff-tile top-final top-gds top-bumps
+	$(SIGNOFF) run signoff/rne_top.toml -j $(THREADS)
