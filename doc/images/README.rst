@@ -5,7 +5,7 @@ Images
 The pictures in this folder are generated from the layout and committed
 with their generator. Rebuild them from a checkout with::
 
-    make tile-image top-image
+    make tile-image top-image tile-routed-image
 
 Each target draws a stage's DEF with OpenROAD's renderer (``save_image``,
 run headless with ``QT_QPA_PLATFORM=offscreen``), through the script
@@ -19,4 +19,6 @@ File                        Content
                             edges, clock and scan enable at the middle of the north edge
 ``rne_top_placed.png``      The top after placement: the strip with the SRAM column on
                             the west, the two rows of tiles and the channels
+``rne_tile_routed.png``     The tile after routing and fill (``final.def``), with its
+                            signal wires on M2 to M6
 ==========================  ==========================================================
