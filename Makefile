@@ -76,8 +76,9 @@ mutants:
 
 # Continuous integration: the model, the layout through placement and its
 # target checks (CI_TARGETS, from the included files), then the bench,
-# mutants, equivalence and the early checks on the placed designs
-ci: model-test cases-check $(CI_TARGETS) design mutants eqcheck-tile eqcheck-top early-tile early-top
+# equivalence, the early checks on the placed designs and, last and longest,
+# mutants and coverage
+ci: model-test cases-check $(CI_TARGETS) design eqcheck-tile eqcheck-top early-tile early-top mutants
 
 # Sign-off: every level to GDS, the command on each level in turn, then the
 # project's own checks
