@@ -31,6 +31,7 @@ include tools/tools.mk
 # Layout and the reference model
 -include flow/flow.mk
 -include model/model.mk
+-include flow/views.mk
 include scripts/checks/checks.mk
 
 .PHONY: synth-tile synth-top eqcheck-tile eqcheck-top early-tile early-top design design-tile design-top ci
