@@ -20,7 +20,9 @@ module rne_reset_sync (
     end
   end
 
-  // Take the pin straight in test
-  assign rst_n_out = test_mode ? rst_n_in : sync_q;
+  // Take the pin straight in test. The bypass is a cell of its own, so that
+  // synthesis cannot merge the raw reset into the logic behind it, where
+  // holding test_mode at 0 would no longer cut it off.
+  AO21x1_ASAP7_75t_R u_bypass (.Y(rst_n_out), .A1(test_mode), .A2(rst_n_in), .B(sync_q));
 
 endmodule
