@@ -149,8 +149,14 @@ top-gds: $(TOP_DIR)/final.gds
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb flow/rne_top/cts.tcl scripts/clock/array_tree.tcl scripts/clock/lockups.tcl
 	$(call layout_stage,rne_top,cts,$(TOP_NETLIST),$(TOP_FLOW_SDC),cts)
 
-$(TOP_DIR)/routed.odb: $(TOP_DIR)/cts.odb flow/rne_top/route.tcl
-	$(call layout_stage,rne_top,route,$(TOP_NETLIST),$(TOP_FLOW_SDC),routed)
+$(TOP_DIR)/detailed.odb: $(TOP_DIR)/cts.odb flow/rne_top/route.tcl
+	$(call layout_stage,rne_top,route,$(TOP_NETLIST),$(TOP_FLOW_SDC),detailed)
+
+$(TOP_DIR)/detailed.spef: $(TOP_DIR)/detailed.odb ;
+
+# Delay the strip and the chain ends once more on the extracted wires
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/detailed.odb flow/rne_top/balance.tcl scripts/clock/array_tree.tcl
+	$(call layout_stage,rne_top,balance,$(TOP_NETLIST),$(TOP_FLOW_SDC),routed)
 
 $(TOP_DIR)/routed.spef: $(TOP_DIR)/routed.odb ;
 

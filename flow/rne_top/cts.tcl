@@ -49,8 +49,10 @@ clock_tree_synthesis -root_buf $settings(cts_root_buffer) -buf_list $settings(ct
 set strip_roots [$clock_net getITerms]
 
 # Give each SRAM a clock buffer of its own beside its clock pin, driven
-# from the input of the nearest ungated leaf buffer of the strip's tree, so
-# that it is clocked with that leaf's registers
+# from the tree a given number of levels above the nearest ungated leaf
+# buffer of the strip's tree. Each level clocks the SRAM one buffer ahead of
+# its registers, which pays for the SRAM's 50 ps of hold on every input
+# with setup slack that the paths into it have to spare.
 proc is_ungated_leaf {net} {
   set flop ""
   foreach iterm [$net getITerms] {
@@ -103,12 +105,21 @@ foreach iterm $memory_pins {
   set memory_box [$memory getBBox]
   $buffer setLocation [expr {[$memory_box xMax] + round($settings(memory_halo) * $units)}] $pin_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set feed [[$best findITerm A] getNet]
+  for {set level 0} {$level < $settings(memory_clock_advance)} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      break
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  [$buffer findITerm A] connect $feed
   set net [odb::dbNet_create $block [$buffer getName]_net]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   lappend memory_clock_cells $buffer
-  puts [format "cts: %s clocked beside the leaf %s, %.1f um away" [$memory getName] [$best getName] [expr {$best_distance / double($units)}]]
+  puts [format "cts: %s clocked from %s, %d levels above the leaf %s, %.1f um away" [$memory getName] [$feed getName] \
+    $settings(memory_clock_advance) [$best getName] [expr {$best_distance / double($units)}]]
 }
 global_connect
 
@@ -148,8 +159,10 @@ set strip_sinks [strip_clock_pins clk $settings(chain_end_pattern)]
 foreach pass {1 2} {
   estimate_parasitics -placement
   set target [array_flop_target $tile_pin_names $tile_view $settings(clock_late_derate)]
-  set chain_end_delay [balance_clock_branch clk_chain_end $chain_end_net $chain_end_sinks $target $settings(clock_delay_buffer)]
-  set strip_delay [balance_clock_branch clk_strip $chain_end_net $strip_sinks $target $settings(clock_delay_buffer)]
+  set chain_end_delay [balance_clock_branch clk_chain_end $chain_end_net $chain_end_sinks $target \
+    $settings(clock_delay_buffer) $settings(clock_trim_buffer) $settings(clock_trim_ratio)]
+  set strip_delay [balance_clock_branch clk_strip $chain_end_net $strip_sinks $target \
+    $settings(clock_delay_buffer) $settings(clock_trim_buffer) $settings(clock_trim_ratio)]
 }
 global_connect
 

@@ -1,8 +1,6 @@
 # Top routing
 
 source [file join [file dirname [info script]] setup.tcl]
-source [file join $::repo_dir scripts clock array_tree.tcl]
-source [file join $::repo_dir scripts scan stitch_chains.tcl]
 load_stage cts
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -30,66 +28,9 @@ detailed_route -output_drc [file join $::report_dir drc.rpt] \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 check_antennas
 
-# Even out the chain ends and the strip against the tiles once more on the
-# extracted wires, which the estimates of the tree stage miss by some tens
-# of ps, then route the changed nets again
-set rules [file join $::platform_dir rcx_patterns.rules]
-extract_parasitics -ext_model_file $rules
-write_spef [stage_file routed spef]
-read_spef [stage_file routed spef]
-set block [ord::get_db_block]
-set chain_end_net [[[$block findInst clk_array_leaf_end] findITerm Y] getNet]
-set chain_end_sinks {}
-foreach inst [$block getInsts] {
-  if {[string match $settings(chain_end_pattern) [string map [list "\\" ""] [$inst getName]]] && [$inst findITerm CLK] ne "NULL"} {
-    lappend chain_end_sinks "[$inst getName]/CLK"
-  }
-}
-set strip_sinks [strip_clock_pins clk $settings(chain_end_pattern)]
-set target [array_flop_target [tile_clock_pins $settings(tile_master)] \
-  [string map {@CORNER@ slow} [lindex $settings(macro_libs) end]] $settings(clock_late_derate)]
-set before [lmap inst [$block getInsts] {$inst getName}]
-unset_dont_touch [get_nets [$chain_end_net getName]]
-unset_dont_touch [get_cells -quiet {clk_chain_end_delay* clk_strip_delay*}]
-global_route -start_incremental
-set changed {}
-foreach {name sinks} [list clk_chain_end $chain_end_sinks clk_strip $strip_sinks] {
-  foreach delay [balance_clock_branch $name $chain_end_net $sinks $target $settings(clock_delay_buffer)] {
-    set_dont_touch [get_cells [$delay getName]]
-    lappend changed $delay
-  }
-}
-set_dont_touch [get_nets [$chain_end_net getName]]
-set added [lmap inst [$block getInsts] {$inst getName}]
-if {[llength $added] != [llength $before] || [lsort $added] ne [lsort $before]} {
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[string match clk_chain_end_delay* [$inst getName]] || [string match clk_strip_delay* [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
-  }
-  if {[$chain_end_net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$chain_end_net getWire]
-  }
-  global_route -end_incremental
-  detailed_route -output_drc [file join $::report_dir drc.rpt] \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-  check_antennas
-} else {
-  global_route -end_incremental
-}
-
 # Save before extraction, which drops the router's patches
-write_stage routed
-extract_parasitics -ext_model_file $rules
-write_spef [stage_file routed spef]
-read_spef [stage_file routed spef]
-puts [format "route: chain-end flops at %.1f ps, strip flops at %.1f ps, target %.1f ps" \
-  [mean_arrival $chain_end_sinks] [mean_arrival $strip_sinks] \
-  [array_flop_target [tile_clock_pins $settings(tile_master)] [string map {@CORNER@ slow} [lindex $settings(macro_libs) end]] $settings(clock_late_derate)]]
-report_stage routed 1
+write_stage detailed
+extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+write_spef [stage_file detailed spef]
+read_spef [stage_file detailed spef]
+report_stage detailed 1

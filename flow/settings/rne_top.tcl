@@ -117,7 +117,10 @@ set settings(array_trunk_margin) 2.0
 set settings(array_clock_rows) {1 1}
 set settings(array_clock_rule) {-spacing {M6:M7 *2}}
 set settings(clock_delay_buffer) BUFx4_ASAP7_75t_R
+set settings(clock_trim_buffer) BUFx6f_ASAP7_75t_R
+set settings(clock_trim_ratio) 0.6
 set settings(clock_late_derate) 1.05
+set settings(memory_clock_advance) 1
 set settings(lockup_latch) DLLx1_ASAP7_75t_R
 set settings(hold_margin) 5
 set settings(array_leaf_skew) 40.0

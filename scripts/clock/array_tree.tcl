@@ -290,57 +290,112 @@ proc branch_head {leaf_net sink_pin} {
 }
 
 # Delay a branch that leaves the leaf net so that the mean arrival at its
-# sinks meets the target: delay buffers named after the branch are added in
-# front of its head, or the first of them taken out, as many as the gap
-# holds of one buffer's delay. Without a buffer to measure, one is put in
-# first. Returns the branch's delay buffers.
-proc balance_clock_branch {name leaf_net sinks target master} {
+# sinks meets the target. Delay buffers named after the branch are added in
+# front of its head or taken out, and at most one smaller trim buffer, in
+# the mix that leaves the smallest gap. Without a buffer to measure, one is
+# put in first; a trim buffer that is not there yet is taken at trim_ratio
+# of a delay buffer. The arrival and the buffers' delays may be given as
+# measured beforehand, where the router's edit session has left the wires
+# unknown. Returns the branch's delay and trim buffers.
+proc balance_clock_branch {name leaf_net sinks target master trim_master trim_ratio {measured ""}} {
   set block [ord::get_db_block]
-  set arrival [mean_arrival $sinks]
   set head [branch_head $leaf_net [lindex $sinks 0]]
   set location [lmap value [$head getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
-  set delays {}
-  set inst $head
-  while {[string match ${name}_delay* [$inst getName]]} {
-    lappend delays $inst
-    set inst [[lindex [lsearch -all -inline -not -exact [[[$inst findITerm Y] getNet] getITerms] [$inst findITerm Y]] 0] getInst]
+  lassign [branch_buffers $name $head] delays trims
+  if {$measured eq ""} {
+    if {[llength $delays] == 0 && [mean_arrival $sinks] < $target} {
+      set head [insert_delay $name delay $head $master $location]
+      set delays [list $head]
+      estimate_parasitics -placement
+    }
+    set measured [measure_clock_branch $name $leaf_net $sinks $trim_ratio]
   }
-  if {[llength $delays] == 0 && $arrival < $target} {
-    set head [insert_delay $name $head $master $location]
-    set delays [list $head]
-    estimate_parasitics -placement
-    set arrival [mean_arrival $sinks]
-  }
+  lassign $measured arrival step trim_step
   if {[llength $delays] == 0} {
     puts [format "array tree: %s has no delay and arrives at %.1f ps, target %.1f ps" $name $arrival $target]
-    return {}
+    return $trims
   }
-  set step 0.0
-  foreach delay $delays {
-    set step [expr {$step + [get_property [get_pins [$delay getName]/Y] arrival_max_rise] -
-      [get_property [get_pins [$delay getName]/A] arrival_max_rise]}]
+
+  # Choose the numbers of delay and trim buffers that come nearest the target
+  set gap [expr {$target - $arrival}]
+  set best {}
+  for {set count [expr {-[llength $delays]}]} {$count <= max(0, int(ceil($gap / $step)) + 1)} {incr count} {
+    foreach trim_count {0 1} {
+      set left [expr {abs($gap - $count * $step - ($trim_count - [llength $trims]) * $trim_step)}]
+      if {$best eq "" || $left < [lindex $best 0]} {
+        set best [list $left $count $trim_count]
+      }
+    }
   }
-  set step [expr {$step / [llength $delays]}]
-  set count [expr {round(($target - $arrival) / $step)}]
-  if {$count < -[llength $delays]} {
-    set count [expr {-[llength $delays]}]
-  }
+  lassign $best left count trim_count
   for {set index 0} {$index < $count} {incr index} {
-    set head [insert_delay $name $head $master $location]
+    set head [insert_delay $name delay $head $master $location]
     set delays [linsert $delays 0 $head]
   }
   for {set index 0} {$index > $count} {incr index -1} {
-    take_out_buffer [lindex $delays 0]
+    set head [take_out_head $head [lindex $delays 0]]
     set delays [lrange $delays 1 end]
   }
-  puts [format "array tree: %s at %.1f ps against a target of %.1f ps, %+d delays of %.1f ps, %d in all" \
-    $name $arrival $target $count $step [llength $delays]]
-  return $delays
+  while {[llength $trims] > $trim_count} {
+    set head [take_out_head $head [lindex $trims 0]]
+    set trims [lrange $trims 1 end]
+  }
+  if {[llength $trims] < $trim_count} {
+    set head [insert_delay $name trim $head $trim_master $location]
+    lappend trims $head
+  }
+  puts [format "array tree: %s at %.1f ps against a target of %.1f ps, %+d delays of %.1f ps and %d trims of %.1f ps, %.1f ps left" \
+    $name $arrival $target $count $step [llength $trims] $trim_step $left]
+  return [concat $delays $trims]
 }
 
-proc insert_delay {name head master location} {
+# Delay and trim buffers of a branch, from its head down
+proc branch_buffers {name head} {
+  set delays {}
+  set trims {}
+  set inst $head
+  while {[regexp "^${name}_(delay|trim)" [$inst getName] -> kind]} {
+    if {$kind eq "delay"} {
+      lappend delays $inst
+    } else {
+      lappend trims $inst
+    }
+    set inst [[lindex [lsearch -all -inline -not -exact [[[$inst findITerm Y] getNet] getITerms] [$inst findITerm Y]] 0] getInst]
+  }
+  return [list $delays $trims]
+}
+
+# Mean arrival at a branch's sinks, the mean delay of its delay buffers and
+# that of its trim buffer, or trim_ratio of the former without one
+proc measure_clock_branch {name leaf_net sinks trim_ratio} {
+  set head [branch_head $leaf_net [lindex $sinks 0]]
+  lassign [branch_buffers $name $head] delays trims
+  set step 0.0
+  if {[llength $delays] > 0} {
+    set step [expr {[tcl::mathop::+ {*}[lmap delay $delays {cell_delay $delay}]] / [llength $delays]}]
+  }
+  set trim_step [expr {[llength $trims] > 0 ? [cell_delay [lindex $trims 0]] : $step * $trim_ratio}]
+  return [list [mean_arrival $sinks] $step $trim_step]
+}
+
+# Delay of one buffer of a clock branch, late and rising
+proc cell_delay {inst} {
+  return [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] -
+    [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+}
+
+# Take a buffer out of the branch and give the branch's new head
+proc take_out_head {head buffer} {
+  if {$head eq $buffer} {
+    set head [[lindex [lsearch -all -inline -not -exact [[[$buffer findITerm Y] getNet] getITerms] [$buffer findITerm Y]] 0] getInst]
+  }
+  take_out_buffer $buffer
+  return $head
+}
+
+proc insert_delay {name kind head master location} {
   set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins [$head getName]/[expr {[$head findITerm A] ne "NULL" ? "A" : "CLK"}]] \
-    -location $location -buffer_name ${name}_delay -net_name ${name}_delay_net]
+    -location $location -buffer_name ${name}_$kind -net_name ${name}_${kind}_net]
   if {[catch {get_full_name $buffer} buffer_name]} {
     set buffer_name [$buffer getName]
   }
