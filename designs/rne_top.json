@@ -75,10 +75,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
-      "+test=burst +seed=2",
-      "+test=weights +seed=3 +reg_period_ns=4.03 +reg_phase_ns=0.731",
-      "+test=resets +seed=4 +reg_period_ns=3.97 +reg_phase_ns=2.113"
+      "+test=traffic +seed=1 +reg_period_ns=3.97 +reg_phase_ns=2.113",
+      "+test=weights +seed=3 +reg_period_ns=4.03 +reg_phase_ns=0.731"
     ],
     "timescale": "1ns/1ps"
   },

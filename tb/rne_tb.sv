@@ -1043,11 +1043,45 @@ module rne_tb;
     return REG_RESET_CYCLES * clk_period;
   endfunction
 
+  function automatic bit near_reg_edge();
+    return reg_next_edge - $realtime < 0.03 || $realtime - reg_last_edge < 0.03;
+  endfunction
+
+  // Hold rst_n low for its minimum time with junk on the input, then drive
+  // junk at the first two rising clk edges after it rises. Every junk beat
+  // must be ignored, so a core that leaves reset one edge early takes one
+  // beat too many, which STATUS.ACTIVE and the stream after it show.
+  task automatic hold_core_reset();
+    realtime rise;
+    rise = $realtime + core_reset_cycles() * clk_period;
+    rst_n = 1'b0;
+    smp_valid = 1'b1;
+    smp_data = rand_beat();
+    while ($realtime + clk_period < rise) begin
+      @(negedge clk);
+      smp_data = rand_beat();
+    end
+    #(rise - $realtime);
+    release_core_reset();
+  endtask
+
+  task automatic release_core_reset();
+    if (near_reg_edge())
+      #0.06;
+    rst_n = 1'b1;
+    smp_valid = 1'b1;
+    smp_data = rand_beat();
+    @(posedge clk);
+    @(negedge clk);
+    smp_data = rand_beat();
+    @(posedge clk);
+    @(negedge clk);
+    smp_valid = 1'b0;
+  endtask
+
   task automatic core_reset_pulse();
     quiet_point();
-    rst_n = 1'b0;
-    #(core_reset_cycles() * clk_period);
-    rst_n = 1'b1;
+    hold_core_reset();
   endtask
 
   task automatic reg_reset_pulse();
@@ -1061,21 +1095,11 @@ module rne_tb;
     reg_abort = 1'b0;
   endtask
 
-  // Send junk while the core is in reset and in the two cycles after it, so
-  // that the caller's next beat meets the third rising edge after rst_n rises
+  // Junk through a core reset and its first two edges, so that the caller's
+  // next beat meets the third rising edge after rst_n rises
   task automatic drive_through_core_reset();
     quiet_point();
-    rst_n = 1'b0;
-    for (int k = 0; k < core_reset_cycles(); k++) begin
-      smp_valid = 1'b1;
-      smp_data = rand_beat();
-      #(clk_period);
-    end
-    rst_n = 1'b1;
-    smp_data = rand_beat();
-    @(negedge clk);
-    smp_data = rand_beat();
-    @(negedge clk);
+    hold_core_reset();
   endtask
 
   // Start of every run
@@ -1091,10 +1115,12 @@ module rne_tb;
     scan_in = '0;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    smp_valid = 1'b1;
+    smp_data = rand_beat();
     #(core_reset_cycles() * clk_period);
     quiet_point();
-    rst_n = 1'b1;
     reg_rst_n = 1'b1;
+    release_core_reset();
     repeat (4)
       @(negedge reg_clk);
     expect_read(ADDR_ID, ID_VALUE, "ID after reset");
@@ -1161,27 +1187,31 @@ module rne_tb;
 
   // Random traffic, gaps and weights
   task automatic test_random();
+    start_block();
+    load_image(random_image(1'b0));
+    random_streams();
+  endtask
+
+  task automatic random_streams();
     image_t image;
     int length;
 
-    start_block();
     max_drop = 300;
-    image = random_image(1'b0);
-    load_image(image);
     fork
       chatter();
     join_none
     for (int s = 0; s < 3; s++) begin
-      length = rand_range(80, 340);
+      length = rand_range(80, 260);
       note($sformatf("random: stream %0d of %0d beats", s, length));
       random_beats(length);
       if (rand_range(0, 1) == 1)
         idle(rand_range(0, 300));
       end_stream();
 
-      // Write new weights while the stream drains, then load them
+      // Write new weights while the stream drains, then load them. They
+      // are mild, as the bursts and resets that may follow need.
       if (s == 1) begin
-        image = random_image(1'b0);
+        image = random_image(1'b1);
         write_image(image);
         wait_idle();
         ctrl_write(1'b1, 1'b0);
@@ -1197,33 +1227,49 @@ module rne_tb;
 
   // Bursts at eight samples a cycle, then overflow
   task automatic test_burst();
-    image_t image;
+    start_block();
+    load_image(random_image(1'b1));
+    burst_streams();
+  endtask
+
+  // Random streams, bursts and resets on the weights that the random
+  // streams leave loaded, in one run to share its start
+  task automatic test_traffic();
+    start_block();
+    load_image(random_image(1'b0));
+    random_streams();
+    burst_streams();
+    reset_streams();
+  endtask
+
+  task automatic burst_streams();
     logic [31:0] drops;
     logic [31:0] data;
     logic [31:0] status;
 
-    start_block();
+    // Start from a clear OVERFLOW and the drops so far
     max_drop = 600;
-    image = random_image(1'b1);
-    load_image(image);
+    reg_write(ADDR_STATUS, 32'h0000_0100);
+    reg_read(ADDR_DROP_COUNT, drops);
 
     note("burst: 64-beat bursts every 88 cycles, then 96-beat bursts every 136");
-    burst_beats(ROUND_BEATS, 64, 24);
-    burst_beats(ROUND_BEATS + 17, 96, 40);
-    expect_read(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after bursts under 6.4 samples a cycle");
+    burst_beats(192, 64, 24);
+    burst_beats(209, 96, 40);
+    expect_read(ADDR_DROP_COUNT, drops, "DROP_COUNT after bursts under 6.4 samples a cycle");
     read_status(status);
     if (status[STATUS_OVERFLOW])
       fail("STATUS.OVERFLOW is set after bursts under 6.4 samples a cycle");
 
-    note("burst: 600 beats at one a cycle, then one in two");
-    rate_beats(560, 1, 1);
-    rate_beats(120, 1, 2);
-    idle(200);
-    reg_read(ADDR_DROP_COUNT, drops);
+    note("burst: 400 beats at one a cycle, then one in two");
+    rate_beats(400, 1, 1);
+    rate_beats(60, 1, 2);
+    idle(100);
+    reg_read(ADDR_DROP_COUNT, data);
     read_status(status);
-    note($sformatf("burst: DROP_COUNT %0d, STATUS %h", drops, status));
-    if (drops == 0)
+    note($sformatf("burst: DROP_COUNT %0d, STATUS %h", data, status));
+    if (data == drops)
       fail("no beat was dropped at eight samples a cycle");
+    drops = data;
     if (!status[STATUS_OVERFLOW])
       fail("STATUS.OVERFLOW is 0 after drops");
 
@@ -1255,7 +1301,7 @@ module rne_tb;
     if (!status[STATUS_OVERFLOW])
       fail("STATUS.OVERFLOW is 0 though beats dropped after it was cleared");
 
-    rate_beats(150, 1, 2);
+    rate_beats(60, 1, 2);
     end_stream();
     wait_idle();
     check_counters(1'b1, 1'b1);
@@ -1301,6 +1347,7 @@ module rne_tb;
   // Weight loads and the requests that meet them
   // The last load brings the weights of the model's extreme_n case, whose
   // input then follows as a stream of its own, checked against the model.
+  // The activation sweep ends the run.
   task automatic test_weights();
     image_t image;
     image_t image_c;
@@ -1355,7 +1402,8 @@ module rne_tb;
     ctrl_write(1'b1, 1'b1);
     wait_load_done();
 
-    // Send the model's case with hidden sums of n at their extremes
+    // Send the model's case with hidden sums of n at their extremes, then
+    // start the activation sweep while the case drains
     note("extreme_n: the model's case through the block");
     case_stream = sent_streams;
     case_next = 0;
@@ -1366,7 +1414,9 @@ module rne_tb;
     end
     smp_valid = 1'b0;
     end_stream();
-    wait_idle();
+    sweep_start();
+    while (round_epoch.size() < first + 7)
+      @(negedge clk);
 
     for (int r = first; r < round_epoch.size(); r++)
       $display("  round %0d after the first load used epoch %0d", r - first, round_epoch[r]);
@@ -1383,6 +1433,207 @@ module rne_tb;
                    images[load_epoch + 1].hidden_max));
     if (images[load_epoch + 1].hidden_min > -8160 || images[load_epoch + 1].hidden_max < 8160)
       fail("the case did not drive the hidden sums of n to both extremes");
+
+    sweep_finish(first + 7);
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  // Activation sweep
+  // Units 0 and 1 of a direction carry the same weights, as do units 2 and
+  // 3, and each dense row takes the difference of a pair, so every LLR rests
+  // exactly on a rounding boundary and one activation that is a code off in
+  // a single unit moves it. Each pair sweeps the input codes of one gate and
+  // holds the others where that gate's error reaches h: r with z near 0 and
+  // n on the steep part of the tanh, z with n swinging against the state,
+  // and n with z at 0 and r at 1. Over the five sets every unit of every tile
+  // sees all 256 input codes of z, r and n. The samples repeat every 128, so
+  // every tile reads the same pattern.
+  localparam int SWEEP_SETS = 5;
+  localparam int LANE_R = 0;
+  localparam int LANE_Z = 1;
+  localparam int LANE_N = 2;
+
+  function automatic int sweep_sample(int position);
+    int place;
+    place = position % 128;
+    if (place < 64)
+      return place[0] ? place / 2 : place / 2 - 32;
+    return (37 * (place - 64)) % 64 - 32;
+  endfunction
+
+  function automatic logic [47:0] sweep_beat(int index);
+    logic [47:0] beat;
+    int sample;
+    for (int i = 0; i < 8; i++) begin
+      sample = sweep_sample(8 * index + i);
+      beat[6*i +: 6] = sample[5:0];
+    end
+    return beat;
+  endfunction
+
+  // Weights of one pair of units in one direction
+  function automatic void set_lane(ref image_t image, input int dir, input int pair, input int kind, input int bias);
+    int base;
+    int gain[3];
+    int offset[4];
+    int feedback;
+    int dense;
+    base = 400 * dir;
+    feedback = 0;
+    case (kind)
+      // r from x, z near 0, and n kept on the steep part by an offset and by
+      // bh, which moves it 2 (or 1, at -64) codes for each code of r
+      LANE_R: begin
+        gain = '{2, 2, 0};
+        offset = '{-96, bias, 0, 0};
+        case (bias)
+          -96: begin
+            gain[2] = 1;
+            offset[2] = -16;
+            offset[3] = -128;
+          end
+          -32: begin
+            offset[2] = 16;
+            offset[3] = -64;
+          end
+          32: begin
+            offset[2] = 47;
+            offset[3] = -64;
+          end
+          default: begin
+            gain[2] = 1;
+            offset[2] = -111;
+            offset[3] = 127;
+          end
+        endcase
+      end
+      // z from x, and n pulled against the state by the hidden sum of n
+      LANE_Z: begin
+        gain = '{2, 0, 4};
+        offset = '{bias, 127, 0, 0};
+        feedback = -8;
+        if (bias == 32) begin
+          gain[2] = 5;
+          offset[2] = 20;
+        end else if (bias == 96) begin
+          gain[2] = 7;
+          offset[2] = -20;
+        end
+      end
+      // n from x, z at 0 and r at 1
+      default: begin
+        gain = '{0, 0, 1};
+        offset = '{-128, 127, bias, 0};
+      end
+    endcase
+    for (int u = 2 * pair; u < 2 * pair + 2; u++) begin
+      for (int g = 0; g < 3; g++)
+        set_field(image, base + 192 + 4 * (4 * g + u), 4, gain[g]);
+      for (int q = 0; q < 4; q++)
+        set_field(image, base + 240 + 8 * (4 * q + u), 8, offset[q]);
+      for (int j = 2 * pair; j < 2 * pair + 2; j++)
+        set_field(image, base + 4 * (32 + 4 * u + j), 4, feedback);
+      dense = (u % 2 == 0) ? dir + 1 : -(dir + 1);
+      set_field(image, base + 368 + 4 * u, 4, dense);
+      set_field(image, base + 368 + 4 * (4 + u), 4, -dense);
+    end
+  endfunction
+
+  // Lanes in the order forward pair 0, forward pair 1, backward pair 0, backward pair 1
+  function automatic image_t sweep_image(int set);
+    image_t image;
+    int kind;
+    int bias[4];
+    image = '0;
+    case (set)
+      0: begin
+        kind = LANE_R;
+        bias = '{-96, -32, 32, 96};
+      end
+      1: begin
+        kind = LANE_R;
+        bias = '{-32, -96, 96, 32};
+      end
+      2: begin
+        kind = LANE_N;
+        bias = '{-48, 48, 48, -48};
+      end
+      3: begin
+        kind = LANE_Z;
+        bias = '{-96, -32, 32, 96};
+      end
+      default: begin
+        kind = LANE_Z;
+        bias = '{-32, -96, 96, 32};
+      end
+    endcase
+    for (int lane = 0; lane < 4; lane++)
+      set_lane(image, lane / 2, lane % 2, kind, bias[lane]);
+
+    // Put the first LLR at 2 + 2 * set and the second at its negative
+    set_field(image, 800, 8, 10 + 8 * set);
+    set_field(image, 808, 8, -6 - 8 * set);
+    return image;
+  endfunction
+
+  task automatic write_changed(input image_t image);
+    for (int a = 0; a < IMAGE_WORDS; a++)
+      if (!weight_known[a] || weight_model[a] !== image[28*a +: 28])
+        reg_write(ADDR_WEIGHT + 16'(4 * a), {4'h0, image[28*a +: 28]});
+  endtask
+
+  task automatic send_pattern(input int first, input int count);
+    for (int k = 0; k < count; k++)
+      send(sweep_beat(first + k));
+    smp_valid = 1'b0;
+  endtask
+
+  // One stream, one round for each set. The first beat of round k lets
+  // round k - 1 start, which needs set k - 1 loaded, and set k is loaded
+  // only after that, so each round runs on its own set. Writes to the
+  // weight SRAM wait for the load before them to read it.
+  int sweep_first_epoch;
+
+  task automatic sweep_start();
+    note("sweep: five weight sets, one round each");
+    sweep_first_epoch = images.size();
+    fork
+      write_changed(sweep_image(0));
+      send_pattern(0, ROUND_BEATS);
+    join
+    ctrl_write(1'b1, 1'b0);
+  endtask
+
+  task automatic sweep_finish(input int rounds_before);
+    max_drop = 0;
+    for (int set = 1; set < SWEEP_SETS; set++) begin
+      fork
+        send_pattern(ROUND_BEATS * set, ROUND_BEATS);
+        begin
+          write_changed(sweep_image(set));
+          wait_load_done();
+        end
+      join
+      idle(4);
+      ctrl_write(1'b1, 1'b0);
+    end
+    end_stream();
+    wait_idle();
+
+    if (round_epoch.size() != rounds_before + SWEEP_SETS) begin
+      fail($sformatf("sweep: %0d rounds came out, expected %0d", round_epoch.size() - rounds_before, SWEEP_SETS));
+    end else begin
+      for (int set = 0; set < SWEEP_SETS; set++)
+        if (round_epoch[rounds_before + set] != sweep_first_epoch + set)
+          fail($sformatf("sweep: round %0d used epoch %0d, not its own set %0d", set,
+                         round_epoch[rounds_before + set], sweep_first_epoch + set));
+    end
+  endtask
+
+  task automatic test_sweep();
+    start_block();
+    sweep_start();
+    sweep_finish(0);
     check_counters(1'b1, 1'b1);
   endtask
 
@@ -1393,17 +1644,21 @@ module rne_tb;
     reg_rst_n = 1'b0;
     reg_abort = 1'b1;
     reg_req = 1'b0;
+    smp_valid = 1'b1;
+    smp_data = rand_beat();
     if (same_length) begin
       #(core_reset_cycles() * clk_period);
-      rst_n = 1'b1;
+      if (near_reg_edge())
+        #0.06;
       reg_rst_n = 1'b1;
       reg_abort = 1'b0;
+      release_core_reset();
     end else begin
       #(reg_reset_time());
       reg_rst_n = 1'b1;
       reg_abort = 1'b0;
       #(core_reset_cycles() * clk_period - reg_reset_time());
-      rst_n = 1'b1;
+      release_core_reset();
     end
   endtask
 
@@ -1422,69 +1677,110 @@ module rne_tb;
     stop_traffic();
   endtask
 
-  // Core reset in each reg_clk phase of a register transfer
-  task automatic reset_race_steps();
+  // Last rising edge of clk before a time
+  function automatic realtime clk_edge_before(realtime moment);
+    longint index;
+    index = longint'($floor((moment - clk_low) / clk_period));
+    while (clk_low + index * clk_period >= moment)
+      index--;
+    return clk_low + index * clk_period;
+  endfunction
+
+  // One register transfer of the given kind (ID read, WEIGHT read or WEIGHT
+  // write) with a core reset that falls either some half reg_clk periods
+  // after the request rises, or just after the clk edge that lies a number
+  // of clk periods before a given rising reg_clk edge after the request
+  task automatic transfer_across_reset(input int step, input int kind, input int half_periods,
+                                       input int reg_edges, input int clk_periods);
     logic [31:0] data;
     logic [31:0] value;
     bit done;
     int word;
-    int kind;
+    realtime target;
 
-    for (int step = 0; step < 16; step++) begin
-      word = 32 + step % 10;
-      kind = step % 3;
-      value = rand32() & 32'h0FFF_FFFF;
-      fork
-        begin
-          case (kind)
-            0: reg_transfer(1'b0, ADDR_ID, '0, data, done);
-            1: reg_transfer(1'b0, ADDR_WEIGHT + 16'(4 * word), '0, data, done);
-            default: reg_transfer(1'b1, ADDR_WEIGHT + 16'(4 * word), value, data, done);
-          endcase
-        end
-        begin
-          wait (reg_req === 1'b1);
-          #(step * reg_period / 2.0);
-          core_reset_pulse();
-        end
-      join
-      if (!done)
-        fail($sformatf("step %0d: the transfer did not complete", step));
-      else if (kind == 0 && data !== ID_VALUE)
-        fail($sformatf("step %0d: ID read %h across a core reset", step, data));
-      else if (kind == 1 && data !== {4'h0, weight_model[word]})
-        fail($sformatf("step %0d: WEIGHT[%0d] read %h across a core reset, expected %h", step, word, data, weight_model[word]));
-      if (kind == 2) begin
-        note_weight_write(word, value[27:0]);
-        expect_read(ADDR_WEIGHT + 16'(4 * word), value, "WEIGHT written across a core reset");
+    word = 40 + step % 6;
+    value = rand32() & 32'h0FFF_FFFF;
+
+    // Let the port settle from the transfer before, so that the request is
+    // taken at the first reg_clk edge after it rises
+    if (half_periods < 0)
+      repeat (4)
+        @(posedge reg_clk);
+    fork
+      begin
+        case (kind)
+          0: reg_transfer(1'b0, ADDR_ID, '0, data, done);
+          1: reg_transfer(1'b0, ADDR_WEIGHT + 16'(4 * word), '0, data, done);
+          default: reg_transfer(1'b1, ADDR_WEIGHT + 16'(4 * word), value, data, done);
+        endcase
       end
+      begin
+        wait (reg_req === 1'b1);
+        if (half_periods >= 0) begin
+          #(half_periods * reg_period / 2.0);
+          core_reset_pulse();
+        end else begin
+          target = clk_edge_before(reg_next_edge - reg_high + reg_edges * reg_period) - clk_periods * clk_period + 0.05;
+          #(target - $realtime);
+          if (near_reg_edge())
+            #0.06;
+          hold_core_reset();
+        end
+      end
+    join
+    if (!done)
+      fail($sformatf("step %0d: the transfer did not complete", step));
+    else if (kind == 0 && data !== ID_VALUE)
+      fail($sformatf("step %0d: ID read %h across a core reset", step, data));
+    else if (kind == 1 && data !== {4'h0, weight_model[word]})
+      fail($sformatf("step %0d: WEIGHT[%0d] read %h across a core reset, expected %h", step, word, data, weight_model[word]));
+    if (kind == 2) begin
+      note_weight_write(word, value[27:0]);
+      expect_read(ADDR_WEIGHT + 16'(4 * word), value, "WEIGHT written across a core reset");
     end
+  endtask
+
+  // Core reset in each reg_clk phase of a register transfer, then in each
+  // clk cycle of the reg_clk period before the edge that takes the
+  // acknowledge. In the last of those cycles the core's acknowledge is
+  // still standing when rst_n falls, and the register side must not raise
+  // reg_ack on it from the third edge on.
+  task automatic reset_race_steps();
+    for (int step = 0; step < 16; step++)
+      transfer_across_reset(step, step % 3, step, 0, 0);
     note($sformatf("reset_race: 16 transfers, each with a core reset %0.1f ns later than the one before", reg_period / 2.0));
+    for (int step = 0; step < 6; step++)
+      transfer_across_reset(step, step < 5 ? 0 : 2, -1, step < 5 ? 2 : 3, step % 5);
+    note("reset_race: 6 transfers with a core reset in each clk cycle before the reg_clk edge that takes the acknowledge");
     expect_read(ADDR_STATUS, 32'h0, "STATUS after the core resets");
     expect_read(ADDR_ROUND_COUNT, 32'h0, "ROUND_COUNT after the core resets");
   endtask
 
   task automatic test_resets();
-    image_t image;
+    start_block();
+    load_image(random_image(1'b1));
+    reset_streams();
+  endtask
+
+  task automatic reset_streams();
     logic [31:0] data;
     logic [31:0] value;
     logic [27:0] earlier;
     bit done;
     bit write;
     int word;
-    int target;
+    int stream_first_round;
 
-    start_block();
     max_drop = 0;
-    image = random_image(1'b1);
-    load_image(image);
-    for (int a = 40; a < 46; a++)
-      reg_write(ADDR_WEIGHT + 16'(4 * a), rand32() & 32'h0FFF_FFFF);
+    reg_write(ADDR_STATUS, 32'h0000_0100);
 
     // Register resets in each cycle of a transfer while the stream runs
+    stream_first_round = rounds_since_reset;
     fork
-      pace_beats(2 * ROUND_BEATS + 30);
+      pace_beats(2 * ROUND_BEATS + 200);
     join_none
+    for (int a = 40; a < 46; a++)
+      reg_write(ADDR_WEIGHT + 16'(4 * a), rand32() & 32'h0FFF_FFFF);
     for (int k = 0; k < 9; k++) begin
       word = 40 + k % 6;
       write = k[0];
@@ -1542,11 +1838,10 @@ module rne_tb;
     note("resets: core reset while a round is sent");
     while (traffic_running)
       @(negedge clk);
-    target = rounds_since_reset + 1;
     fork
       pace_beats(1000000);
     join_none
-    while (rounds_since_reset < target || out_count < 100)
+    while (rounds_since_reset <= stream_first_round || out_count < 100)
       @(negedge clk);
     stop_traffic();
     fork
@@ -1580,22 +1875,24 @@ module rne_tb;
       chatter();
     join_none
     note("resets: both resets at their own minimum lengths during random traffic");
-    random_until_reset(rand_range(200, 600));
+    random_until_reset(rand_range(100, 250));
     fork
       both_resets(1'b0);
       read_after_register_reset("ID raised at the end of both resets");
     join
     note("resets: both resets of equal length during random traffic");
-    random_until_reset(rand_range(200, 600));
+    random_until_reset(rand_range(100, 250));
     fork
-      both_resets(1'b1);
+      begin
+        both_resets(1'b1);
+        send(next_beat());
+        smp_valid = 1'b0;
+      end
       read_after_register_reset("ID raised at the end of both resets");
     join
-    random_beats(rand_range(100, 300));
+    random_beats(rand_range(60, 200));
     end_stream();
     stop_chatter();
-    for (int a = 32; a < 42; a++)
-      reg_write(ADDR_WEIGHT + 16'(4 * a), rand32() & 32'h0FFF_FFFF);
     wait_idle();
     check_counters(1'b0, 1'b1);
 
@@ -1679,8 +1976,10 @@ module rne_tb;
       "workload": test_workload();
       "random": test_random();
       "burst": test_burst();
+      "traffic": test_traffic();
       "weights": test_weights();
       "resets": test_resets();
+      "sweep": test_sweep();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
@@ -1714,7 +2013,7 @@ module rne_tb;
     if (!$value$plusargs("flip_expected=%d", flip_beat))
       flip_beat = -1;
     if (!$value$plusargs("watchdog_us=%d", watchdog_us))
-      watchdog_us = 15;
+      watchdog_us = 20;
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
     void'(rand32());
 

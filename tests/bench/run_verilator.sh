@@ -3,10 +3,11 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/bench/verilator
+build=${BENCH_BUILD:-build/bench/verilator}
 runs=tests/bench/runs.txt
 period_ns=0.889
 cell_models="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+logic_models="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
 mkdir -p "$build/logs"
 
 # Gather the sources, packages first
@@ -22,7 +23,7 @@ echo "bench: building with Verilator"
 start=$(date +%s)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
         --top-module rne_tb -Mdir "$build/obj" -o rne_tb -j "${BENCH_JOBS:-8}" \
-        $bench $packages $modules "$cell_models" > "$build/build.log" 2>&1; then
+        $bench $packages $modules "$cell_models" "$logic_models" > "$build/build.log" 2>&1; then
     grep -m 20 '%Error' "$build/build.log" || tail -20 "$build/build.log"
     echo "bench: build failed"
     echo "0 passed, 1 failed"
