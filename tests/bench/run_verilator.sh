@@ -14,10 +14,12 @@ mkdir -p "$build/logs"
 packages=$(find rtl -name '*_pkg.sv' | sort)
 modules=$(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)
 bench="tb/rne_ref_pkg.sv tb/rne_tb.sv"
-if [ ! -f "$cell_models" ]; then
-    echo "bench: clock gate cell models not found at $cell_models"
-    exit 1
-fi
+for models in "$cell_models" "$logic_models"; do
+    if [ ! -f "$models" ]; then
+        echo "bench: cell models not found at $models"
+        exit 1
+    fi
+done
 
 echo "bench: building with Verilator"
 start=$(date +%s)
