@@ -11,3 +11,4 @@ synth_top_12_tiles,2026-12-23,ba7f000,rne_top,synth,-65.1,-838,,,,2819,,"sizing 
 own_checks_bad_input,2026-12-24,2b8f744,rne_top,flat,393.9,0,49.0,,,,,"flat timing of the assembled array: worst hop setup at SS, hold at FF; every own check passes and was seen to fail on a bad input; an earlier top missed the array skew with derates (117.8 ps)"
 tile_first_signoff,2026-12-24,1058eb2,rne_tile,signoff,-5.9,-13.4,5.4,0,0,29662,5539.8,"first full sign-off, with the final stage and GDS stream before their commit: setup at SS on input ports, 15 unbuffered scan outputs, IR drop 0.62% on VDD; flow WNS -7.7 ps; hold buffers 4.4%, SLVT 8.7%"
 tile_signoff,2026-12-24,d8470b1,rne_tile,signoff,9.7,0,6.0,0,0,28806,5482.3,"SIGNOFF PASS; 63.666 x 127.170 um; LVT tree and hold buffers, buffered scan outputs, M5 straps at 2.7 um, clock inverters barred from repair; flow WNS +12.5 ps; IR drop 0.31% VDD, 0.36% VSS; hold buffers 4.2%, SLVT 7.1%"
+top_clock_route,2026-12-24,6d6ce8e,rne_top,routed,31.9,0,3.9,0,0,4390,158397,"586.656 x 270.000 um; array leaves within 30.3 ps with derates at SS, array skew 62.6 ps; strip tree hung from the chain-end leaf, balance on extracted wires; hold cells 2.1%; IR 1.77% VDD, 1.43% VSS, worst in the strip"
