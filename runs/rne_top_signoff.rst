@@ -17,7 +17,23 @@ tile on the same commit, which gave SIGNOFF PASS::
     PASS  rtl          6 of 6 items passed, 786 s
     PASS  mutants      2 of 2 items passed, 1921 s
 
-The DRC deck was still running on the merged GDS when this record was written; the previous top layout passed it (3 of 3 items, 3,681 s, from a clean checkout).
+The run ended::
+
+    PASS  drc          3 of 3 items passed, 3675 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rne_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        1 of 1 items passed, 0 s
+    FAIL  record       14 of 19 items passed, 0 s
+            fail setup_slack_ns: 0.031914, recorded as 0.066404 (within 0.0178)
+            fail power_mw: 40.072, recorded as 214.61 (within 4.29)
+    SIGNOFF FAIL rne_top (not signed off): 29 passed; failed: levels, record
+
+Both failures are listed in ``signoff/pending``. The tile's whole run on the
+same GDS had printed SIGNOFF PASS, but its ``report.json`` was missing from
+its folder when the top's run read it, and the cause was not found. The
+record held figures of the layout before the strip balance stage, written by
+an earlier run with ``--record``, and was not committed; the next whole run of
+the top takes ``--record``.
 
 The die is 586.656 x 270.000 um (158,397 um2). The strip is 31.968 um wide,
 at 55.99% utilization with its SRAMs.

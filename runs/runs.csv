@@ -13,5 +13,5 @@ tile_first_signoff,2026-12-24,1058eb2,rne_tile,signoff,-5.9,-13.4,5.4,0,0,29662,
 tile_signoff,2026-12-24,d8470b1,rne_tile,signoff,9.7,0,6.0,0,0,28806,5482.3,"SIGNOFF PASS; 63.666 x 127.170 um; LVT tree and hold buffers, buffered scan outputs, M5 straps at 2.7 um, clock inverters barred from repair; flow WNS +12.5 ps; IR drop 0.31% VDD, 0.36% VSS; hold buffers 4.2%, SLVT 7.1%"
 top_clock_route,2026-12-24,6d6ce8e,rne_top,routed,31.9,0,3.9,0,0,4390,158397,"586.656 x 270.000 um; array leaves within 30.3 ps with derates at SS, array skew 62.6 ps; strip tree hung from the chain-end leaf, balance on extracted wires; hold cells 2.1%; IR 1.77% VDD, 1.43% VSS, worst in the strip"
 tile_final_signoff,2026-12-24,6d6ce8e,rne_tile,signoff,9.7,0,6.0,0,0,28806,5482.3,"SIGNOFF PASS on the frozen RTL; same layout as tile_signoff; also SIGNOFF PASS from a clean checkout with make signoff at ac00d8f"
-top_final_signoff,2026-12-24,6d6ce8e,rne_top,signoff,31.9,0,3.9,0,,4390,659.9,"bypass cell and strip balance stage; crossings fixed; IR 1.77% VDD, 1.43% VSS; die 586.656 x 270.000 um"
+top_final_signoff,2026-12-24,6d6ce8e,rne_top,signoff,31.9,0,3.9,0,0,4390,659.9,"SIGNOFF FAIL on levels and record only, DRC passes; bypass cell and strip balance stage; crossings fixed; IR 1.77% VDD, 1.43% VSS; die 586.656 x 270.000 um"
 own_checks_final,2026-12-24,6d6ce8e,rne_top,flat,380.5,0,39.7,,,,,"22 of 22 own checks pass: leaf skew 29.5 ps, array skew 82.3 ps at SS; hold buffers 4.18% tile, 2.14% top; SLVT 7.11% and 2.44%"
