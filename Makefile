@@ -34,12 +34,12 @@ include tools/tools.mk
 -include flow/views.mk
 include scripts/checks/checks.mk
 
-.PHONY: synth-tile synth-top eqcheck-tile eqcheck-top early-tile early-top design design-tile design-top ci
+.PHONY: synth-tile synth-top equiv-tile equiv-top early-tile early-top design design-tile design-top ci
 
 synth-tile: $(TILE_SYNTH)/synth.v
 synth-top: $(TOP_SYNTH)/synth.v
-eqcheck-tile: $(TILE_EQCHECK)/verdict.txt
-eqcheck-top: $(TOP_EQCHECK)/verdict.txt
+equiv-tile: $(TILE_EQCHECK)/verdict.txt
+equiv-top: $(TOP_EQCHECK)/verdict.txt
 
 # Early sign-off on the placed layout where it exists when the check runs,
 # else on the netlist. The layout is not rebuilt here, so that the check
@@ -79,7 +79,7 @@ mutants:
 # target checks (CI_TARGETS, from the included files), then the bench,
 # equivalence, the early checks on the placed designs and, last and longest,
 # mutants and coverage
-ci: model-test cases-check $(CI_TARGETS) design eqcheck-tile eqcheck-top early-tile early-top mutants
+ci: model-test cases-check $(CI_TARGETS) design equiv-tile equiv-top early-tile early-top mutants
 
 # Sign-off: every level to GDS, the command on each level in turn, then the
 # project's own checks

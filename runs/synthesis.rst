@@ -93,7 +93,7 @@ Equivalence and early sign-off
 ==============================
 
 The tile's netlist was proved equal to its RTL in 11 s and the top's in 1 s
-(``make eqcheck-tile``, ``make eqcheck-top``). Each check was seen to fail on
+(``make equiv-tile``, ``make equiv-top``). Each check was seen to fail on
 a copy of its netlist with one AND gate turned into an OR gate. The early
 sign-off passed lock, sdc, constrained and exceptions at both levels, first
 on the netlists and then on the placed DEFs, where it also passed the tap
