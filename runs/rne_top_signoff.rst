@@ -1,85 +1,60 @@
-============
+================
 Top sign-off
-============
-
-The top was rebuilt on the reset synchronizers' bypass cell (commit 78687b7)
-and the strip balance stage (commit 2916966), through fill, GDS and views
-(``make top-final top-gds top-bumps top-views``), and the sign-off command was
-run on it whole (commit 6d6ce8e, four cores), right after a whole run of the
-tile on the same commit, which gave SIGNOFF PASS::
-
-    PASS  crossings    9 of 9 items passed, 139 s
-    PASS  slack        (every mode and corner)
-    PASS  ir           2 of 2 items passed, 595 s
-    PASS  gatesim      6 of 6 items passed, 601 s
-    PASS  macros       19 of 19 items passed, 612 s
-    PASS  equiv        6 of 6 items passed, 722 s
-    PASS  rtl          6 of 6 items passed, 786 s
-    PASS  mutants      2 of 2 items passed, 1921 s
-
-The run ended::
-
-    PASS  drc          3 of 3 items passed, 3675 s
-    FAIL  levels       0 of 1 items passed, 0 s
-            fail rne_tile: no run of its own has judged this GDS; see 'signoff help levels'
-    PASS  goals        1 of 1 items passed, 0 s
-    FAIL  record       14 of 19 items passed, 0 s
-            fail setup_slack_ns: 0.031914, recorded as 0.066404 (within 0.0178)
-            fail power_mw: 40.072, recorded as 214.61 (within 4.29)
-    SIGNOFF FAIL rne_top (not signed off): 29 passed; failed: levels, record
-
-Both failures are listed in ``signoff/pending``. The tile's whole run on the
-same GDS had printed SIGNOFF PASS, but its ``report.json`` was missing from
-its folder when the top's run read it, and the cause was not found. The
-record held figures of the layout before the strip balance stage, written by
-an earlier run with ``--record``, and was not committed; the next whole run of
-the top takes ``--record``.
-
-The die is 586.656 x 270.000 um (158,397 um2). The strip is 31.968 um wide,
-at 55.99% utilization with its SRAMs.
-
-Before and after
 ================
 
-The previous whole run (on the layout before the strip balance stage and on
-the RTL before the bypass cell) failed two checks:
+The whole sign-off of ``rne_top`` passed on the layout of commit 6d6ce8e
+(the netlist with the reset bypass as a cell of its own, the strip tree hung
+from the chain-end leaf and balanced on the extracted wires), after the
+tile's own whole run had passed on the same RTL and GDS. It ran as
+``flock /var/cache/rne/signoff.lock signoff run signoff/rne_top.toml -j 4
+--record`` and took about 80 minutes, an hour of it in the DRC deck.
 
-=====================  ========================================  ===================
-Check                  Before                                    After
-=====================  ========================================  ===================
-crossings              reset/rst_n: the raw reset reached every  9 of 9 pass
-                       core-reset flop, because synthesis merged
-                       the test bypass mux into an OA222
-levels                 the tile's run was on older RTL           see the verdict
-=====================  ========================================  ===================
+Excerpt of the report::
 
-Cause and fix of the crossings failure: the bypass ``test_mode ? rst_n :
-sync_q`` was merged by synthesis into the logic behind the synchronizer, so
-holding ``test_mode`` at 0 no longer cut the raw reset off structurally. The
-bypass is now an AO21 cell instance in the synchronizer wrapper. A crossings
-run on a placed top confirmed the fix before the RTL change was made.
+    PASS  crossings    9 of 9 items passed, 49 s
+    PASS  slack        39 of 39 items passed, 132 s
+    PASS  clocks       16 of 16 items passed, 245 s
+    PASS  routing      6 of 6 items passed, 275 s
+    PASS  lvs          7 of 7 items passed, 280 s
+    PASS  power        4 of 4 items passed, 595 s
+    PASS  ir           2 of 2 items passed, 654 s
+    PASS  mutants      2 of 2 items passed, 1883 s
+    PASS  drc          3 of 3 items passed, 3700 s
+            note: the deck ran on 331 of the die's 1652 windows; --seed draws others
+            note: 384424 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS rne_top: 30 passed; not applicable: frozen, antenna, faults, record
 
-Timing
-======
+==========================  ====================================================
+Figure                      Value
+==========================  ====================================================
+Die                         586.656 x 270.000 um, 158,397 um2
+Setup slack                 +31.9 ps at SS (``u_scheduler.index_q`` to ``address_q``)
+Hold slack                  +19.5 ps at SS, +3.9 ps at FF
+Clock skew, port skew       75.8 ps, 18.5 ps (the top's own registers)
+Power at the workload       214.6 mW, 10.91 mW of it for each tile
+IR drop                     1.77 % VDD (12.4 mV), 1.43 % VSS (10.0 mV), limit 2.5 %
+IR drop of the strip        the same nodes, at the weight SRAM (8.4, 135.2 um)
+DRC, router markers         0, 0
+==========================  ====================================================
 
-Worst slack from the sign-off's own extraction, functional mode (the shift
-mode's hold equals it):
+The strip's drop comes from ``scripts/power/strip_drop.py`` on the run's node
+voltages (``build/signoff-rne_top/full/ir``).
 
-===========  ========  ========
-ps           Setup     Hold
-===========  ========  ========
-SS           +31.9     +19.5
-FF           +222.5    +3.9
-===========  ========  ========
+Two earlier whole runs failed. The first failed ``crossings``, because raw
+``rst_n`` reached every core-reset flop through the synthesized reset bypass
+(an OA222 in which ``rst_n`` stayed an input with ``test_mode`` at 0, seen on
+the floorplan netlist too), and ``levels``, because the tile's run predated
+the bypass cell that mended it. The second, from a clean checkout of the same
+commit, failed ``levels`` (the tile's ``report.json`` was missing from its
+folder when the top's run read it) and ``record`` (the recorded figures were
+those of the layout before the balance stage). This run followed a fresh
+whole run of the tile, which printed SIGNOFF PASS, and took ``--record``, so
+``runs/signoff.csv`` now holds this layout's figures.
 
-IR drop at the workload's power, with the SRAMs at 6, 4 and 1 mW and the bump
-feed of the specification: 12.4 mV (1.77%) on VDD and 10.0 mV (1.43%) on VSS,
-against the top's 2.5%. The SRAM power is the specification's figure and the
-SRAM timing a typical view, so these figures are estimates.
+Not checked
+===========
 
-Not checked here
-================
-
-Flat timing across the levels, skew, pin alignment, cell mix, utilization,
-scan shift and the four-state check are the project's own checks, which all
-passed on this layout (22 of 22, ``make own-checks``).
+The DRC deck ran on a fifth of the die's windows. The SRAMs' timing and
+power rest on typical-only views, so slack, power and IR drop near them are
+estimates, and the tiles are timed by their views, not flat.

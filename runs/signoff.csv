@@ -15,3 +15,20 @@ rne_tile,setup_slack_ns,0.009722
 rne_tile,synth_cells,23869
 rne_tile,timed_endpoints,34262
 rne_tile,wire_length_um,166170
+rne_top,bench_cycles,6472
+rne_top,bench_symbols_per_cycle,6.4
+rne_top,bench_workload_from_ns,2594.99
+rne_top,bench_workload_to_ns,5439.79
+rne_top,cell_area_um2,659.891
+rne_top,core_area_um2,153615
+rne_top,die_area_um2,158397
+rne_top,excepted_endpoints,498
+rne_top,exceptions,15
+rne_top,hold_slack_ns,0.003943
+rne_top,max_delays_ns,0.889
+rne_top,period_ns,0.889
+rne_top,power_mw,214.572
+rne_top,setup_slack_ns,0.031914
+rne_top,synth_cells,2874
+rne_top,timed_endpoints,10562
+rne_top,wire_length_um,118301
