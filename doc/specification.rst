@@ -561,8 +561,10 @@ leaf of this tree next to column 0, so the top-to-tile hops see the same skew
 as the tile-to-tile hops. Every leaf, the chain-end leaf included, lies within
 40 ps of every other at every corner with derates, and skew across the array
 is at most 100 ps. The tile's input hold padding covers the 40 ps at FF. The
-strip's own tree is balanced against the array branch plus the tile's internal
-insertion delay, which the tile's timing view gives.
+strip's own tree hangs from the chain-end leaf, with delay buffers of its own,
+and is balanced against the array branch plus the tile's internal insertion
+delay, which the tile's timing view gives. Sharing the array's trunk keeps the
+5% derates off most of the path between the strip and the chain ends.
 
 Power
 -----
