@@ -79,3 +79,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 6.4
+
+# Die outline at the specified 62% tile and 56% strip utilization, fixed at
+# RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 158400
