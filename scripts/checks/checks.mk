@@ -26,6 +26,10 @@ CHECK_TILE_SPEF_fast ?= $(CHECK_TILE_SPEF)
 CHECK_TOP_SPEF_slow ?= $(CHECK_TOP_SPEF)
 CHECK_TOP_SPEF_fast ?= $(CHECK_TOP_SPEF)
 
+# Each level's whole sign-off report, for its hold alone
+CHECK_TILE_REPORT ?= build/signoff/rne_tile/report.json
+CHECK_TOP_REPORT ?= build/signoff/rne_top/report.json
+
 # Netlists written from the final databases, without physical cells
 CHECK_TILE_NETLIST ?= $(CHECKS_DIR)/netlists/rne_tile.v
 CHECK_TOP_NETLIST ?= $(CHECKS_DIR)/netlists/rne_top.v
@@ -98,7 +102,8 @@ $(CHECKS_DIR)/netlists/%.v: $(CHECKS_DIR)/stamps/netlist_%.sha256
 # Flat timing of the array: one session a corner and mode
 FLAT_SESSIONS := slow_func slow_shift fast_func fast_shift
 STAMP_flat_timing := $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(sort $(foreach corner,slow fast,$(CHECK_TILE_SPEF_$(corner)) $(CHECK_TOP_SPEF_$(corner)))) \
-  constraints/rne_top_func.sdc constraints/rne_top_shift.sdc scripts/checks/flat_timing.tcl flow/settings/rne_top.tcl
+  constraints/rne_top_func.sdc constraints/rne_top_shift.sdc scripts/checks/flat_timing.tcl flow/settings/rne_top.tcl \
+  flow/settings/rne_tile.tcl $(CHECK_TILE_REPORT) $(CHECK_TOP_REPORT)
 
 # Hash the netlists once they are written
 $(CHECKS_DIR)/stamps/flat_timing.sha256 $(CHECKS_DIR)/stamps/scan_rne_top.sha256: | $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
@@ -109,6 +114,7 @@ $(CHECKS_DIR)/flat_timing/%.txt: $(CHECKS_DIR)/stamps/flat_timing.sha256
 	  FLAT_CORNER=$(word 1,$(subst _, ,$*)) FLAT_MODE=$(word 2,$(subst _, ,$*)) FLAT_FIGURES=$@ \
 	  FLAT_REPORT=$(CHECKS_DIR)/flat_timing/$*.rpt FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 	  FLAT_TOP_SPEF=$(CHECK_TOP_SPEF_$(word 1,$(subst _, ,$*))) FLAT_TILE_SPEF=$(CHECK_TILE_SPEF_$(word 1,$(subst _, ,$*))) \
+	  FLAT_TILE_REPORT=$(CHECK_TILE_REPORT) FLAT_TOP_REPORT=$(CHECK_TOP_REPORT) \
 	  $(CHECK_TIMING_RUN) scripts/checks/flat_timing.tcl)
 
 # A miss of the inputs stands once, however many sessions saw it

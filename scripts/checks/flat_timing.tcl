@@ -72,11 +72,10 @@ read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design rne_top
 
-# Read the mode's constraints with ideal port budgets. The hops are paths
-# inside the array, so the budgets of the top's ports do not bear on them,
-# and the budgets against the mean register arrival would walk every register
-# of the flat design.
-set ::clock_tree_built 0
+# Read the mode's constraints against the built tree, so that the port
+# budgets stand against the mean clock arrival at every register of the
+# assembled block, tiles included
+set ::clock_tree_built 1
 read_sdc [file join $repo_dir constraints rne_top_$mode.sdc]
 set_propagated_clock [all_clocks]
 set period [get_property [get_clocks clk] period]
@@ -541,5 +540,214 @@ if {$mode eq "func"} {
   }
 }
 
-finish
+# Every path of the assembled block, by class: inside a tile (from a tile's
+# register to a register or clock gate of the same tile), the hops above,
+# inside the top (the strip and the chain ends, SRAMs aside), from an input
+# port or to an output port, and from or to an SRAM. A path with a port end
+# and an SRAM end counts in both of those classes. Each class is judged by
+# its worst path; the worst path of the whole mode must fall in a class.
+proc path_list {arguments} {
+  with_output_to_variable text [concat report_checks $arguments \
+    [list -group_path_count 1 -endpoint_path_count 1 -format json]]
+  set paths {}
+  set path {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*"(startpoint|endpoint)": "(.*)",?$} $line -> key value]} {
+      dict set path $key $value
+    } elseif {[regexp {^\s*"slack": ([-+0-9.eE]+),?$} $line -> slack]} {
+      if {![dict exists $path startpoint] || ![dict exists $path endpoint]} {
+        error "flat: a path of the timer's report has no startpoint or endpoint"
+      }
+      dict set path slack [expr {$slack * 1e12}]
+      lappend paths $path
+      set path {}
+    }
+  }
+  if {[string trim $text] ne "" && [llength $paths] == 0 && ![regexp {"checks": \[\s*\]} $text]} {
+    error "flat: no path read from a report of [string length $text] characters"
+  }
+  return $paths
+}
 
+proc worst_path {paths} {
+  set worst ""
+  foreach path $paths {
+    if {$worst eq "" || [dict get $path slack] < [dict get $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
+# Sort the sequential cells by block: each tile, the top, and the SRAMs
+set class_starts [dict create]
+set class_ends [dict create]
+set sram_cells {}
+set sram_names [dict create]
+set sequential [dict create]
+foreach cell [all_registers -cells] {
+  dict set sequential [get_full_name $cell] $cell
+}
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+  dict set sequential [get_full_name $cell] $cell
+}
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"] {
+  dict set sequential [get_full_name $cell] $cell
+}
+dict for {name cell} $sequential {
+  set master [get_property $cell ref_name]
+  if {[string match fakeram* $master]} {
+    lappend sram_cells $cell
+    dict set sram_names $name 1
+    continue
+  }
+  set block [block_of $name]
+  if {[string match *u_chain_end $block]} {
+    set block top
+  }
+  dict lappend class_ends $block $cell
+  if {![string match ICG* $master]} {
+    dict lappend class_starts $block $cell
+  }
+}
+set tile_blocks [lsort [lmap {block cells} $class_ends {expr {$block eq "top" ? [continue] : $block}}]]
+say [format "classes: %d SRAMs, %d sequential cells in the top, %d tiles of %s" [llength $sram_cells] \
+  [llength [dict get $class_ends top]] [llength $tile_blocks] \
+  [join [lsort -unique [lmap block $tile_blocks {llength [dict get $class_ends $block]}]] " or "]]
+if {[llength $sram_cells] == 0 || [llength $tile_blocks] == 0} {
+  figure flat_classes_inputs 0 "no SRAM or no tile among the sequential cells"
+}
+
+# The block of a path's end, for the check that every path has a class
+proc end_class {name} {
+  if {[string first / $name] < 0} {
+    return port
+  }
+  if {[dict exists $::sram_names [string range $name 0 [expr {[string last / $name] - 1}]]]} {
+    return sram
+  }
+  return [block_of $name]
+}
+
+# The port or pin that a report names
+proc point_object {name} {
+  if {[string first / $name] < 0} {
+    return [get_ports $name]
+  }
+  return [get_pins $name]
+}
+
+# Each level's hold margin, from its flow settings
+proc flow_hold_margin {level} {
+  set file [open [file join $::repo_dir flow settings $level.tcl]]
+  set text [read $file]
+  close $file
+  if {![regexp {set settings\(hold_margin\) ([0-9.]+)} $text -> margin]} {
+    error "flat: no hold margin in the $level flow settings"
+  }
+  return $margin
+}
+
+# Each level's hold alone, from its own sign-off report, by mode and corner
+proc alone_hold {report_path} {
+  set key "hold_slack_${::mode}_[string toupper $::corner_tag]_ns"
+  if {$report_path eq "" || ![file readable $report_path]} {
+    return ""
+  }
+  set file [open $report_path]
+  set text [read $file]
+  close $file
+  if {![regexp "\"$key\": (\[-+0-9.eE\]+)" $text -> value]} {
+    return ""
+  }
+  return [expr {$value * 1e3}]
+}
+
+set class_worst [dict create]
+foreach check $checks {
+  set check_name [dict get {max setup min hold} $check]
+  set delay [list -path_delay $check]
+  set found [dict create]
+
+  # Inside each tile, one tile at a time
+  set tile_paths {}
+  foreach block $tile_blocks {
+    foreach path [path_list [concat $delay [list -from [dict get $class_starts $block] -to [dict get $class_ends $block]]]] {
+      lappend tile_paths $path
+    }
+  }
+  dict set found tile $tile_paths
+
+  # Inside the top
+  dict set found top [path_list [concat $delay [list -from [dict get $class_starts top] -to [dict get $class_ends top]]]]
+
+  # Ports: from every input, and to every output
+  dict set found port [concat [path_list [concat $delay [list -from [all_inputs -no_clocks]]]] [path_list [concat $delay [list -to [all_outputs]]]]]
+
+  # SRAMs: from their outputs, and to their inputs
+  dict set found sram [concat [path_list [concat $delay [list -from $sram_cells]]] [path_list [concat $delay [list -to $sram_cells]]]]
+
+  # The hops, as timed above
+  if {[dict exists $worst $check_name]} {
+    lassign [dict get $worst $check_name] slack label kind startpoint endpoint
+    dict set found hop [list [dict create startpoint $startpoint endpoint $endpoint slack $slack]]
+  } else {
+    dict set found hop {}
+  }
+
+  foreach class {tile hop top port sram} {
+    set key flat_${class}_${check_name}_${corner_tag}_$mode
+    set path [worst_path [dict get $found $class]]
+    if {$path eq ""} {
+      figure $key 0 "no timed $check_name path in the $class class"
+      continue
+    }
+    set slack [dict get $path slack]
+    dict set class_worst $check_name $class $slack
+    figure $key [expr {$slack >= 0}] [format "%+.1f ps, %s -> %s" $slack [dict get $path startpoint] [dict get $path endpoint]]
+    if {$class ne "hop"} {
+      with_output_to_variable text [list report_checks -path_delay $check -from [point_object [dict get $path startpoint]] \
+        -to [point_object [dict get $path endpoint]] -format full_clock_expanded -digits 1]
+      puts $report "Worst $check_name path of the $class class"
+      puts $report $text
+    }
+  }
+
+  # The worst path of the mode, every group, must be one of the classes'
+  set overall [worst_path [path_list $delay]]
+  set key flat_every_path_${check_name}_${corner_tag}_$mode
+  if {$overall eq ""} {
+    figure $key 0 "no timed $check_name path in the mode"
+  } else {
+    set slack [dict get $overall slack]
+    set least [tcl::mathfunc::min {*}[dict values [dict get $class_worst $check_name]]]
+    set ends "[end_class [dict get $overall startpoint]] -> [end_class [dict get $overall endpoint]]"
+    figure $key [expr {$slack >= 0 && abs($slack - $least) < 0.05}] \
+      [format "%+.1f ps, worst of the mode (%s, %s -> %s), against %+.1f ps, the worst class" \
+        $slack $ends [dict get $overall startpoint] [dict get $overall endpoint] $least]
+  }
+
+  # Hold lost in assembly: each level alone, from its sign-off report,
+  # against the same paths flat. The tile's paths are those inside it; the
+  # top's are its own, its ports' and its SRAMs'.
+  if {$check eq "min"} {
+    set classes [dict get $class_worst hold]
+    foreach {level report_name flat_classes} {tile FLAT_TILE_REPORT {tile} top FLAT_TOP_REPORT {top port sram}} {
+      set key flat_hold_loss_${level}_${corner_tag}_$mode
+      set report_path [expr {[info exists ::env($report_name)] ? $::env($report_name) : ""}]
+      set alone [alone_hold $report_path]
+      set flat_values [lmap class $flat_classes {expr {[dict exists $classes $class] ? [dict get $classes $class] : [continue]}}]
+      if {$alone eq "" || [llength $flat_values] != [llength $flat_classes]} {
+        figure $key 0 "no hold figure of the $level alone in '$report_path' or of its paths flat"
+        continue
+      }
+      set flat [tcl::mathfunc::min {*}$flat_values]
+      set loss [expr {$alone - $flat}]
+      set margin [flow_hold_margin rne_$level]
+      figure $key [expr {$loss <= $margin}] \
+        [format "%+.1f ps alone, %+.1f ps flat, %.1f ps lost against the flow's hold margin of %.1f ps" $alone $flat $loss $margin]
+    }
+  }
+}
+
+finish

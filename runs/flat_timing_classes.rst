@@ -1,0 +1,89 @@
+==================================
+Flat timing of every path
+==================================
+
+The flat timing check (``scripts/checks/flat_timing.tcl``) now times every
+endpoint of the assembled block in the same four sessions as the hops (SS
+and FF, ``func`` and ``shift``), with the top's port budgets taken against
+the mean clock arrival at every register of the block, tiles included. The
+paths fall into five classes: inside a tile, the hops between blocks, inside
+the top (the strip and the chain ends), from an input or to an output port,
+and from or to an SRAM. The worst path of each mode must fall in a class,
+and each level's hold alone, from its whole sign-off report, is set against
+the same paths flat.
+
+The run read the final databases of commit 6d6ce8e (netlists written by
+``scripts/checks/write_netlist.tcl``, the routed parasitics of both levels)
+and the whole sign-off reports of both levels on the same layouts, with the
+check as committed here.
+
+Worst slack by class
+====================
+
+Slack in ps. Setup is judged at SS alone. The hop and port figures are the
+same in both modes where scan is held at 0 (``func``) or shifting
+(``shift``), except setup, which the 10 ns shift clock relaxes.
+
+========  ===========  ===========  ==========  ==========  ============  ===========
+Class     Setup SS     Setup SS     Hold SS     Hold FF     Hold SS       Hold FF
+          ``func``     ``shift``    ``func``    ``func``    ``shift``     ``shift``
+========  ===========  ===========  ==========  ==========  ============  ===========
+Tile      +16.5        +9,127.0     +19.7       +6.5        +19.7         +6.5
+Hop       +380.5       +9,492.0     +64.9       +39.7       +64.9         +39.7
+Top       +26.5        +175.5       +44.9       +12.8       +44.9         +12.8
+Port      +28.9        +6,528.0     +18.1       +4.9        +18.1         +4.9
+SRAM      +137.7       +319.9       +108.5      +22.6       +108.5        +22.6
+========  ===========  ===========  ==========  ==========  ============  ===========
+
+SRAM figures are estimates, because the SRAMs have a typical view alone,
+derated by 10%.
+
+Hold alone and flat
+===================
+
+=====  ======  ==========  =========  =====
+Level  Corner  Alone (ps)  Flat (ps)  Lost
+=====  ======  ==========  =========  =====
+Tile   SS      +19.7       +19.7      0.0
+Tile   FF      +6.0        +6.5       -0.5
+Top    SS      +19.5       +18.1      1.4
+Top    FF      +3.9        +4.9       -1.0
+=====  ======  ==========  =========  =====
+
+The tile's flat figure is the worst path inside any of the 16 tiles (column
+0 of the south row at FF), and the top's is the worst of its own, port and
+SRAM paths. Both levels lose less than their flows' 5 ps hold margin, so no
+level needs to be closed again. The tile's worst flat setup (+16.5 ps) is
+better than alone (+9.7 ps), because alone its ports are timed at their full
+65% budgets.
+
+Bad inputs
+==========
+
+A copy of the tile's netlist with its 2,840 hold buffers replaced by wires,
+timed at FF in ``func``, with a tile report whose FF hold was raised to
++30 ps and no top report::
+
+    flat: FAIL flat_timing_hold_ff_func  -2.0 ps on hop g_row[0].g_column[3] -> [4] (feed)
+    flat: FAIL flat_tile_hold_ff_func  -7.8 ps, ...u_loop.l6_candidate[3][0]... -> ...u_return.data_q[64]$_DFF_P_/SI
+    flat: FAIL flat_port_hold_ff_func  -47.8 ps, scan_in[10] -> ...u_return.out_data[29]$_DFF_P_/SI
+    flat: FAIL flat_every_path_hold_ff_func  -47.8 ps, worst of the mode (port -> g_row[1].g_column[0], ...)
+    flat: FAIL flat_hold_loss_tile_ff_func  +30.0 ps alone, -7.8 ps flat, 37.8 ps lost against the flow's hold margin of 5.0 ps
+    flat: FAIL flat_hold_loss_top_ff_func  no hold figure of the top alone in '.../missing.json' or of its paths flat
+    flat: fast func FAILED (7)
+
+A copy of the top's netlist with its 176 hold buffers replaced by wires::
+
+    flat: FAIL flat_top_hold_ff_func  -0.7 ps, u_scheduler.hops_s1[0]$_DFF_P_/QN -> u_scheduler.beat_hops[2]$_DFF_P_/SI
+    flat: FAIL flat_port_hold_ff_func  -22.5 ps, scan_in[18] -> u_staging.g_parity[1].first_q[3]$_DFF_P_/SI
+    flat: FAIL flat_hold_loss_top_ff_func  +3.9 ps alone, -22.5 ps flat, 26.4 ps lost against the flow's hold margin of 5.0 ps
+
+Both sessions exited with status 1.
+
+Not seen to fail
+================
+
+The SRAM class kept +22.6 ps in both bad inputs, and no input at hand gave a
+worst path outside the five classes, so the comparison of the mode's worst
+path with the worst class has not been seen to fail. The kit has one set of
+extraction rules, so SS and FF read the same parasitics.
