@@ -517,6 +517,31 @@ East margin                 5 um      rows for the ties of the last tiles' ``res
                                       pins
 ==========================  ========  ==================================================
 
+Size
+----
+
+The block's size is counted in placed standard cells, without fill, decap
+and tap cells. The plan estimated 30,000 cells for each tile and 14,000 for
+the top, about 494,000 in all. The tile came close to its estimate. The top's
+own units (staging, scheduler, reorder, weight loader, register port, chain
+ends and the strip's clock tree) need about 4,400 cells, because their
+storage is in the five SRAMs and the tiles do all of the arithmetic, so its
+planned size is corrected to 4,400 cells, and the block's to about 465,000.
+
+==========  ============  ===============  ==============================
+Level       Synthesized   Placed           Placed, block total
+==========  ============  ===============  ==============================
+Tile        23,869        28,806           16 x 28,806 = 460,896
+Top         2,874         4,390            4,390
+Block       384,778       \-               465,286
+==========  ============  ===============  ==============================
+
+The placed count includes the clock tree, the hold and repair buffers and the
+scan flip-flops; synthesis counts neither the tree nor the repairs. The top's
+counts leave out its 16 tiles and five SRAMs. The figures come from the final
+layouts of the whole sign-off runs on commit 6d6ce8e (the sign-off command's
+``synth_cells`` and ``placed_cells``).
+
 Tile outline
 ------------
 
@@ -550,6 +575,22 @@ constraints give each chain port an external delay of 65% of the period
 (578 ps). That leaves the channel wire, clock-to-output, setup, the 27 ps
 setup uncertainty and the skew between the two tiles' clock leaves within the
 remaining 267 ps.
+
+Hold margins
+------------
+
+Each level's flow repairs hold to a margin of 5 ps at SS and FF, so that
+the level alone closes with at least 5 ps at each corner. Assembled, a
+tile's registers see the top's tree instead of the ideal clock at its pin,
+and the top's registers see the tiles' real loads. The flat timing check
+times the assembled block and reports the hold that each level loses, as
+its own hold alone less the same paths' hold flat. The margin of each
+level's flow must cover that loss. If a layout change makes the loss larger
+than the margin, the level's margin is raised to the measured loss plus
+2 ps and the level is closed again; a negative flat slack is a violation in
+any case. In the flat timing run on the layouts of commit 6d6ce8e the tile
+lost nothing at FF (+6.0 ps alone, +6.5 ps flat) and the top at most 1.4 ps
+(at SS).
 
 Clock
 -----
