@@ -5,7 +5,7 @@ Images
 The pictures in this folder are generated from the layout and committed
 with their generator. Rebuild them from a checkout with::
 
-    make tile-image top-image tile-routed-image
+    make tile-image top-image tile-routed-image top-routed-image
 
 Each target draws a stage's DEF with OpenROAD's renderer (``save_image``,
 run headless with ``QT_QPA_PLATFORM=offscreen``), through the script
@@ -21,4 +21,6 @@ File                        Content
                             the west, the two rows of tiles and the channels
 ``rne_tile_routed.png``     The tile after routing and fill (``final.def``), with its
                             signal wires on M2 to M6
+``rne_top_routed.png``      The top after routing and fill (``final.def``): the tiles as
+                            abstracts, the strip's cells and the channel wires on M1 to M7
 ==========================  ==========================================================
