@@ -82,12 +82,29 @@ mutants:
 ci: model-test cases-check $(CI_TARGETS) design equiv-tile equiv-top early-tile early-top mutants
 
 # Sign-off: every level to GDS, the command on each level in turn, then the
-# project's own checks
-.PHONY: signoff signoff-tile signoff-top
-signoff: signoff-tile signoff-top own-checks
+# project's own checks. Each step runs whatever the one before gave, so that
+# one failing run still leaves the others' reports; the target fails if any
+# of them failed.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
+.PHONY: signoff signoff-tile signoff-top release
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; fi; exit $$status
 
 signoff-tile: tile-final tile-views
-	$(SIGNOFF) run signoff/rne_tile.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/rne_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
-signoff-top: signoff-tile top-final top-gds top-bumps
-	$(SIGNOFF) run signoff/rne_top.toml -j $(THREADS)
+signoff-top: tile-final tile-views top-final top-gds top-bumps
+	$(SIGNOFF) run signoff/rne_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+
+# Release: the sign-off with the release bars, then the views for chip
+# integration
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	if [ $$status -ne 0 ]; then echo "release: sign-off or the views failed"; fi; exit $$status
