@@ -58,10 +58,11 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "instance": "dut.g_row[0].g_column[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hold +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

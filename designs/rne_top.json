@@ -72,11 +72,12 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=traffic +seed=1 +reg_period_ns=3.97 +reg_phase_ns=2.113",
-      "+test=weights +seed=3 +reg_period_ns=4.03 +reg_phase_ns=0.731"
+      "+test=weights +seed=3 +reg_period_ns=4.03 +reg_phase_ns=0.731",
+      "+test=hold +seed=5"
     ],
     "timescale": "1ns/1ps"
   },

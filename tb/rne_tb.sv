@@ -1637,6 +1637,86 @@ module rne_tb;
     check_counters(1'b1, 1'b1);
   endtask
 
+  // Held state
+  // Every unit of both directions has r = 32 and bh = 5, so the tanh input is
+  // exactly 2.5 rounded to 2 and n is 7 codes in every step. A sample of -4
+  // puts z at 0, which sets h to n, and after that h stays at n whatever z
+  // is. Each dense row takes 4 times every unit, and c puts LLR[0] on a tie
+  // that rounds down and LLR[1] on one that rounds up, so a state one code
+  // high in any unit moves LLR[0] and one code low moves LLR[1]. The first
+  // step is on a tie too, so a hidden sum of n above zero there raises n, and
+  // samples of 3.875 (z at 1) carry that through the warm-up. A bh of 1 in
+  // place of 5 gives n = 0 in every step.
+  localparam int HOLD_LOW = -32;
+  localparam int HOLD_HIGH = 31;
+
+  function automatic image_t hold_image();
+    image_t image;
+    image = '0;
+    for (int dir = 0; dir < 2; dir++)
+      for (int i = 0; i < 4; i++) begin
+        set_field(image, 400 * dir + 192 + 4 * i, 4, 7);
+        set_field(image, 400 * dir + 240 + 8 * (4 + i), 8, -18);
+        set_field(image, 400 * dir + 240 + 8 * (12 + i), 8, 5);
+        set_field(image, 400 * dir + 368 + 4 * i, 4, 4);
+        set_field(image, 400 * dir + 368 + 4 * (4 + i), 4, 4);
+      end
+    set_field(image, 800, 8, 3);
+    set_field(image, 808, 8, -1);
+    return image;
+  endfunction
+
+  // Window starts of either direction get -4, the warm-up after them 3.875,
+  // and the output steps between random samples
+  function automatic logic [47:0] hold_beat(int index);
+    logic [47:0] beat;
+    logic [47:0] noise;
+    int place;
+    int sample;
+    noise = rand_beat();
+    for (int i = 0; i < 8; i++) begin
+      place = (8 * index + i) % 32;
+      if (place == 7 || place == 24)
+        sample = HOLD_LOW;
+      else if (place < 7 || place > 24)
+        sample = HOLD_HIGH;
+      else
+        sample = int'($signed(noise[6*i +: 6]));
+      beat[6*i +: 6] = sample[5:0];
+    end
+    return beat;
+  endfunction
+
+  task automatic test_hold();
+    image_t image;
+    rne_weights weights;
+    logic [47:0] beats[258];
+
+    // Check that the reference puts every LLR of an inner window on its tie
+    image = hold_image();
+    weights = new(image);
+    beats[0] = '0;
+    for (int k = 0; k < ROUND_BEATS; k++)
+      beats[k + 1] = hold_beat(k);
+    beats[257] = '0;
+    if (window_of(weights, beats, 1) !== {32{12'h082}})
+      fail("hold: the reference does not give LLRs of 2 and 2 in window 1");
+
+    start_block();
+    max_drop = 0;
+    load_image(image);
+    note("hold: one round on units that hold their first state");
+    for (int k = 0; k < ROUND_BEATS; k++) begin
+      send(beats[k + 1]);
+      if (k % 4 == 3)
+        idle(1);
+    end
+    smp_valid = 1'b0;
+    end_stream();
+    wait_idle();
+    check_counters(1'b1, 1'b1);
+  endtask
+
   // Resets
   task automatic both_resets(input bit same_length);
     quiet_point();
@@ -1980,6 +2060,7 @@ module rne_tb;
       "weights": test_weights();
       "resets": test_resets();
       "sweep": test_sweep();
+      "hold": test_hold();
       default: fail({"unknown test ", test_name});
     endcase
   endtask

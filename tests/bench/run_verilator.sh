@@ -1,31 +1,38 @@
 #!/usr/bin/env bash
-# Build the top testbench once and run it for every line of runs.txt
+# Build the top testbench once and run it for every run of the top's bench
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 build=${BENCH_BUILD:-build/bench/verilator}
-runs=tests/bench/runs.txt
 period_ns=0.889
-cell_models="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-logic_models="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
 mkdir -p "$build/logs"
 
-# Gather the sources, packages first
+# Gather the sources, packages first. The two kit cells in the RTL take the
+# bench's functional models, because the kit's own models run the bench
+# about 2.4 times slower.
 packages=$(find rtl -name '*_pkg.sv' | sort)
 modules=$(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)
-bench="tb/rne_ref_pkg.sv tb/rne_tb.sv"
-for models in "$cell_models" "$logic_models"; do
-    if [ ! -f "$models" ]; then
-        echo "bench: cell models not found at $models"
+bench="tb/rne_ref_pkg.sv tb/rne_tb.sv tb/rne_cells.sv"
+
+# Take the runs from the design's bench section, or from a file of plusargs
+runs=${BENCH_RUNS:-$build/runs.txt}
+if [ -z "${BENCH_RUNS:-}" ]; then
+    if ! python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+            designs/rne_top.json > "$runs"; then
+        echo "bench: no runs in designs/rne_top.json"
         exit 1
     fi
-done
+fi
+if ! grep -q '^+' "$runs"; then
+    echo "bench: no runs in $runs"
+    exit 1
+fi
 
 echo "bench: building with Verilator"
 start=$(date +%s)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
         --top-module rne_tb -Mdir "$build/obj" -o rne_tb -j "${BENCH_JOBS:-8}" \
-        $bench $packages $modules "$cell_models" "$logic_models" > "$build/build.log" 2>&1; then
+        $bench $packages $modules > "$build/build.log" 2>&1; then
     grep -m 20 '%Error' "$build/build.log" || tail -20 "$build/build.log"
     echo "bench: build failed"
     echo "0 passed, 1 failed"
