@@ -624,3 +624,37 @@ between pads. Over the SRAM column each rail has 8 um pads on a 20 um pitch,
 offset the same way, which leaves 2 um between pads; 16 um pads at that pitch
 would overlap. The top's IR analysis is fed over each pad's footprint, and the
 strip is reported as a case of its own.
+
+Verification
+============
+
+The top-level testbench runs the workload, traffic with register accesses
+at two ``reg_clk`` phases, weight changes, and a run on an image that holds
+every GRU unit on a rounding tie (``+test=hold``), so that one code of change
+in any unit's state moves an LLR. The sign-off's mutants check draws from
+that testbench at both levels. These mutants of its draws change nothing
+that a legal sequence at the ports can show:
+
+* Tile, result buffer tag valid stuck at 1 for slot 0, position 26: the only
+  invalid tag there is the forward warm-up step 2, after the sender has sent
+  that entry, and the backward pass rewrites it before any read.
+* Tile, ``result_step[2]`` cleared as the last result leaves: every use of
+  ``result_step`` is qualified by ``result_active`` until the next round
+  reloads it.
+* Tile, ``filled[4]`` inverted in the fill count: the count differs only on
+  a 19th beat before the round starts, which the 320-cycle round spacing
+  never allows.
+* Top, a weight word's clock gate on the inverted clock: the word loads half
+  a cycle early with the same data, and weights load only while no round is
+  in flight.
+* Top, ``read_begin`` stuck at 1 in the clear of a reorder parity's complete
+  flag: the clear differs only during that parity's read, and the round
+  schedule sets the flag again only after the read has ended.
+* Top, a tile's dense stage loaded on warm-up steps too: the result buffer
+  takes the dense partial two cycles after an output step, which loads the
+  stage in either case.
+* Top, a reorder SRAM written in every access: the SRAM returns the old word
+  on a write, and every round rewrites all 256 words before they are read.
+* Top, a round's start allowed again while it has started: the other parity
+  can start only after this one's feed has ended, so the flag is never used
+  while set.
