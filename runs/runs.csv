@@ -18,3 +18,5 @@ own_checks_final,2026-12-24,6d6ce8e,rne_top,flat,380.5,0,39.7,,,,,"22 of 22 own 
 rne_top_signoff,2026-12-24,6d6ce8e,rne_top,signoff,31.9,0,3.9,0,0,4390,158397,"SIGNOFF PASS after a fresh tile run; 586.656 x 270.000 um; IR 1.77% VDD, 1.43% VSS at the weight SRAM in the strip, array 0.47%; 214.6 mW; DRC on 331 of 1652 windows, 0 markers beyond stock"
 flat_timing_classes,2026-12-24,6d6ce8e,rne_top,check,16.5,0,4.9,,,,,"flat timing of every path by class (tile, hop, top, port, SRAM) at SS and FF in both modes; tile loses no hold flat, top 1.4 ps at SS; bad inputs without hold buffers fail"
 bench_hold_run,2026-12-24,d44f529,rne_top,bench,,,,,,,,"new hold run catches tile survivors 0 and 8 (tile 28 of 30, top 26 of 30); bench runs 12.3 s in the sign-off check, script 15 s with functional models of the two kit cells; limit 30 s"
+drc_coverage,2026-12-24,6d6ce8e,rne_tile,drc,,,,,0,,,"9 more seeds (11 to 19): all 91 tile windows covered, no marker"
+drc_coverage_top,2026-12-24,6d6ce8e,rne_top,drc,,,,,0,,,"2 more seeds (11, 12): about 745 of 1652 windows covered in three runs, no marker"
