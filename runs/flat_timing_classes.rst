@@ -15,7 +15,9 @@ the same paths flat.
 The run read the final databases of commit 6d6ce8e (netlists written by
 ``scripts/checks/write_netlist.tcl``, the routed parasitics of both levels)
 and the whole sign-off reports of both levels on the same layouts, with the
-check as committed here.
+check as committed here. The top's report in the build then was a whole run
+that failed ``levels`` only because the tile's report was missing while it
+ran; its hold figures equal those of the passing run.
 
 Worst slack by class
 ====================
