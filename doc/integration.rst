@@ -6,8 +6,9 @@ The RNE block is delivered as one hard macro, ``rne_top``, which holds 16
 placements of the tile ``rne_tile``, five SRAMs and the top's own logic.
 Four of these blocks serve one 26.5625 GBd lane. This note tells you what you
 need to place the block in the DSP, connect it, close timing and power around
-it and test it. Figures name the run that gave them; runs are recorded in
-``runs/`` and the release run in the release notes.
+it and test it. Figures come from the release 1.0 run (commit 9460481) and
+its hand-off views unless another run is named; runs are recorded in
+``runs/``.
 
 Views
 =====
@@ -56,7 +57,7 @@ Caveats of the views
 Placement and pins
 ==================
 
-The die is 586.656 by 270.000 um (158,397 um2). Place the block in R0 or MX
+The die is 586.656 by 270.000 um (158,397 um2). Place the block in R0
 with its west edge toward the sample front end, which abuts it. Every signal
 pin is on the west edge on M6, and the block routes M1 to M7. M8 and M9 carry
 power only, and the supply pins are on M9. The SRAM column lies along the
@@ -72,7 +73,7 @@ positions are in ``signoff/rne_top.bumps.toml``.
 
 At the workload, at TT and 0.7 V, the block draws about 215 mW, which is
 about 0.31 A on each rail. The parts are these (from ``rne_top_power.txt``,
-the activity of the sign-off bench's workload run):
+with the activity of the sign-off bench's workload run):
 
 ==================================  ===========  ==========================
 Part                                Power (mW)   Note
@@ -220,6 +221,24 @@ one must test them through the ports in function.
 Verification status
 ===================
 
-DRC ran on samples of 10 um windows, as the sign-off command draws them; the
-release notes give the windows covered at each level. The known weaknesses
-are listed in the README with their figures.
+Both levels gave SIGNOFF PASS under the release bars in the release run.
+DRC runs on samples of 10 um windows, as the sign-off command draws them.
+Over ten runs with different seeds the tile's 91 windows were all checked,
+and over three runs about 745 of the top's 1,652 (45%), with no marker in
+any run. The tiles inside the top are the tile's own layout.
+
+Known weaknesses:
+
+* Hold at FF is thin: +6.0 ps inside the tile and +3.9 ps at the top alone,
+  +6.5 ps and +4.9 ps with the block timed flat. Each level's flow keeps a
+  5 ps hold margin, and neither loses more than 1.4 ps when assembled.
+* The kit has one set of extraction rules, so the SS and FF views rest on
+  the same parasitics.
+* The SRAMs have a typical view alone and are black boxes in the GDS, so
+  their timing, the top's IR drop (1.77% VDD) and the SRAM power (16.1 mW)
+  are estimates, and DRC and LVS see only their pins.
+* The power of each tile (11.0 mW) is computed with the activity of tile 0
+  of the south row.
+* The staging and reorder SRAMs are tested through function only.
+* Eight mutants of the RTL change nothing that a legal port sequence can
+  show; the specification (Verification) gives the reason for each.

@@ -539,7 +539,7 @@ Block       384,778       \-               465,286
 The placed count includes the clock tree, the hold and repair buffers and the
 scan flip-flops; synthesis counts neither the tree nor the repairs. The top's
 counts leave out its 16 tiles and five SRAMs. The figures come from the final
-layouts of the whole sign-off runs on commit 6d6ce8e (the sign-off command's
+layouts of the release 1.0 run on commit 9460481 (the sign-off command's
 ``synth_cells`` and ``placed_cells``).
 
 Tile outline
@@ -588,9 +588,9 @@ its own hold alone less the same paths' hold flat. The margin of each
 level's flow must cover that loss. If a layout change makes the loss larger
 than the margin, the level's margin is raised to the measured loss plus
 2 ps and the level is closed again; a negative flat slack is a violation in
-any case. In the flat timing run on the layouts of commit 6d6ce8e the tile
-lost nothing at FF (+6.0 ps alone, +6.5 ps flat) and the top at most 1.4 ps
-(at SS).
+any case. In the own checks of the release 1.0 run (commit 9460481) the
+tile lost nothing at FF (+6.0 ps alone, +6.5 ps flat) and the top at most
+1.4 ps (at SS).
 
 Clock
 -----

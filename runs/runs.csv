@@ -20,3 +20,4 @@ flat_timing_classes,2026-12-24,6d6ce8e,rne_top,check,16.5,0,4.9,,,,,"flat timing
 bench_hold_run,2026-12-24,d44f529,rne_top,bench,,,,,,,,"new hold run catches tile survivors 0 and 8 (tile 28 of 30, top 26 of 30); bench runs 12.3 s in the sign-off check, script 15 s with functional models of the two kit cells; limit 30 s"
 drc_coverage,2026-12-24,6d6ce8e,rne_tile,drc,,,,,0,,,"9 more seeds (11 to 19): all 91 tile windows covered, no marker"
 drc_coverage_top,2026-12-24,6d6ce8e,rne_top,drc,,,,,0,,,"2 more seeds (11, 12): about 745 of 1652 windows covered in three runs, no marker"
+release_1_0,2026-12-24,9460481,rne_top,final,31.9,0,3.9,0,0,4390,158397,"make release from a fresh clone: tile and top SIGNOFF PASS under --release, own checks 66 of 66, views check 10 of 10; same DEFs as 6d6ce8e"
