@@ -83,6 +83,36 @@ at each corner, worst difference 20.3 ps at SS, and the GDS's top cell,
 outline and merged tile). The manifest names commit 9460481 and both
 reports, each PASS.
 
+Manifest
+========
+
+The hand-off's manifest (``build/handoff/manifest.txt`` of the release
+build) lists these files, each from commit 9460481 and judged by the
+release's sign-off runs; the GDS files carry their write time, so their
+hashes change from build to build while their contents do not::
+
+    rne_tile.gds             40658776  63bf253d50bc4fcbe7618e2fbf17767dba97ff3570ae7a018f80d55e55100216
+    rne_tile.v                3875238  712f034fe40a9b8c34bfbcd57ad2c894cf6e49ad5c7319ac85c1420933221690
+    rne_tile.spef            31476202  045be16e1da48b38ad9464a1ea38bb77d6a625a5f8e5bfeefe9c1df1a9e598e4
+    rne_tile.lef                60964  9466336809133e986138802fc0f4ddcf23da3c141f20152d4e135e124aa50244
+    rne_tile_slow.lib          948047  fb600e0fd08281e39bd2317920b344a477518a29b7235400627f93d4741e88e4
+    rne_tile_typical.lib       971255  e199014f3e53c2dd749fc05007ce7ffa09e5ce6fdc09707bbf090a2f99e8bcef
+    rne_tile_fast.lib          965611  f00b3bd822c515dfe55b13be2cad7af5f6452787a595fb445279e2d5bd143f32
+    rne_top.gds              55695376  2183cc3ffb1d98f92e68781d4cdbdd6fa4d6f14db7a87760d6c73c0d7ff27a76
+    rne_top.lef                154240  67785e4323af50e63ba42a3a55de26cea15199ac935fe68ca895bcde1d25fa65
+    rne_top.v                  651230  d3f6ae40a5a7aee4b529eb5ee03203f27fe579ac2be42a9307530ea54e51b1b7
+    rne_top.spef             14498009  86f04b6ed6d9ed7f5ab3d7195584a4500065adcae03ce0f839aa1e2f65c0d317
+    rne_top_slow.lib           660771  df55ce7c614277b1e383cd02c66ea958dfd89f9c0e0094fb3c03647217b370cd
+    rne_top_typical.lib        662362  8759d2dc2573007a1dcb9be1ce5cf472f54c19641e34816dfb40e2de738c2a97
+    rne_top_fast.lib           673544  5fd8b5ec71a8964825a7b9e55ed561ff4e254925bee3786a67128ea6a2de9885
+    rne_tile_func.sdc            1791  a8e88a7b53839358875b936cede3366b17f28b00d643741d6fb6b334b1af8ae2
+    rne_tile_shift.sdc           1658  516d3f49c0d1b1b77953c629710e753e58ce43366bc0d20a578f4a828ed20efb
+    rne_top_func.sdc             4046  013d6cb9cf0f9eef852a668b9afa7db3f4f38127b489e2eb5266a4e4ce19179b
+    rne_top_shift.sdc            3224  eddecefb4fa73c2fb17b41c40822a1b8e6874eb1b0acf7b22633ce64c690803e
+    rne_top.scan             14853724  a670046854ea108c05be78afac5d6739fadabafc3f6253f77e68fcd42852ecfe
+    rne_top_power.txt             703  fe04a7d07b2aff39dd8174151edeafda304afe48397ded6da63fa2356476508d
+    rne_top_clocks.txt            927  fd411bffa228b16d8c663c0b4769054e6a54e6aef333a348fff8edf9d3778a9c
+
 Not run
 =======
 
