@@ -88,8 +88,9 @@ Manifest
 
 The hand-off's manifest (``build/handoff/manifest.txt`` of the release
 build) lists these files, each from commit 9460481 and judged by the
-release's sign-off runs; the GDS files carry their write time, so their
-hashes change from build to build while their contents do not::
+release's sign-off runs. The GDS files carry their write time, so their
+hashes differ from those of the working build, although both builds
+streamed them from equal DEFs::
 
     rne_tile.gds             40658776  63bf253d50bc4fcbe7618e2fbf17767dba97ff3570ae7a018f80d55e55100216
     rne_tile.v                3875238  712f034fe40a9b8c34bfbcd57ad2c894cf6e49ad5c7319ac85c1420933221690
