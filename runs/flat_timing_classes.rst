@@ -82,10 +82,17 @@ A copy of the top's netlist with its 176 hold buffers replaced by wires::
 
 Both sessions exited with status 1.
 
+A copy of the top's parasitics with the net into ``addr_in[7]`` of staging
+SRAM 0 at 200 times its capacitance (1.13 pF), timed at SS in ``func``::
+
+    flat: FAIL flat_sram_setup_ss_func  -7618.0 ps, u_staging.gather_position_q[3]$_SDFFE_PP0P_/QN -> u_staging.g_parity[0].u_ram.u_macro/addr_in[7]
+    flat: FAIL flat_every_path_setup_ss_func  -7618.0 ps, worst of the mode (top -> sram, ...)
+    flat: slow func FAILED (2)
+
 Not seen to fail
 ================
 
-The SRAM class kept +22.6 ps in both bad inputs, and no input at hand gave a
-worst path outside the five classes, so the comparison of the mode's worst
-path with the worst class has not been seen to fail. The kit has one set of
-extraction rules, so SS and FF read the same parasitics.
+No input at hand gave a worst path outside the five classes, so the
+comparison of the mode's worst path with the worst class has not been seen
+to fail; only its slack test has. The kit has one set of extraction rules,
+so SS and FF read the same parasitics.
