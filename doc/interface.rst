@@ -5,34 +5,36 @@ RNE block interface
 This is what the RNE block shows at its ports and registers. You can verify
 the block from it alone, together with the arithmetic of the RNE block
 specification. Times are in ``clk`` cycles unless a unit is given.
+This edition covers release 1.1, which adds the memory test mode. Every
+part that release 1.1 adds or changes is marked as new in 1.1.
 
 Ports of ``rne_top``
 ====================
 
 All ports are on the west edge of the block.
 
-==================  =====  =========  =========  =============================================
-Port                Width  Direction  Clock      Use
-==================  =====  =========  =========  =============================================
-``clk``             1      in         \-         core clock, 889 ps
-``rst_n``           1      in         async      core reset, active low
-``smp_valid``       1      in         ``clk``    a sample beat is present
-``smp_data``        48     in         ``clk``    sample ``i`` (INT6) in bits ``6i + 5`` to ``6i``; sample 0 is the earliest
-``llr_valid``       1      out        ``clk``    an output beat is present
-``llr_data``        96     out        ``clk``    symbol ``i`` in bits ``12i + 11`` to ``12i``; its first LLR in the low six bits
-``reg_clk``         1      in         \-         register port clock, 4 ns, asynchronous to ``clk``
-``reg_rst_n``       1      in         async      register port reset, active low
-``reg_req``         1      in         ``reg_clk`` request, four-phase
-``reg_we``          1      in         ``reg_clk`` 1 write, 0 read; held with ``reg_req``
-``reg_addr``        16     in         ``reg_clk`` byte address; held with ``reg_req``
-``reg_wdata``       32     in         ``reg_clk`` write data; held with ``reg_req``
-``reg_ack``         1      out        ``reg_clk`` acknowledge, four-phase
-``reg_rdata``       32     out        ``reg_clk`` read data, valid while ``reg_ack`` is high
-``scan_en``         1      in         \-         scan shift enable; 0 in function
-``test_mode``       1      in         \-         bypasses the reset synchronizers; 0 in function
-``scan_in``         21     in         ``clk``    scan chain inputs (chain 20 on ``reg_clk``)
-``scan_out``        21     out        ``clk``    scan chain outputs (chain 20 on ``reg_clk``)
-==================  =====  =========  =========  =============================================
+==================  =====  =========  ===========  =============================================
+Port                Width  Direction  Clock        Use
+==================  =====  =========  ===========  =============================================
+``clk``             1      in         \-           core clock, 889 ps
+``rst_n``           1      in         async        core reset, active low
+``smp_valid``       1      in         ``clk``      a sample beat is present
+``smp_data``        48     in         ``clk``      sample ``i`` (INT6) in bits ``6i + 5`` to ``6i``; sample 0 is the earliest
+``llr_valid``       1      out        ``clk``      an output beat is present
+``llr_data``        96     out        ``clk``      symbol ``i`` in bits ``12i + 11`` to ``12i``; its first LLR in the low six bits
+``reg_clk``         1      in         \-           register port clock, 4 ns, asynchronous to ``clk``
+``reg_rst_n``       1      in         async        register port reset, active low
+``reg_req``         1      in         ``reg_clk``  request, four-phase
+``reg_we``          1      in         ``reg_clk``  1 write, 0 read; held with ``reg_req``
+``reg_addr``        16     in         ``reg_clk``  byte address; held with ``reg_req``
+``reg_wdata``       32     in         ``reg_clk``  write data; held with ``reg_req``
+``reg_ack``         1      out        ``reg_clk``  acknowledge, four-phase
+``reg_rdata``       32     out        ``reg_clk``  read data, valid while ``reg_ack`` is high
+``scan_en``         1      in         \-           scan shift enable; 0 in function
+``test_mode``       1      in         \-           bypasses the reset synchronizers; 0 in function
+``scan_in``         21     in         ``clk``      scan chain inputs (chain 20 on ``reg_clk``)
+``scan_out``        21     out        ``clk``      scan chain outputs (chain 20 on ``reg_clk``)
+==================  =====  =========  ===========  =============================================
 
 Sample input
 ============
@@ -44,7 +46,8 @@ a cycle, but the sustained rate must stay at or below four beats in five cycles
 `Overflow`_). Input beats are ignored, and not counted as dropped, while the
 core is in reset and in the first two cycles after ``rst_n`` rises. The first
 beat that can be taken is the one at the third rising edge of ``clk`` after
-``rst_n`` rises.
+``rst_n`` rises. New in 1.1: beats are also dropped, and counted, while the
+block is in the memory test mode (see `Memory test mode`_).
 
 Soft output
 ===========
@@ -79,27 +82,39 @@ a transfer takes a few ``reg_clk`` cycles.
 Registers
 ---------
 
-==========  ===============  ======  ===========================================================
-Address     Name             Access  Contents
-==========  ===============  ======  ===========================================================
-0x0000      ``ID``           R       0x524E_0001
-0x0004      ``CTRL``         W       bit 0 ``LOAD``: 1 makes a weight load pending.
-                                     bit 1 ``DRAIN``: 1 ends the stream. Both read as 0.
-0x0008      ``STATUS``       R/W1C   bit 0 ``LOAD_BUSY`` (R): a load is pending or running.
-                                     bit 1 ``ACTIVE`` (R): beats are staged or a round is started
-                                     but not yet fully sent on ``llr_*``.
-                                     bit 2 ``LOADED`` (R): a load has completed since the core
-                                     reset. bit 8 ``OVERFLOW`` (R/W1C): an input beat was dropped.
-                                     Other bits read as 0.
-0x000C      ``ROUND_COUNT``  R       rounds fully sent on ``llr_*`` since the core reset,
-                                     wrapping at 2**32
-0x0010      ``DROP_COUNT``   R       input beats dropped since the core reset, saturating
-                                     at 2**32 - 1
-0x0100 to   ``WEIGHT[a]``    R/W     word ``a`` (0 to 63) of the weight SRAM in bits 27 to 0,
-0x01FC                               at address 0x0100 + 4a; bits 31 to 28 read as 0
-==========  ===============  ======  ===========================================================
+==========  ====================  ======  ===========================================================
+Address     Name                  Access  Contents
+==========  ====================  ======  ===========================================================
+0x0000      ``ID``                R       0x524E_0001
+0x0004      ``CTRL``              W       bit 0 ``LOAD``: 1 makes a weight load pending.
+                                          bit 1 ``DRAIN``: 1 ends the stream. Both read as 0.
+0x0008      ``STATUS``            R/W1C   bit 0 ``LOAD_BUSY`` (R): a load is pending or running.
+                                          bit 1 ``ACTIVE`` (R): beats are staged or a round is started
+                                          but not yet fully sent on ``llr_*``.
+                                          bit 2 ``LOADED`` (R): a load has completed since the core
+                                          reset. bit 3 ``MEM_READY`` (R, new in 1.1): the register
+                                          port holds the staging and reorder SRAMs.
+                                          bit 8 ``OVERFLOW`` (R/W1C): an input beat was dropped.
+                                          bit 9 ``MEM_REFUSED`` (R/W1C, new in 1.1): a memory window
+                                          access was refused.
+                                          Other bits read as 0.
+0x000C      ``ROUND_COUNT``       R       rounds fully sent on ``llr_*`` since the core reset,
+                                          wrapping at 2**32
+0x0010      ``DROP_COUNT``        R       input beats dropped since the core reset, saturating
+                                          at 2**32 - 1
+0x0014      ``MEM_TEST``          R/W     New in 1.1. bit 0 ``ENABLE``: 1 enters the memory test
+                                          mode and 0 leaves it. Other bits read as 0. Cleared by
+                                          the core reset.
+0x0100 to   ``WEIGHT[a]``         R/W     word ``a`` (0 to 63) of the weight SRAM in bits 27 to 0,
+0x01FC                                    at address 0x0100 + 4a; bits 31 to 28 read as 0
+0x1000 to   ``STAGE[s][w][l]``    R/W     New in 1.1. Lane ``l`` of word ``w`` of staging SRAM ``s``
+0x1FFF                                    (see `Memory windows`_)
+0x2000 to   ``REORDER[s][w][l]``  R/W     New in 1.1. Lane ``l`` of word ``w`` of reorder SRAM ``s``
+0x3FFF                                    (see `Memory windows`_)
+==========  ====================  ======  ===========================================================
 
-A read of any other address returns 0, and a write there has no effect. The
+A read of any other address returns 0, and a write there has no effect. In
+release 1.0 this held for 0x0014 and 0x1000 to 0x3FFF as well. The
 weight SRAM is not reset, so its words are unknown until written. Words 30 to
 63 are not loaded into the tiles and are free for the host.
 
@@ -140,33 +155,217 @@ the stream: the next accepted beat takes its place. Each drop sets
 input runs about 32 beats ahead of the rounds, for example during a long burst
 at eight samples a cycle or while a weight load holds the rounds back.
 
+New in 1.1: while the block is in the memory test mode, every beat offered is
+dropped and counted in the same way (see `Entry`_).
+
+Memory test mode
+================
+
+New in 1.1. The memory test mode hands the two staging SRAMs and the two
+reorder SRAMs, which function alone uses otherwise, to the register port, so
+that a chip's memory test can write and read every bit of every word. While
+the register port holds them, the block takes no input and starts no round.
+The weight SRAM stays in ``WEIGHT[a]`` in either mode.
+
+Memory windows
+--------------
+
+Each SRAM word is reached as 32-bit lanes, one register address each.
+
+====================  ===============================  ======  ========  ======
+Window                Address                          SRAM    Word      Lane
+====================  ===============================  ======  ========  ======
+``STAGE[s][w][l]``    0x1000 + 0x800 s + 8 w + 4 l     0, 1    0 to 255  0, 1
+``REORDER[s][w][l]``  0x2000 + 0x1000 s + 16 w + 4 l   0, 1    0 to 255  0 to 3
+====================  ===============================  ======  ========  ======
+
+Staging SRAM ``s`` (256 x 64 bits) holds the input beats of the rounds of
+parity ``s``, and reorder SRAM ``s`` (256 x 128 bits) their output beats.
+Lane ``l`` is bits ``32l + 31`` to ``32l`` of the SRAM word. Every bit can be
+written and read, the bits that function leaves unused included.
+
+=======  ====  ==========  ==========================================================
+SRAM     Lane  Word bits   Use in function
+=======  ====  ==========  ==========================================================
+staging  0     31 to 0     beat bits 31 to 0
+staging  1     63 to 32    beat bits 47 to 32 in lane bits 15 to 0, lane bits 31 to 16
+                           unused
+reorder  0     31 to 0     beat bits 31 to 0
+reorder  1     63 to 32    beat bits 63 to 32
+reorder  2     95 to 64    beat bits 95 to 64
+reorder  3     127 to 96   unused
+=======  ====  ==========  ==========================================================
+
+The SRAMs are not reset, so their words are unknown until written.
+
+Test procedure
+--------------
+
+1. Write ``STATUS`` with bit 9 set, to clear a refusal left from earlier
+   accesses.
+2. Write ``MEM_TEST`` with ``ENABLE`` = 1.
+3. Read ``STATUS`` until ``MEM_READY`` is 1.
+4. Write and read the memory windows.
+5. Read ``STATUS``. The test passes only if this read shows ``MEM_READY`` = 1
+   and ``MEM_REFUSED`` = 0.
+6. Write ``MEM_TEST`` with ``ENABLE`` = 0.
+
+The check in step 5 is needed because a refused access reads 0 and a core
+reset in mid-test leaves the mode. Without it, a test that reads back zeros
+could pass without reaching an SRAM.
+
+Entry
+-----
+
+Writing 1 to ``ENABLE`` ends the stream after the last beat accepted, exactly
+as a ``CTRL.DRAIN`` write does, and from then on the block accepts no input
+beat. You do not need to stop the input. Every beat offered while the mode
+is on is dropped and counted as in `Overflow`_, so it sets ``OVERFLOW`` and
+increments ``DROP_COUNT``. The block pads the last round and sends it,
+completes the rounds already staged and a weight load that is pending or
+running, as usual, and then raises ``MEM_READY``. A ``MEM_TEST`` write never
+makes a weight load.
+
+The write takes effect at one rising edge of ``clk`` between the rise of
+``reg_req`` and the rise of ``reg_ack``, called the entry edge below.
+``MEM_TEST`` reads 1 from then on. A beat taken before the entry edge belongs
+to the stream that ends, unless it is dropped as in `Overflow`_, and every
+beat from the entry edge on is dropped. The register port does not show at
+which edge the write took effect, but every beat offered is either part of a
+stream or counted in ``DROP_COUNT``, never both.
+
+``MEM_READY`` is set at a rising edge of ``clk`` that ends a cycle in which
+``ENABLE`` is 1, ``ACTIVE`` is 0 and ``LOAD_BUSY`` is 0, so it rises one edge
+after the entry edge at the earliest. If no weight load is pending or running
+at the entry edge and none is requested before ``MEM_READY`` rises,
+``MEM_READY`` rises within 1,700 cycles of the entry edge. Each weight load
+that is pending or running at the entry edge, or requested before
+``MEM_READY`` rises, can delay it by up to 760 cycles more. The RNE block
+specification (section Memory test unit) derives both figures. Once set,
+``MEM_READY`` stays 1 until ``ENABLE`` is cleared or the core is reset, and a
+weight load does not clear it. From the edge at which ``MEM_READY`` rises,
+the register port alone drives the four SRAMs.
+
+Memory access
+-------------
+
+An access to a memory window while ``MEM_READY`` is 1 is served in the core
+like a ``WEIGHT`` access. It takes one ``clk`` cycle more than a register
+access, and while a weight load is pending or running it waits until the load
+has ended and then completes. It never changes the load or the weight SRAM.
+
+* A read of lane ``l`` reads the SRAM word and returns lane ``l``.
+* A write to a lane below the word's last lane (staging lane 0, reorder lanes
+  0 to 2) is kept in the write buffer's entry for that lane. No SRAM is
+  written.
+* A write to the last lane (staging lane 1, reorder lane 3) writes the whole
+  word in one SRAM write. The written data goes into the last lane, and the
+  write buffer's entries into the lanes below it (entry 0 for a staging
+  word, entries 0 to 2 for a reorder word).
+
+A write returns read data 0, as in 1.0.
+
+The block has one write buffer of three 32-bit entries, indexed by lane number
+alone and not by SRAM or word. A word write takes whatever each entry last
+received, for any SRAM or word, and 0 from an entry that has not been written
+since the core reset. It leaves the buffer as it was. Write the lanes of one
+word in order (the lower lanes in any order, the last lane last) with no
+other memory window write between them. Reads can come between them. For
+example, after a write of ``A`` to ``STAGE[0][5][0]``, a write of ``B`` to
+``REORDER[1][9][3]`` writes word 9 of reorder SRAM 1 with ``B`` in lane 3,
+``A`` in lane 0, and in lanes 1 and 2 the data last written to lane 1 and
+to lane 2 of any reorder word.
+
+Refused access
+--------------
+
+An access to a memory window while ``MEM_READY`` is 0 is refused. It completes
+at once, like an access to an unused address, reads 0, writes neither an SRAM
+nor the write buffer, and sets ``STATUS.MEM_REFUSED``. It never waits, so the
+register port cannot hang. ``MEM_REFUSED`` stays set until you write
+``STATUS`` with bit 9 set or the core is reset.
+
+Exit
+----
+
+Writing 0 to ``ENABLE`` leaves the mode. ``ENABLE`` and ``MEM_READY`` fall at
+the rising edge of ``clk`` at which the write takes effect, the exit edge, and
+the SRAMs return to function. Beats are dropped up to and including the exit
+edge, and the next beat accepted after it starts a new stream, as after a
+drain. What the test left in the SRAMs never reaches ``llr_data``, so the new
+stream is bit-exact. The mode changes neither the tiles' weights nor the
+weight SRAM.
+
+If you write 0 before ``MEM_READY`` has risen, the block leaves the mode in the
+same way and never hands over the SRAMs. The rounds of the stream that the
+entry ended are completed and sent as usual.
+
 Where requests meet
 ===================
 
-==========================================  ================================================
-Case                                        Outcome
-==========================================  ================================================
-Register access to ``WEIGHT[a]`` while a    The access waits until the load has read the
-load is pending or running                  SRAM, then completes. A write never changes a
-                                            load in progress.
-``CTRL.LOAD`` while rounds are running      The load waits for every started round to write
+==========================================  ==================================================  =====
+Case                                        Outcome                                             Since
+==========================================  ==================================================  =====
+Register access to ``WEIGHT[a]`` while a    The access waits until the load has read the SRAM,  1.0
+load is pending or running                  then completes. A write never changes a load in
+                                            progress.
+``CTRL.LOAD`` while rounds are running      The load waits for every started round to write     1.0
                                             all its results, and no round starts meanwhile.
-``CTRL.LOAD`` while a load is pending or    No further effect; one load is made.
+``CTRL.LOAD`` while a load is pending or    No further effect; one load is made.                1.0
 running
-``CTRL.DRAIN`` with no beat accepted since   No effect.
+``CTRL.DRAIN`` with no beat accepted since  No effect.                                          1.0
 the core reset or the previous drain
-``CTRL.LOAD`` and ``CTRL.DRAIN`` together   Both take effect. The load waits for the rounds
-                                            already started; rounds that start after it
-                                            use the new weights.
-Input above 6.4 samples a cycle             Beats are dropped once staging is full (see
+``CTRL.LOAD`` and ``CTRL.DRAIN`` together   Both take effect. The load waits for the rounds     1.0
+                                            already started; rounds that start after it use
+                                            the new weights.
+Input above 6.4 samples a cycle             Beats are dropped once staging is full (see         1.0
                                             `Overflow`_); the accepted beats form the stream.
-Reorder write to the SRAM being read        Cannot happen; the round schedule keeps a
-                                            round's reorder SRAM free until it is read out.
-Both return chains in one cycle             Cannot happen; the south row delivers in even
+Reorder write to the SRAM being read        Cannot happen; the round schedule keeps a round's   1.0
+                                            reorder SRAM free until it is read out.
+Both return chains in one cycle             Cannot happen; the south row delivers in even       1.0
                                             cycles and the north row in odd ones.
-``W1C`` of ``OVERFLOW`` in the cycle of a   The bit stays set.
+``W1C`` of ``OVERFLOW`` in the cycle of a   The bit stays set.                                  1.0
 new drop
-==========================================  ================================================
+Memory window access while ``MEM_READY``    Refused at once. It reads 0, writes nothing and     1.1
+is 0                                        sets ``MEM_REFUSED`` (see `Refused access`_). An
+                                            access raised while ``MEM_READY`` is rising can be
+                                            served or refused, so poll ``MEM_READY`` first.
+Memory window access while ``MEM_READY``    The access waits until the load has ended, then     1.1
+is 1 and a weight load is pending or        completes.
+running
+``CTRL.LOAD`` while ``MEM_READY`` is 1      The load runs, and ``MEM_READY`` stays 1.           1.1
+``CTRL.LOAD`` while ``ENABLE`` is 1 and     The load runs under the 1.0 rules, and              1.1
+``MEM_READY`` is 0                          ``MEM_READY`` rises after it (see `Entry`_).
+``CTRL.DRAIN`` while ``ENABLE`` is 1        No effect, because no beat has been accepted since  1.1
+                                            the entry.
+A second write of ``ENABLE`` = 1            No effect. The write ends the stream again, but no  1.1
+                                            beat has been accepted since the entry.
+A write of ``ENABLE`` = 0 outside the mode  No effect.                                          1.1
+``ENABLE`` cleared before ``MEM_READY``     The mode is left at the exit edge. Beats are        1.1
+rose                                        accepted again after it as after a drain (see
+                                            `Stream end and drain`_). The rounds of the stream
+                                            that the entry ended are completed and sent.
+Input beats while ``ENABLE`` is 1           Dropped and counted, as in `Overflow`_, up to and   1.1
+                                            including the exit edge.
+Lane write followed by a write to another   The later word write takes the write buffer's       1.1
+word or SRAM                                entries as last written, for whatever word or SRAM
+                                            (see `Memory access`_).
+Word write whose lower lanes were not       Those lanes are written as 0.                       1.1
+written since the core reset
+Function and the register port on one SRAM  Cannot happen. The SRAMs pass to the register port  1.1
+                                            only when no beat is staged and no round is in
+                                            flight or being sent, and no beat is accepted
+                                            until they have returned to function.
+``W1C`` of ``MEM_REFUSED`` in the cycle of  Cannot happen. The port serves one access at a      1.1
+a new refusal                               time, and the ``STATUS`` write is itself that
+                                            access.
+Core reset in mid-test                      The mode is cleared. A memory window transfer held  1.1
+                                            over the reset is refused after it, so the final
+                                            ``STATUS`` check fails (see `Resets in the memory
+                                            test mode`_).
+Register reset in mid-test                  The mode is kept. The access in progress may have   1.1
+                                            taken effect in the core.
+==========================================  ==================================================  =====
 
 Resets
 ======
@@ -175,20 +374,22 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own clock. Both clocks must run while either reset is
 low.
 
-==============  ========================================  ============================================
-Reset           Minimum low time                          Effect of this reset alone
-==============  ========================================  ============================================
+==============  =========================================  ============================================
+Reset           Minimum low time                           Effect of this reset alone
+==============  =========================================  ============================================
 ``rst_n``       32 ``clk`` cycles and 4 ``reg_clk``        Clears the core: staged beats, rounds in
-                cycles                                    flight, the stream position, ``STATUS``,
-                                                          ``ROUND_COUNT`` and ``DROP_COUNT``. The
-                                                          tiles' weights and the SRAM contents are
-                                                          kept. ``llr_valid`` is 0 from the second
-                                                          rising ``clk`` edge after ``rst_n`` falls.
+                cycles                                     flight, the stream position, ``STATUS``,
+                                                           ``ROUND_COUNT`` and ``DROP_COUNT``, and
+                                                           (new in 1.1) ``MEM_TEST`` and the write
+                                                           buffer. The tiles' weights and the SRAM
+                                                           contents are kept. ``llr_valid`` is 0 from
+                                                           the second rising ``clk`` edge after
+                                                           ``rst_n`` falls.
 ``reg_rst_n``   4 ``reg_clk`` cycles and 4 ``clk``         Clears the register side of the port only.
-                cycles                                    ``reg_ack`` and ``reg_rdata`` are 0 from
-                                                          the second rising ``reg_clk`` edge after
-                                                          ``reg_rst_n`` falls until a new transfer.
-==============  ========================================  ============================================
+                cycles                                     ``reg_ack`` and ``reg_rdata`` are 0 from
+                                                           the second rising ``reg_clk`` edge after
+                                                           ``reg_rst_n`` falls until a new transfer.
+==============  =========================================  ============================================
 
 Register transfers around a core reset
 --------------------------------------
@@ -214,6 +415,27 @@ are not served while ``reg_rst_n`` is low. A request raised in the first
 ``reg_clk`` cycle after ``reg_rst_n`` rises is held until the synchronizer
 releases the register side and is then served.
 
+Resets in the memory test mode
+------------------------------
+
+New in 1.1. The core reset alone clears ``ENABLE``, ``MEM_READY``,
+``MEM_REFUSED`` and the write buffer, so the block leaves the mode, and it
+keeps the SRAM contents. After the reset the block takes input as after any
+core reset. A transfer held over the reset is made again after it (see
+`Register transfers around a core reset`_), and if it is a memory window
+access it is then refused. It reads 0 and sets ``MEM_REFUSED``, so a test that
+a core reset interrupts fails its final ``STATUS`` check. A lane write made
+before the reset is lost with the write buffer.
+
+The register reset alone leaves ``ENABLE``, ``MEM_READY``, ``MEM_REFUSED`` and
+the write buffer as they are. A memory window access that had already reached
+the core may still take effect there, as a lane write into the write buffer
+or a word write into the SRAM.
+
+Both resets together have the effects of both. The block leaves the mode as
+after a core reset, and the transfer in progress is abandoned as after a
+register reset.
+
 Test signals
 ============
 
@@ -222,4 +444,6 @@ In function, tie ``scan_en`` and ``test_mode`` to 0. In scan shift, set
 run through the south row of tiles, 8 to 15 through the north row, 16 to 19
 through the top's ``clk`` flip-flops and 20 through its ``reg_clk``
 flip-flops. Every chain is inverting or not as the layout gives it, which the
-scan chain report states.
+scan chain report states. New in 1.1: the flip-flops of the memory test mode
+are on chains 16 to 19, which are longer than in 1.0, and chain 20 is
+unchanged.
