@@ -402,8 +402,10 @@ Register port
 The register port is a four-phase request and acknowledge on ``reg_clk``.
 Requests cross into the core through two-stage synchronizers with held data,
 and the acknowledge returns the same way. Control, status and the weight SRAM
-window are in the core domain. The port's behaviour, including its behaviour
-around either reset, is specified in the interface specification.
+window are in the core domain, and so (new in 1.1) are the memory test mode's
+register and windows (see `Memory test unit`_). The port's behaviour,
+including its behaviour around either reset, is specified in the interface
+specification.
 
 Memories
 ========
@@ -422,7 +424,216 @@ weights             ``fakeram7_64x28``     64 x 28       the weight image, words
 ==================  =====================  ============  ==========================
 
 Each macro has one read-write port and reads synchronously. The project's
-simulation models replace the word on a write.
+simulation models replace the word on a write. New in 1.1: in the memory test
+mode the register port drives the staging and reorder SRAMs in place of
+function (see `Memory test unit`_).
+
+Memory test unit
+================
+
+New in 1.1. The memory test unit ``rne_memory_test`` (instance
+``u_memory_test`` in ``rne_top``) gives the register port the two staging
+SRAMs and the two reorder SRAMs in the memory test mode of the interface
+specification (RNE block interface, section Memory test mode). It sits in the
+core domain beside the control registers, and it serves its accesses through
+the 1.0 register logic, which sees them under other addresses. It holds the
+registers in the table below, the decode of ``MEM_TEST``, ``STATUS`` and the
+memory windows, and the test side of the four SRAMs' pins (one 8-bit
+address, one 128-bit write data and one write shared by the four, and an
+enable for each). It also holds the lane select, which picks one of the 12
+lanes of 32 bits in the four SRAMs' 384 read data bits.
+
+=============  ======  =====================================================
+Register       Bits    Contents
+=============  ======  =====================================================
+``enable_q``   1       ``ENABLE``
+``ready_q``    1       ``MEM_READY`` and the select of the SRAM pins
+``refused_q``  1       ``MEM_REFUSED``
+``stopped_q``  1       a beat was offered while the input was stopped
+write buffer   3 x 32  entries for lanes 0, 1 and 2, behind clock gates
+=============  ======  =====================================================
+
+Every register is reset synchronously by the core reset, like the 1.0
+registers, so the write buffer's entries read as 0 until written. The unit's
+inputs are flip-flop outputs, ports and SRAM read pins of release 1.0 alone,
+so that the layout change can find each of them by name:
+
+* ``u_registers``: ``state_q``, the output of ``u_request_sync``,
+  ``unsent_q`` and ``drop_count_q``
+* ``u_bridge``: ``held_write``, ``held_address`` and ``held_write_data``
+* ``u_loader``: ``pending_q``, ``running_q`` and ``tail_q``, from which it
+  forms ``LOAD_BUSY``
+* ``u_staging``: ``holds_q``, from which with ``unsent_q`` it forms
+  ``ACTIVE``
+* ``core_rst_n``, ``smp_valid``, ``scan_en``, ``clk`` and the full read words
+  of the four SRAMs.
+
+The 1.0 modules gain output ports for these flip-flops and no other change.
+
+Aliasing of the held fields
+---------------------------
+
+The unit reads the bridge's held fields directly and gives the control
+registers the fields below in their place, which the weight loader then sees
+too. The 1.0 logic serves each access of the mode as an access that it
+already knows.
+
+========================================  ===================================================
+Access                                    Presented to ``u_registers`` as
+========================================  ===================================================
+``MEM_TEST`` (0x0014)                     ``CTRL`` (0x0004) with ``DRAIN`` equal to the written
+                                          bit 0 and ``LOAD`` = 0
+memory window while ``ready_q`` is 1      a ``WEIGHT`` read: address bits 15 to 8 forced to
+                                          0x01 and the write bit forced to 0
+memory window while ``ready_q`` is 0      unchanged, an unused address
+every other access                        unchanged
+========================================  ===================================================
+
+A write of ``ENABLE`` = 1 thus makes the 1.0 drain pulse in the cycle in which
+the write is served, and the 1.0 drain logic ends the stream. A memory access
+takes the weight path of the core's state machine, so it waits while a load is
+pending or running exactly as a ``WEIGHT`` access does. It also reads the
+weight SRAM at the word in address bits 7 to 2, and that data is discarded.
+A refused access is served as a register access to an unused address, and the
+unit sets ``refused_q`` in the cycle in which it is served.
+
+The unit also passes on the next value of ``u_registers.core_read_data``. In
+the ``WEIGHT_DATA`` cycle of a memory access it is the selected lane (0 for a
+write). For a ``STATUS`` read it has bits 3 and 9 added, and for a
+``MEM_TEST`` read bit 0 is ``ENABLE``. Every other value passes unchanged, and
+the register's load does not change.
+
+Input in the mode
+-----------------
+
+Let cycle T be the core cycle in which the state machine serves a write of
+``ENABLE`` = 1. The drain pulse is in cycle T. The unit stops the input with
+
+.. code-block:: text
+
+   stop = enable_q | (MEM_TEST write with bit 0 = 1 served this cycle)
+
+which gates the next value of ``u_staging.in_valid_q``, so ``in_valid_q`` is
+0 from cycle T + 1 and ``enable_q`` is 1 from then on. A beat offered while
+``stop`` is 1 sets ``stopped_q`` instead. While ``stopped_q`` is 1, the next
+values of ``u_registers.overflow_q`` and ``drop_count_q`` count one drop,
+exactly as for a beat that finds no room (saturating, and out of reset
+only). ``stopped_q`` and ``in_valid_q`` are never 1 together, so no beat
+counts twice. For the exit write, served in cycle
+T', ``enable_q`` and ``ready_q`` are 0 from cycle T' + 1, ``stop`` is still 1 in
+cycle T', and the beat offered in cycle T' + 1 is the first that can be
+accepted.
+
+Ready
+-----
+
+``ready_q`` is set at the end of a cycle in which ``enable_q`` is 1, ``ACTIVE``
+(``holds_q != 0`` or ``unsent_q != 0``) is 0 and ``LOAD_BUSY`` (``pending_q``,
+``running_q`` or ``tail_q != 0``) is 0, so it is 1 from cycle T + 2 at the
+earliest. It stays set until ``enable_q`` falls or the core is reset.
+
+The wait comes from the stream that the entry ended. Without a weight load,
+the longest comes when cycle T finds one round staged and waiting for the
+320-cycle spacing (see `Round scheduler`_) and the next one partly gathered.
+The round before the waiting one started before T, because the partial round
+already uses its staging SRAM, so the waiting round starts within 320 cycles
+and the drained round 320 cycles after it. The drained round writes its last
+result within ``W_LAST`` = 720 cycles of its start (see `Result reorder`_),
+which is later than the end of the read-out of the round before it, and its
+256 beats are then read out. That is 320 + 320 + 720 + 256 = 1,616
+cycles, and the reorder reader, ``ACTIVE`` and ``ready_q`` add a few register
+stages, so the interface gives a bound of 1,700 cycles. A weight load holds every round start until
+the rounds started before it have written all their results, within 720
+cycles, and then takes 34 cycles (the cycle that begins it, its 30 weight
+beats and three cycles until the last beat has left the top). Each load can
+therefore delay the next round start, and ``ready_q``, by at most
+720 + 34 = 754 cycles, for which the interface gives 760. These bounds are
+derived from the fixed latencies and have not been measured.
+
+SRAM select
+-----------
+
+Every input pin of the four SRAMs (``ce_in``, ``we_in``, ``addr_in`` and
+``wd_in``) passes a two-way select in the SRAM wrappers (``rne_staging_ram``
+and ``rne_reorder_ram``). The select is ``ready_q``, and it picks the unit's
+test value while it is 1 and the function value while it is 0. That is
+2 x (1 + 1 + 8 + 64) + 2 x (1 + 1 + 8 + 128) = 424 selects. The wrappers
+also give the full read word to the lane select, the bits that function
+leaves unused included. The weight SRAM's path does not change.
+
+``ready_q`` changes only while no access to these SRAMs is in flight. It rises
+once ``ACTIVE`` and ``LOAD_BUSY`` are 0, when no beat is staged, no round is
+fed or read out and no beat is accepted, and it falls at the edge where the
+exit write is served (the edge that ends cycle T'), which is a register
+access and reaches no SRAM. The first beat accepted after the exit is written
+to a staging SRAM in cycle T' + 2 at the earliest, a cycle after the select
+has changed. The select is therefore static for each SRAM access. It is
+timed as an ordinary path, without an exception.
+
+Read and write path
+-------------------
+
+A memory access uses the SRAM in the cycle in which the 1.0 state machine
+would access the weight SRAM (``weight_access``). In that cycle the unit
+drives the addressed SRAM's enable, the shared write, the word address
+(address bits 10 to 3 for a staging SRAM and 11 to 4 for a reorder SRAM) and
+the write data through the selects, and the SRAM takes them at the end of the
+cycle. The word address and the written lane come from the held fields,
+which stay stable from before the request reaches the core until after the
+acknowledge, and the lower lanes of a word write come from the write buffer.
+Only a write to the last lane reaches an SRAM. A write to a lower lane loads
+its buffer entry instead, through that entry's clock gate.
+
+In the next cycle (``WEIGHT_DATA``) the read word of the addressed SRAM is on
+its read pins, the lane select picks the lane given by the held address, and
+the read data register takes it at the end of that cycle. The acknowledge
+follows as for a ``WEIGHT`` access, two core cycles after the core sees the
+request. Both are single-cycle paths of 889 ps in ``clk``: from the core's
+state and request flip-flops through the decode and the selects to the SRAM
+pins, and from the SRAM read pins through the lane select and the read data
+register's input select. The held fields reach the SRAM pins under the
+existing bound of one ``clk`` period on the register port's crossing.
+
+Clocking and scan
+-----------------
+
+The unit is in the ``clk`` domain and uses the register port's existing
+crossing, the held fields into ``clk`` and the held read data back to
+``reg_clk``, so release 1.1 adds no crossing. Its 100 flip-flops (the write
+buffer's 96, ``enable_q``, ``ready_q``, ``refused_q`` and ``stopped_q``) are
+scan flip-flops in the layout. They are stitched into the top's ``clk`` chains
+16 to 19, and chain 20 does not change. The write buffer's clock gates are
+``rne_clock_gate`` instances with ``scan_en`` as their test enable.
+
+The unit's flip-flops hang from a new branch of the strip's clock tree off
+the chain-end leaf, with delay buffers of their own, so no 1.0 leaf gains a
+sink. This is needed because the top alone meets hold at FF by only 3.9 ps in
+the release 1.0 run, and a shift of a few ps at a 1.0 leaf would fail hold on
+paths that the change never touched.
+
+SRAM contents after the mode
+----------------------------
+
+Nothing that a test leaves in the staging or reorder SRAMs reaches
+``llr_data`` after the exit, because function reads no word of either kind
+before it has written it in the same round.
+
+* Staging. Function reads a staging SRAM only in a round's feed, at positions
+  0 to 255 (see `Round scheduler`_). A round's beats are written from
+  position 0 upward, and its SRAM takes no beat of another round until its
+  feed has ended (see `Sample staging`_), so every position below the round's
+  fill (the number of its beats written) holds a beat written earlier in the
+  same round. A position at or beyond the fill is read, but the scheduler replaces its data with zeros
+  (its zero beat). The overlap beats come from registers that function
+  loads, and the first round after the exit starts a new stream, whose beat
+  before position 0 is zero.
+* Reorder. A round is read out only after all 256 of its results have been
+  written, and their addresses ``16k + 4j + b`` cover each of the 256 words
+  once (see `Result reorder`_). The reorder check's assertion that every word
+  read was written since it was last read holds this at run time.
+
+The release 1.1 testbench checks this with a bit-exact stream after a test
+session that left the SRAMs with random contents.
 
 Clocks, resets, modes and scan
 ==============================
@@ -493,7 +704,8 @@ one on ``reg_clk``. Top chains 0 to 7 are the south row's, 8 to 15 the north
 row's, 16 to 19 the top's ``clk`` chains and 20 the ``reg_clk`` chain.
 Scan flip-flops are swapped in after the floorplan and stitched by location
 after the first global placement; the RTL has the scan ports with the tile's
-outputs tied low.
+outputs tied low. New in 1.1: the memory test unit's flip-flops are stitched
+into chains 16 to 19 by the ECO (see `Release 1.1 ECO`_).
 
 Floorplan
 =========
@@ -540,7 +752,8 @@ The placed count includes the clock tree, the hold and repair buffers and the
 scan flip-flops; synthesis counts neither the tree nor the repairs. The top's
 counts leave out its 16 tiles and five SRAMs. The figures come from the final
 layouts of the release 1.0 run on commit 9460481 (the sign-off command's
-``synth_cells`` and ``placed_cells``).
+``synth_cells`` and ``placed_cells``). The cells that the release 1.1 ECO
+adds are counted in its own run (see `Release 1.1 ECO`_).
 
 Tile outline
 ------------
@@ -605,7 +818,9 @@ is at most 100 ps. The tile's input hold padding covers the 40 ps at FF. The
 strip's own tree hangs from the chain-end leaf, with delay buffers of its own,
 and is balanced against the array branch plus the tile's internal insertion
 delay, which the tile's timing view gives. Sharing the array's trunk keeps the
-5% derates off most of the path between the strip and the chain ends.
+5% derates off most of the path between the strip and the chain ends. New in
+1.1: the memory test unit's flip-flops hang from a branch of their own off
+the chain-end leaf (see `Clocking and scan`_).
 
 Power
 -----
@@ -624,6 +839,91 @@ between pads. Over the SRAM column each rail has 8 um pads on a 20 um pitch,
 offset the same way, which leaves 2 um between pads; 16 um pads at that pitch
 would overlap. The top's IR analysis is fed over each pad's footprint, and the
 strip is reported as a case of its own.
+
+Release 1.1 ECO
+===============
+
+New in 1.1. Release 1.1 is made as a functional ECO on the top's routed
+release 1.0 database. The tile, the chain pins, the top's ports and the
+outline stay as they are.
+
+Frozen release
+--------------
+
+The release 1.0 RTL and flow scripts are not changed, so ``make`` still
+rebuilds the release 1.0 databases and the release 1.0 sign-off still passes
+from a clean checkout. The changes to the RTL and the testbench are patches
+in ``eco/``, which ``make`` applies to a copy of the sources.
+
+Method
+------
+
+A fresh synthesis of the whole patched top cannot be compared with the
+routed 1.0 top to find the change. The routed top holds about 1,500 cells
+that no synthesized netlist has (the clock trees, hold and repair buffers,
+lockup latches and scan flip-flops), and the patch touches cones such as the
+staging unit's input valid and the read data register, which synthesis would
+map again as a whole and without their hold and repair cells. The RTL of the
+change is therefore written for few layout edits (see `Memory test unit`_).
+
+1. The memory test unit is synthesized alone and placed as a group in free
+   sites of the strip beside the SRAM pins.
+2. The ECO script makes explicit edits to the 1.0 netlist, each found by
+   query: a select cell at each of the 424 SRAM input pins, found by macro
+   pin, and a gate on each of the named nets below. Every other cell keeps
+   its place.
+3. The unit's flip-flops are stitched into chains 16 to 19.
+4. The unit's clock branch is added off the chain-end leaf, and the balance
+   stage is run again on extracted wires.
+5. Setup and hold are repaired and timed over the whole top at SS and FF in
+   both modes, and the flat check is run again with its 5 ps margin (see
+   `Hold margins`_).
+6. The touched nets are routed incrementally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Net
+     - Change
+   * - ``held_address``, ``held_write`` and ``held_write_data`` at the inputs
+       of ``u_registers``
+     - the unit's aliased fields in place of the bridge's
+   * - next value of ``u_registers.core_read_data``
+     - the unit's pass-through, with the lane, ``STATUS`` and ``MEM_TEST``
+       read data
+   * - next values of ``u_registers.overflow_q`` and ``drop_count_q``
+     - a drop counted while ``stopped_q`` is 1
+   * - next value of ``u_staging.in_valid_q``
+     - gated off while the input is stopped
+
+Sign-off
+--------
+
+The ECO has its own sign-off configuration, with the same locked limits, a
+``[frozen]`` table (the ports, pin shapes, pin order, outline and tile
+instances unchanged) and targets of its own: cells added, cells moved, nets
+rerouted and the largest clock arrival shift at a 1.0 flip-flop. The routed
+ECO netlist must be proved equivalent to the patched RTL. The outline does
+not grow, so if the change cannot be placed and routed in the strip at the
+1.0 outline, the ECO is not signed off and the README says why.
+
+The table below is filled from the ECO's sign-off run. Until that run is
+recorded, every entry reads "not run".
+
+==============================================  ===========================  ========
+Figure                                          Target                       ECO run
+==============================================  ===========================  ========
+Cells added                                     ECO configuration            not run
+Cells moved                                     ECO configuration            not run
+Nets rerouted                                   ECO configuration            not run
+Largest clock arrival shift at a 1.0 flip-flop  ECO configuration            not run
+Setup at SS                                     slack >= 0 at 889 ps         not run
+Hold at SS and FF                               slack >= 0                   not run
+Flat timing, worst setup and hold               slack >= 0                   not run
+Equivalence, routed netlist and patched RTL     proved                       not run
+Outline                                         586.656 x 270.000 um         not run
+==============================================  ===========================  ========
 
 Verification
 ============
@@ -658,3 +958,20 @@ that a legal sequence at the ports can show:
 * Top, a round's start allowed again while it has started: the other parity
   can start only after this one's feed has ended, so the flag is never used
   while set.
+
+New in 1.1, the memory test mode is verified in two benches. The top-level
+testbench, patched with the ECO, adds the access path: for each of the four
+SRAMs, words 0, 255 and every power of two with all-0, all-1 and
+address-tagged data in every lane, lanes written out of order and
+interleaved words, refused accesses, entry in mid-stream with input at the
+full rate through entry, test and exit, an exit before ``MEM_READY``, a
+weight load and a drain in the mode, each reset and both in mid-access, a
+bit-exact stream after a session that left random contents, and a core reset
+in mid-test that makes the final ``STATUS`` check fail. Its runs together
+stay within the 30 s of simulation that the bench check allows, because they
+are repeated for every mutant. A march over every bit of every word takes
+about 12,288 register transfers of about 36 cycles for the shortest form and
+over a million cycles for March C-, so it runs in a unit bench of the strip's
+memory path (the bridge, the control registers, the memory test unit and the
+four SRAM wrappers with their models, without tiles), outside the mutant
+draw.
