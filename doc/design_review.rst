@@ -6,8 +6,15 @@ The plan of the RNE block was reviewed before design work by reviewers who
 had no part in it and were given only the requirements and the plan. Each
 fault below was shown with a failing case. A second review of the plan added
 the cases marked R2. The last column names the test or run that covers each
-case. Every test named there is in the bench or the checks and passes, and
-the figures come from the runs recorded in ``runs/``.
+case. Every test named there for the DR and R2 cases is in the bench or the
+checks and passes, and the figures come from the runs recorded in ``runs/``.
+
+The change plan of release 1.1, the memory test mode made as an ECO on the
+routed release 1.0 top, was reviewed in the same way, from the requirements,
+the change plan and the release 1.0 interface and specification alone. Its
+cases are marked MT, and each one changed the plan. Their tests and runs
+belong to the ECO, and the table gives no figures for them until the ECO's
+runs are recorded.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +124,64 @@ the figures come from the runs recorded in ``runs/``.
        the register side is cleared and held synchronously from the result.
      - Bench run ``resets`` (core reset in each phase of a transfer), and the
        sign-off's ``crossings`` check.
+   * - MT-1
+     - high
+     - A march over the four SRAMs' 3,072 lanes, written with 0 and 1 and
+       read back, is 12,288 register transfers of about 36 core cycles,
+       about 440,000 cycles (over a million for March C-) and 150 to 200 s
+       of simulation, against 30 s for all bench runs together, repeated
+       for every mutant.
+     - The full-block bench tests the access path on chosen words and data.
+       A unit bench of the strip's memory path runs the march over every bit
+       of every word, outside the mutant draw.
+     - The full-block bench's memory test run, within the 30 s bar for all
+       runs together, and the unit bench's march.
+   * - MT-2
+     - medium
+     - The input has no ready, so a host drain followed by a beat one cycle
+       later starts a new stream. ``ACTIVE`` never falls, ``MEM_READY``
+       never rises and every access is refused, and clearing ``ENABLE``
+       then resumes a round with beats missing.
+     - Writing ``ENABLE`` ends the stream itself, as a drain after the last
+       accepted beat, and drops and counts every later beat. ``MEM_READY``
+       follows within the interface's bound (1,700 cycles, plus up to 760
+       for each weight load).
+     - A bench run with full-rate input through entry, test and exit, both
+       streams bit-exact and every beat either sent or counted as dropped,
+       and a run that clears ``ENABLE`` before ``MEM_READY`` rises.
+   * - MT-3
+     - medium
+     - Resynthesis cannot isolate the change on the routed top. It holds
+       about 1,500 cells that no synthesized netlist has (trees, hold and
+       repair buffers, lockup latches, scan flip-flops), and the patch
+       touches cones that synthesis would map again whole, without their
+       hold and repair cells.
+     - The new logic is one module, synthesized alone and placed as a
+       group. The 1.0 logic is changed only by scripted edits at the SRAM
+       pins and a few named nets (specification, Release 1.1 ECO), and the
+       routed ECO netlist is proved equivalent to the patched RTL.
+     - The ECO's equivalence check, and its cells moved and cells added
+       figures against the ECO's targets.
+   * - MT-4
+     - medium
+     - About 100 new flip-flops and their clock gates on existing leaves
+       of the strip's tree move the clock at every 1.0 flip-flop there, and
+       a few ps fail hold at FF, where the top alone has 3.9 ps, on paths
+       that the ECO never touched.
+     - The new flip-flops hang from a new branch off the chain-end leaf,
+       with delay buffers of their own. The balance stage is run again on
+       extracted wires, and timing is repaired and judged over the whole
+       top at SS and FF in both modes, with the flat check.
+     - The ECO's sign-off timing, the flat check, and the ECO's target on
+       the largest clock arrival shift at a 1.0 flip-flop.
+   * - MT-5
+     - low
+     - A refused access lets a memory test pass without touching an SRAM.
+       The host starts without polling ``MEM_READY``, or a core reset
+       clears the mode in mid-test, and every read returns 0, so a pass
+       that reads 0 reports success.
+     - The test procedure ends by reading ``STATUS``, and a test passes
+       only with ``MEM_READY`` = 1 and ``MEM_REFUSED`` = 0 (interface,
+       Memory test mode).
+     - The bench case in which a core reset in mid-test makes the final
+       ``STATUS`` check fail the test.
