@@ -89,10 +89,17 @@ SRAM 0 at 200 times its capacitance (1.13 pF), timed at SS in ``func``::
     flat: FAIL flat_every_path_setup_ss_func  -7618.0 ps, worst of the mode (top -> sram, ...)
     flat: slow func FAILED (2)
 
+A copy of the top's netlist in which ``feed_out_valid`` of
+``g_row[0].g_column[7]``, a pin that reaches no neighbour, drives 24
+buffers into a new flip-flop of the strip, timed at SS in ``func``
+(``runs/flat_timing_every_path_bad_input.rst``)::
+
+    flat: FAIL flat_every_path_setup_ss_func  +8.6 ps, worst of the mode (g_row[0].g_column[7] -> top, ...), against +16.5 ps, the worst class
+    flat: slow func FAILED (1)
+
 Not seen to fail
 ================
 
-No input at hand gave a worst path outside the five classes, so the
-comparison of the mode's worst path with the worst class has not been seen
-to fail; only its slack test has. The kit has one set of extraction rules,
-so SS and FF read the same parasitics.
+The comparison of the mode's worst path with the worst class has failed on
+a setup path outside the classes, but not yet on a hold path. The kit has
+one set of extraction rules, so SS and FF read the same parasitics.

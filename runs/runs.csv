@@ -21,3 +21,4 @@ bench_hold_run,2026-12-24,d44f529,rne_top,bench,,,,,,,,"new hold run catches til
 drc_coverage,2026-12-24,6d6ce8e,rne_tile,drc,,,,,0,,,"9 more seeds (11 to 19): all 91 tile windows covered, no marker"
 drc_coverage_top,2026-12-24,6d6ce8e,rne_top,drc,,,,,0,,,"2 more seeds (11, 12): about 745 of 1652 windows covered in three runs, no marker"
 release_1_0,2026-12-24,9460481,rne_top,final,31.9,0,3.9,0,0,4390,158397,"make release from a fresh clone: tile and top SIGNOFF PASS under --release, own checks 66 of 66, views check 10 of 10; same DEFs as 6d6ce8e"
+flat_timing_every_path_bad_input,2026-12-24,756030e,rne_top,check,8.6,,,,,,,"top netlist copy with a stray path from the last south tile to a new strip flop: the mode's worst setup path falls in no class and the SS func session fails; passes on the layout's netlist"
