@@ -34,6 +34,7 @@ include tools/tools.mk
 -include flow/views.mk
 include scripts/checks/checks.mk
 include eco/eco.mk
+include tools/eco.mk
 
 .PHONY: synth-tile synth-top equiv-tile equiv-top early-tile early-top design design-tile design-top ci
 
