@@ -20,3 +20,4 @@ $(ECO_SRC)/applied.txt: $(ECO_SRC).sha256
 	  patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
 	done
 	@ls $(ECO_PATCHES) > $@
+-include flow/eco.mk

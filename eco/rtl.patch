@@ -87,7 +87,7 @@ diff -ruN a/rtl/top/rne_control_registers.sv b/rtl/top/rne_control_registers.sv
 diff -ruN a/rtl/top/rne_memory_test.sv b/rtl/top/rne_memory_test.sv
 --- a/rtl/top/rne_memory_test.sv
 +++ b/rtl/top/rne_memory_test.sv
-@@ -0,0 +1,223 @@
+@@ -0,0 +1,238 @@
 +// Memory test access
 +module rne_memory_test (
 +  input  logic         clk,
@@ -158,6 +158,7 @@ diff -ruN a/rtl/top/rne_memory_test.sv b/rtl/top/rne_memory_test.sv
 +  // Find the accesses that this unit serves
 +  logic enable_q;
 +  logic ready_q;
++  logic select_q;
 +  logic refused_q;
 +  logic stopped_q;
 +  logic load_busy;
@@ -183,13 +184,18 @@ diff -ruN a/rtl/top/rne_memory_test.sv b/rtl/top/rne_memory_test.sv
 +  // stream exactly as CTRL.DRAIN does. A window access in the mode appears
 +  // as a weight read, so that it takes the weight access cycle and its read
 +  // data cycle; the weight SRAM read that it makes is discarded.
++  // The CTRL alias decodes only bits 8, 4, 3 and 2, to keep the crossing
++  // paths from the held fields short: of the addresses that it changes,
++  // only 0x0014 becomes one that the core register logic decodes.
 +  logic aliased;
++  logic ctrl_alias;
 +
 +  assign aliased = in_window && ready_q;
++  assign ctrl_alias = held_address[4] && !held_address[3] && held_address[2] && !held_address[8];
 +  assign core_held_write = held_write && !aliased;
 +  assign core_address_page = aliased ? 8'h01 : held_address[15:8];
-+  assign core_address_bit4 = held_address[4] && !is_mem_test;
-+  assign core_command = is_mem_test ? {held_write_data[0], 1'b0} : held_write_data[1:0];
++  assign core_address_bit4 = held_address[4] && !ctrl_alias;
++  assign core_command = ctrl_alias ? {held_write_data[0], 1'b0} : held_write_data[1:0];
 +
 +  // Keep the mode
 +  logic enable_next;
@@ -198,15 +204,23 @@ diff -ruN a/rtl/top/rne_memory_test.sv b/rtl/top/rne_memory_test.sv
 +  assign enable_next = mem_test_write ? held_write_data[0] : enable_q;
 +  assign stop = enable_q || (mem_test_write && held_write_data[0]);
 +
++  logic ready_next;
++
++  assign ready_next = enable_next && enable_q && (ready_q || (!active && !load_busy));
++
++  // Keep a copy of MEM_READY for the SRAM selects alone, so that the delay
++  // that their hold needs stays off the register logic's paths
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      enable_q <= 1'b0;
 +      ready_q <= 1'b0;
++      select_q <= 1'b0;
 +      refused_q <= 1'b0;
 +      stopped_q <= 1'b0;
 +    end else begin
 +      enable_q <= enable_next;
-+      ready_q <= enable_next && enable_q && (ready_q || (!active && !load_busy));
++      ready_q <= ready_next;
++      select_q <= ready_next;
 +      if (refused) begin
 +        refused_q <= 1'b1;
 +      end else if (status_write && held_write_data[9]) begin
@@ -259,7 +273,7 @@ diff -ruN a/rtl/top/rne_memory_test.sv b/rtl/top/rne_memory_test.sv
 +  logic word_access;
 +
 +  assign word_access = memory_go && (!held_write || last_lane);
-+  assign test_select = ready_q;
++  assign test_select = select_q;
 +  assign test_write = held_write;
 +  assign test_address = word;
 +  assign test_write_data[31:0] = buffer[0];
@@ -308,7 +322,8 @@ diff -ruN a/rtl/top/rne_memory_test.sv b/rtl/top/rne_memory_test.sv
 +
 +  assign read_data_eco = memory_data ? (held_write ? 32'd0 : lane_data) : read_data_next | register_bits;
 +
-+  select_static: assert property (@(posedge clk) disable iff (!rst_n) $changed(ready_q) |-> !$past(memory_go));
++  select_static: assert property (@(posedge clk) disable iff (!rst_n) $changed(select_q) |-> !$past(memory_go));
++  select_is_ready: assert property (@(posedge clk) disable iff (!rst_n) select_q == ready_q);
 +
 +endmodule
 diff -ruN a/rtl/top/rne_reorder_ram.sv b/rtl/top/rne_reorder_ram.sv
