@@ -420,8 +420,31 @@ set is_unit [dict create]
 foreach inst $unit_insts {
   dict set is_unit [$inst getName] 1
 }
+
+# Keep the gates that drive a start register's D beside that register, since
+# the next value reaches them last
+set anchored [dict create]
+foreach inst $unit_insts {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set load_inst [$load getInst]
+      if {[[$load getMTerm] getName] eq "D" && [dict exists $frozen_status [$load_inst getName]]} {
+        lassign [$load_inst getLocation] x y
+        place_at $inst $x $y
+        dict set anchored [$inst getName] 1
+      }
+    }
+  }
+}
+puts "eco: [dict size $anchored] cells of the unit placed beside the registers they drive"
 for {set round 0} {$round < 40} {incr round} {
   foreach inst $unit_insts {
+    if {[dict exists $anchored [$inst getName]]} {
+      continue
+    }
     set sum_x 0.0
     set sum_y 0.0
     set count 0

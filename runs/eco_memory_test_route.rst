@@ -1,0 +1,107 @@
+=====================================
+Memory test change, first ECO routes
+=====================================
+
+The memory test change (release 1.1) is made on the final release 1.0 top
+by the stage ``flow/rne_top_eco/eco.tcl`` (``make eco-route``). These runs
+were made by hand in the working build with the stage as it stood at each
+step, four threads, stopping after global routing (``ECO_GLOBAL_ONLY=1``)
+until the last one, which went on through detailed routing. The figures are
+the flow's own, from its combined view of both corners with ``scan_en``
+freed, on global-route estimates or, for the last run, extracted wires. The
+sign-off command has not been run on any of them.
+
+Runs
+====
+
+=====  ================================================  ========  ========  ========  =======
+Run    Change                                            WNS ps    TNS ps    Hold ps   Added
+=====  ================================================  ========  ========  ========  =======
+1      first complete edit, repair on placement          -239.3    -5,439.8  +6.3      1,654
+2      stronger clock root, repair twice                 -139.5    -4,126.1  \-        \-
+3      delay cells kept out of setup repair; four-bit    -151.6    -5,189.7  +2.8      1,561
+       CTRL alias
+4      copy of MEM_READY for the selects; port budgets   -161.9    -5,158.5  +8.7      1,561
+       for the unit's synthesis
+5      repair on global routes                           -67.2     -295.9    +9.7      4,360
+6      start nets held from repair                       -24.4     -55.1     +11.8     3,189
+7      scan bands entered nearest the port; detailed     -42.7     -76.7     +7.1      3,152
+       route, extraction
+8      unit gates that drive a 1.0 register's D placed   -44.4     -52.3     +7.4      3,111
+       beside it; detailed route, extraction
+=====  ================================================  ========  ========  ========  =======
+
+Cause and fix
+=============
+
+The strip is 13 um wide and 270 um tall, with the SRAM column beside it, so
+every net of the unit that reaches more than one SRAM, and the read data of
+each SRAM on its way to ``core_read_data``, runs up to 250 um. The first run
+repaired on placement estimates and gave up early, and its worst paths were
+the register port's crossings from the held address into ``core_read_data``,
+bounded at one ``clk`` period, where the unit's alias now precedes about
+490 ps of the 1.0 decode.
+
+* Run 3: setup repair had used the library's hold delay cells as buffers (a
+  100 ps ``HB1xp67`` in several paths), because the stage freed them before
+  any repair. They are now freed for hold repair only. The alias of MEM_TEST
+  to CTRL decodes address bits 8, 4, 3 and 2 instead of all fourteen; the
+  interface behaviour is unchanged, because of the addresses that this
+  changes only 0x0014 becomes one that the core register logic decodes.
+* Run 4: hold repair had put three buffers at MEM_READY's output, for the
+  SRAM inputs' 50 ps of hold, which also delayed MEM_READY's path into the
+  core register logic. The unit now keeps a copy of MEM_READY for the
+  selects alone (``select_q``). The unit is synthesized with port budgets
+  taken from the placed 1.0 top, so that the late next values of the passed
+  registers enter at the last gate. The five flip-flops of the branch that
+  no clock gate drives were 74 ps ahead of the 96 gated ones; a string of
+  three delay buffers now evens them out.
+* Run 5: repair on global routes, where the long detours of the strip show,
+  closed most setup paths, but repair_design buffered 2,238 nets across the
+  whole top (3,080 buffers), on 1.0 nets that extraction had passed.
+* Run 6: every start net whose pins the change left alone is held from
+  repair, as are the start cells, so that repair only adds cells on the
+  changed and new nets.
+* Run 7: detailed routing finished with no violation and check_antennas
+  with none, in a few minutes. Two kinds of path still miss. The crossing
+  from ``u_bridge.held_address[15]`` to ``u_registers.core_read_data[10]``
+  misses its one-period bound by 10.2 ps, in functional mode, and would fail
+  sign-off. Paths from ``scan_in[16]`` to ``scan_in[19]`` to the first new
+  flip-flop of each chain miss by up to 42.7 ps in the flow's combined view,
+  where the functional budget of 444 ps is applied to the scan inputs, and
+  run through 1.0's hold delay cells on those ports; sign-off times these
+  paths only in the shift mode at 10 ns.
+
+* Run 8: the unit's gates that drive a 1.0 register's D (66 of them) are
+  placed beside that register before the others are spread by their
+  connections, because the register's next value reaches them last. The
+  crossing paths then meet their bound, the worst by +12.1 ps (to
+  ``u_staging.gather_position_q[8]``), and every functional path meets
+  setup in the flow's view. What misses are the paths from ``scan_in[19]``
+  (-44.4 ps) and ``scan_in[16]`` (-7.9 ps) into the first new flip-flop of
+  their chains, under the functional scan input budget.
+
+Run 7 at the last stage::
+
+  stage eco_detailed
+  worst slack max -42.7
+  tns max -76.7
+  worst slack min 7.1
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+
+Run 8 at the last stage::
+
+  stage eco_detailed
+  worst slack max -44.4
+  tns max -52.3
+  worst slack min 7.4
+
+Not done yet
+============
+
+The branch's balance on extracted wires, fill, the GDS, the ECO's own
+sign-off, its equivalence with the patched RTL and the own checks on the
+ECO top have not been run. The cells added (3,111 in run 8, most of them repeaters on
+the unit's long nets and selects) are more than the plan's estimate of
+1,000 to 1,400.
