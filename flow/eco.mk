@@ -4,7 +4,7 @@ ECO_DIR := build/rne_top_eco
 ECO_FLOW := $(FLOW_LIB) flow/settings/rne_top.tcl flow/rne_top/setup.tcl flow/rne_top_eco/clock.tcl \
   scripts/clock/array_tree.tcl scripts/scan/stitch_chains.tcl scripts/scan/swap_flops.tcl
 
-.PHONY: eco-route
+.PHONY: eco-route eco-routed-image
 eco-route: $(ECO_DIR)/final.odb
 
 # The unit's cells and nets, as the layout change reads them
@@ -19,8 +19,28 @@ $(ECO_DIR)/eco_detailed.odb: $(TOP_DIR)/final.odb $(ECO_DIR)/unit_cells.tcl $(EC
 
 $(ECO_DIR)/eco_detailed.spef: $(ECO_DIR)/eco_detailed.odb ;
 
+# Balance the clock branches again on the extracted wires
+$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/eco_detailed.odb flow/rne_top_eco/balance.tcl flow/rne_top_eco/clock.tcl
+	$(call layout_stage,rne_top_eco,balance,$(TOP_NETLIST),$(TOP_FLOW_SDC),eco_routed)
+
+$(ECO_DIR)/eco_routed.spef: $(ECO_DIR)/eco_routed.odb ;
+
 # Fill every gap in the rows
-$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_detailed.odb flow/rne_top_eco/final.tcl
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_routed.odb flow/rne_top_eco/final.tcl
 	$(call layout_stage,rne_top_eco,final,$(TOP_NETLIST),$(TOP_FLOW_SDC),final)
 
 $(ECO_DIR)/final.def: $(ECO_DIR)/final.odb ;
+
+# Stream the final DEF with the kit's cell layouts and the tile's GDS, as
+# release 1.0's top is streamed
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/rne_top/gds.py $(TILE_DIR)/final.gds
+	@echo "gds: $@, log in $@.log"
+	@$(TIME) -f 'gds: $@ took %e s, %M kB' klayout -zz -rd def_file=$(ECO_DIR)/final.def -rd out_file=$@ \
+	  -rd layer_tech=$(TOP_KIT_DIR)/KLayout/asap7.lyt -rd pin_datatype=251 -rd allow_empty='fakeram.*' \
+	  -rd lef_files="$(TOP_GDS_LEFS)" -rd cell_gds="$(TOP_CELL_GDS)" \
+	  -r flow/rne_top/gds.py > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@grep '^gds:' $@.log
+
+# Picture of the routed change
+eco-routed-image: $(ECO_DIR)/final.def flow/lib/picture.tcl
+	$(call layout_image,$(ECO_DIR)/final.def,doc/images/rne_top_eco_routed.png,$(TOP_LEFS),1000)

@@ -93,8 +93,33 @@ reason = "lockup latches where a top scan chain steps between the chain ends' cl
 committed = "signoff/rne_top.bumps.toml"
 built = "build/rne_top/bumps.toml"
 
-# Register port bits that the interface gives no meaning
+# Register port bits that the interface gives no meaning. Write data bits
+# 31 to 28 are read in 1.1, by the memory test windows.
 [[allow]]
 what = "unread_input"
-names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the register port ignores address bits 1 and 0, and no register holds write data bits 31 to 28 (RNE block interface, Register port and register map)"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port ignores address bits 1 and 0 (RNE block interface, Register port)"
+
+# What the change keeps of the routed release 1.0 top
+[frozen]
+start = "build/rne_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER*", "DECAP*"]
+reason = "the change is made on the final 1.0 database, whose fill it takes out so that the new cells find free sites, and lays again where they left room; no other 1.0 cell may move or go"
+
+# Targets of the change, set before its first sign-off run. The unit, its
+# selects, the value and alias inverters and their repeaters came to 3,111
+# cells in the change's eighth layout run; fill laid again in the strip
+# counts as added too. Every 1.0 cell stays where it is. About 830 1.0 nets
+# change pins and are routed again.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 6500
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000

@@ -1,7 +1,7 @@
 # Memory test change: fill and final database
 
 source [file join [file dirname [info script]] .. rne_top setup.tcl]
-load_stage eco_detailed
+load_stage eco_routed
 set ::clock_tree_built 1
 
 # Fill every gap in the rows, beside the taps

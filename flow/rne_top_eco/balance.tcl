@@ -1,0 +1,89 @@
+# Memory test change: clock balance on the routed wires
+
+source [file join [file dirname [info script]] .. rne_top setup.tcl]
+source [file join $::repo_dir scripts clock array_tree.tcl]
+source [file join $::repo_dir scripts scan stitch_chains.tcl]
+source [file join $::repo_dir flow rne_top_eco clock.tcl]
+load_stage eco_detailed
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+unset_dont_use [get_lib_cells $settings(hold_cells)]
+read_spef [stage_file eco_detailed spef]
+lassign [split $settings(signal_layers) -] bottom_layer top_layer
+
+set block [ord::get_db_block]
+
+# Even out the chain ends, the strip and the memory test branch against the
+# tiles on the extracted wires, as release 1.0 did for the first two, then
+# route the changed nets again
+set chain_end_net [[[$block findInst clk_array_leaf_end] findITerm Y] getNet]
+set chain_end_sinks {}
+foreach inst [$block getInsts] {
+  if {[string match $settings(chain_end_pattern) [string map [list "\\" ""] [$inst getName]]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend chain_end_sinks "[$inst getName]/CLK"
+  }
+}
+set unit_flops {}
+set strip_sinks {}
+foreach pin [strip_clock_pins clk $settings(chain_end_pattern)] {
+  if {[string match u_memory_test.* [string map [list "\\" ""] $pin]]} {
+    lappend unit_flops [$block findInst [lindex [split $pin /] 0]]
+  } else {
+    lappend strip_sinks $pin
+  }
+}
+set unit_sinks [lmap flop $unit_flops {iterm_pin_name [$flop findITerm CLK]}]
+set target [array_flop_target [tile_clock_pins $settings(tile_master)] \
+  [string map {@CORNER@ slow} [lindex $settings(macro_libs) end]] $settings(clock_late_derate)]
+set before [lmap inst [$block getInsts] {$inst getName}]
+unset_dont_touch [get_nets [$chain_end_net getName]]
+unset_dont_touch [get_cells -quiet {clk_chain_end_delay* clk_strip_delay* clk_chain_end_trim* clk_strip_trim* clk_memory_test_*}]
+unset_dont_touch [get_nets -quiet {clk_chain_end_delay* clk_strip_delay* clk_chain_end_trim* clk_strip_trim* clk_memory_test_*}]
+set branches {}
+foreach {name sinks} [list clk_chain_end $chain_end_sinks clk_strip $strip_sinks clk_memory_test $unit_sinks] {
+  lappend branches $name $sinks [measure_clock_branch $name $chain_end_net $sinks $settings(clock_trim_ratio)]
+}
+set_global_routing_layer_adjustment $settings(signal_layers) $settings(layer_adjustment)
+global_route -start_incremental
+set kept {}
+foreach {name sinks measured} $branches {
+  lappend kept {*}[balance_clock_branch $name $chain_end_net $sinks $target \
+    $settings(clock_delay_buffer) $settings(clock_trim_buffer) $settings(clock_trim_ratio) $measured]
+}
+lappend kept {*}[even_ungated_flops $unit_flops $settings(clock_delay_buffer)]
+foreach delay $kept {
+  set_dont_touch [get_cells [$delay getName]]
+}
+set_dont_touch [get_nets [$chain_end_net getName]]
+set added [lmap inst [$block getInsts] {$inst getName}]
+if {[lsort $added] ne [lsort $before]} {
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_(chain_end|strip|memory_test)_(delay|trim|even)} [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  if {[$chain_end_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$chain_end_net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [file join $::report_dir eco_balance_drc.rpt] \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  check_antennas
+} else {
+  global_route -end_incremental
+}
+
+# Save before extraction, which drops the router's patches
+write_stage eco_routed
+extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+write_spef [stage_file eco_routed spef]
+read_spef [stage_file eco_routed spef]
+puts [format "balance: chain-end flops at %.1f ps, strip flops at %.1f ps, memory test flops at %.1f ps, target %.1f ps" \
+  [mean_arrival $chain_end_sinks] [mean_arrival $strip_sinks] [mean_arrival $unit_sinks] $target]
+report_stage eco_routed 1
