@@ -78,10 +78,9 @@ mutants:
 	$(SIGNOFF) run signoff/rne_top.toml --only mutants,coverage -j $(THREADS) --out build/signoff-rne_top/mutants
 
 # Continuous integration: the model, the layout through placement and its
-# target checks (CI_TARGETS, from the included files), then the bench,
-# equivalence, the early checks on the placed designs and, last and longest,
-# mutants and coverage
-ci: model-test cases-check $(CI_TARGETS) design equiv-tile equiv-top early-tile early-top mutants
+# target checks, the bench, equivalence, the early checks on the placed
+# designs, and mutants and coverage, side by side under make -j
+include .ci/ci.mk
 
 # Sign-off: every level to GDS, the command on each level in turn, then the
 # project's own checks. Each step runs whatever the one before gave, so that
