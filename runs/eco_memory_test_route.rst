@@ -6,7 +6,9 @@ The memory test change (release 1.1) is made on the final release 1.0 top
 by the stage ``flow/rne_top_eco/eco.tcl`` (``make eco-route``). These runs
 were made by hand in the working build with the stage as it stood at each
 step, four threads, stopping after global routing (``ECO_GLOBAL_ONLY=1``)
-until the last one, which went on through detailed routing. The figures are
+up to run 6 and going on through detailed routing from run 7. Run 9 is the
+committed stage, followed by ``flow/rne_top_eco/balance.tcl`` and
+``flow/rne_top_eco/final.tcl``. The figures are
 the flow's own, from its combined view of both corners with ``scan_en``
 freed, on global-route estimates or, for the last run, extracted wires. The
 sign-off command has not been run on any of them.
@@ -29,6 +31,9 @@ Run    Change                                            WNS ps    TNS ps    Hol
        route, extraction
 8      unit gates that drive a 1.0 register's D placed   -44.4     -52.3     +7.4      3,111
        beside it; detailed route, extraction
+9      new bands entered after each chain's first        +20.7     0.0       +7.5      3,132
+       flip-flop, between two lockup latches; then
+       balance on extracted wires (+24.9, +7.5) and fill
 =====  ================================================  ========  ========  ========  =======
 
 Cause and fix
@@ -81,6 +86,38 @@ bounded at one ``clk`` period, where the unit's alias now precedes about
   (-44.4 ps) and ``scan_in[16]`` (-7.9 ps) into the first new flip-flop of
   their chains, under the functional scan input budget.
 
+* A sign-off run of the timing groups on run 8's layout, filled (``signoff
+  run signoff/rne_top_eco.toml --only slack,electrical,constrained``),
+  failed one item: setup in the functional mode at SS, -33.1 ps, from
+  ``scan_in[19]`` to the first new flip-flop of chain 19. The sign-off
+  command times the SI pin in the functional mode as well, with the scan
+  inputs' budget of 444 ps, and the path ran through the two hold delay
+  cells that release 1.0 had put on that port for its own first flip-flop.
+* Run 9: each band of new flip-flops now enters its chain right after the
+  chain's first flip-flop, so that the path from the scan input port stays
+  exactly as release 1.0 built it, with a lockup latch where the chain steps
+  onto the memory test branch and another where it steps off. After detailed
+  routing every path met in the flow's view (+20.7 ps setup, +7.5 ps hold).
+  The balance stage on the extracted wires found the three branches within
+  one delay of the target (chain ends 562.0 ps, strip 552.2 ps, memory test
+  548.8 ps against 545.8 ps, slow corner) and changed none of them; it gave
+  the branch's five free flip-flops their three delays again, 13.9 ps ahead
+  of the gated ones with the delays in place. The fill stage left no row
+  open.
+
+Sign-off timing on run 9's filled layout (``signoff run
+signoff/rne_top_eco.toml --only slack,electrical,constrained,clocks``)::
+
+  PASS  electrical   13 of 13 items passed, 59 s
+  PASS  slack        39 of 39 items passed, 59 s
+  PASS  clocks       16 of 16 items passed, 96 s
+  PASS  constrained  19 of 19 items passed, 96 s
+  figures: period_ns=0.889 setup_slack_ns=0.031103 hold_slack_ns=0.006084 timed_endpoints=11196
+
+against release 1.0's top alone at +31.9 ps setup and +3.9 ps hold. The
+figures through the SRAMs are estimates, since their views are typical
+only.
+
 Run 7 at the last stage::
 
   stage eco_detailed
@@ -100,8 +137,10 @@ Run 8 at the last stage::
 Not done yet
 ============
 
-The branch's balance on extracted wires, fill, the GDS, the ECO's own
-sign-off, its equivalence with the patched RTL and the own checks on the
-ECO top have not been run. The cells added (3,111 in run 8, most of them repeaters on
+The ECO's whole sign-off (its bench and mutants need the patched
+testbench, which has not landed), its equivalence with the patched RTL, the
+own checks on the ECO top (flat timing by class, the largest clock arrival
+shift at a 1.0 flip-flop, scan shift through the longer chains) and the
+release have not been run. The cells added (3,132 in run 9, most of them repeaters on
 the unit's long nets and selects) are more than the plan's estimate of
 1,000 to 1,400.

@@ -524,9 +524,8 @@ foreach inst [concat $unit_delays $even_delays] {
 set_dont_touch [get_cells clk_memory_test_root]
 set_dont_touch [get_nets [$chain_end_net getName]]
 
-# Stitch the unit's flip-flops into the strip's clk chains, a band each, at
-# the start of each chain, with a lockup latch where the chain steps onto
-# the strip's tree. The bridge's new flip-flops start the reg_clk chain.
+# Stitch the unit's flip-flops into the strip's clk chains, a band each,
+# and the bridge's new flip-flops into the reg_clk chain
 proc first_scan_input {port} {
   set pending [list [port_net $port]]
   while {[llength $pending] > 0} {
@@ -548,10 +547,8 @@ proc first_scan_input {port} {
   error "eco: $port reaches no scan flip-flop"
 }
 set lockups 0
-proc nearest_first {port flops} {
-  set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+proc nearest_first {origin flops} {
+  lassign [instance_center $origin] x y
   set order {}
   while {[llength $flops] > 0} {
     set best 0
@@ -571,39 +568,81 @@ proc nearest_first {port flops} {
   }
   return $order
 }
-proc insert_at_chain_start {port flops with_latch} {
+proc new_lockup {launch data} {
+  set latch [new_cell scan_lockup_eco_$::lockups $::settings(lockup_latch)]
+  incr ::lockups
+  [$latch findITerm CLK] connect [pin_net $launch CLK]
+  [$latch findITerm D] connect $data
+  set output [new_net [$latch getName]_net]
+  [$latch findITerm Q] connect $output
+  lassign [$launch getLocation] x y
+  place_at $latch $x $y
+  return $output
+}
+
+# Find the input pin on a flip-flop's QN net through which its scan data
+# goes on, past buffers, inverters and lockup latches
+proc scan_exit {flop} {
+  set net [pin_net $flop QN]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [reaches_scan_input $iterm 0]} {
+      return $iterm
+    }
+  }
+  error "eco: the scan data of [$flop getName] reaches no flip-flop"
+}
+proc reaches_scan_input {iterm depth} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} {
+    return 1
+  }
+  if {$depth > 16 || ![regexp {^(BUF|HB|INV|DLL)} $master]} {
+    return 0
+  }
+  set output [expr {[string match DLL* $master] ? "Q" : "Y"}]
+  foreach load [[pin_net $inst $output] getITerms] {
+    if {[$load isInputSignal] && [reaches_scan_input $load [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Put a band of new flip-flops into a chain right after its first
+# flip-flop, so that the path from the scan input port stays as release
+# 1.0 built it. Lockup latches stand where the chain steps onto and off
+# the memory test branch.
+proc insert_after_first {port flops with_latches} {
   lassign [first_scan_input $port] net first_input
-  set flops [nearest_first $port $flops]
-  set previous $net
+  set first [$first_input getInst]
+  set exit [scan_exit $first]
+  set flops [nearest_first $first $flops]
+  set previous [pin_net $first QN]
+  if {$with_latches} {
+    set previous [new_lockup $first $previous]
+  }
   foreach flop $flops {
     [$flop findITerm SI] connect $previous
     set previous [pin_net $flop QN]
   }
-  if {$with_latch} {
-    set last [lindex $flops end]
-    set latch [new_cell scan_lockup_eco_$::lockups $::settings(lockup_latch)]
-    incr ::lockups
-    [$latch findITerm CLK] connect [pin_net $last CLK]
-    [$latch findITerm D] connect $previous
-    set previous [new_net [$latch getName]_net]
-    [$latch findITerm Q] connect $previous
-    lassign [$last getLocation] x y
-    place_at $latch $x $y
+  if {$with_latches} {
+    set previous [new_lockup [lindex $flops end] $previous]
   }
-  $first_input disconnect
-  $first_input connect $previous
-  puts [format "eco: %s starts with %d new flip-flops%s before [[$first_input getInst] getName]" \
-    $port [llength $flops] [expr {$with_latch ? " and a lockup latch" : ""}]]
+  $exit disconnect
+  $exit connect $previous
+  puts [format "eco: %s takes %d new flip-flops after [$first getName]%s" \
+    $port [llength $flops] [expr {$with_latches ? ", between two lockup latches" : ""}]]
 }
 lassign [lindex $settings(top_chains) 0] clock first_chain chain_count
 set ordered [serpentine $unit_flops y]
 set band [expr {int(ceil([llength $ordered] / double($chain_count)))}]
 for {set index 0} {$index < $chain_count} {incr index} {
   set members [lrange $ordered [expr {$index * $band}] [expr {($index + 1) * $band - 1}]]
-  insert_at_chain_start scan_in\[[expr {$first_chain + $index}]\] $members 1
+  insert_after_first scan_in\[[expr {$first_chain + $index}]\] $members 1
 }
 lassign [lindex $settings(top_chains) 1] clock register_chain
-insert_at_chain_start scan_in\[$register_chain\] $bridge_flops 0
+insert_after_first scan_in\[$register_chain\] $bridge_flops 0
 global_connect
 
 # Legalize again and route the new and changed nets globally
