@@ -34,6 +34,8 @@ Run    Change                                            WNS ps    TNS ps    Hol
 9      new bands entered after each chain's first        +20.7     0.0       +7.5      3,132
        flip-flop, between two lockup latches; then
        balance on extracted wires (+24.9, +7.5) and fill
+11     start cells locked throughout; 1.0 branches only  sign-off  \-        sign-off  3,156
+       measured in the balance                           +22.6               +6.5
 =====  ================================================  ========  ========  ========  =======
 
 Cause and fix
@@ -118,6 +120,44 @@ against release 1.0's top alone at +31.9 ps setup and +3.9 ps hold. The
 figures through the SRAMs are estimates, since their views are typical
 only.
 
+* Runs 10 and 11: the sign-off command's frozen check found seven 1.0
+  cells moved by one or two sites on run 9's layout, and its goals check 6
+  cells moved against a target of none. The start cells had been locked
+  only around each legalization, so the tree builder's and repair's own
+  legalizing moved neighbours (and in run 9 repair also moved cells off the
+  sagging rails). The stage now locks every start cell from the start to
+  the end, and repair takes ``-skip_cell_moves``. That left one change: the
+  balance stage took out the 1.0 trim buffer ``clk_chain_end_trim1520``,
+  because on the change's wires it measured the chain ends 16.5 ps late,
+  which would have moved every chain-end flip-flop by about 25 ps, more
+  than the top's hold margin at FF. The balance stage now only measures the
+  chain ends' and the strip's branches (562.9 ps and 552.8 ps against a
+  target of 546.4 ps) and balances the memory test branch alone (551.5 ps).
+
+Sign-off on run 11's filled layout (``signoff run signoff/rne_top_eco.toml
+--only slack,electrical,constrained,clocks,frozen,goals,placement,routing,structure,crossings,macros,grid``)::
+
+  PASS  placement    4 of 4 items passed, 14 s
+  PASS  grid         7 of 7 items passed, 33 s
+  PASS  structure    7 of 7 items passed, 38 s
+  PASS  electrical   13 of 13 items passed, 38 s
+  PASS  slack        39 of 39 items passed, 39 s
+  PASS  frozen       5 of 5 items passed, 41 s
+  PASS  macros       19 of 19 items passed, 50 s
+  PASS  crossings    9 of 9 items passed, 50 s
+  PASS  clocks       16 of 16 items passed, 72 s
+  PASS  constrained  19 of 19 items passed, 72 s
+  PASS  routing      6 of 6 items passed, 86 s
+  FAIL  goals        3 of 5 items passed, 0 s
+          fail nets_rerouted: 4701 (at most 1000)
+
+Setup is +22.6 ps (SS, func) and hold +6.5 ps (FF, func and shift), against
++31.9 ps and +3.9 ps for release 1.0's top alone; cells added 3,156, cells
+moved, removed and resized 0. The goal on the bench's throughput had no
+figure because the bench was not in that run. The rerouted nets miss their
+target: 830 1.0 nets changed pins, and the detailed router rerouted about
+3,900 of their neighbours as well. This stands in ``signoff/pending``.
+
 Run 7 at the last stage::
 
   stage eco_detailed
@@ -141,6 +181,6 @@ The ECO's whole sign-off (its bench and mutants need the patched
 testbench, which has not landed), its equivalence with the patched RTL, the
 own checks on the ECO top (flat timing by class, the largest clock arrival
 shift at a 1.0 flip-flop, scan shift through the longer chains) and the
-release have not been run. The cells added (3,132 in run 9, most of them repeaters on
+release have not been run. The cells added (3,156 in run 11, most of them repeaters on
 the unit's long nets and selects) are more than the plan's estimate of
 1,000 to 1,400.

@@ -104,8 +104,6 @@ reason = "the register port ignores address bits 1 and 0 (RNE block interface, R
 [frozen]
 start = "build/rne_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*", "DECAP*"]
-reason = "the change is made on the final 1.0 database, whose fill it takes out so that the new cells find free sites, and lays again where they left room; no other 1.0 cell may move or go"
 
 # Targets of the change, set before its first sign-off run. The unit, its
 # selects, the value and alias inverters and their repeaters came to 3,111

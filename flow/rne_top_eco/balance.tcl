@@ -13,9 +13,11 @@ lassign [split $settings(signal_layers) -] bottom_layer top_layer
 
 set block [ord::get_db_block]
 
-# Even out the chain ends, the strip and the memory test branch against the
-# tiles on the extracted wires, as release 1.0 did for the first two, then
-# route the changed nets again
+# Even out the memory test branch against the tiles on the extracted wires,
+# then route the changed nets again. The chain ends' and the strip's
+# branches are only measured: their delays are release 1.0's, and taking one
+# out would move every flip-flop on them by a trim's 25 ps, more than the
+# top's hold margin at FF.
 set chain_end_net [[[$block findInst clk_array_leaf_end] findITerm Y] getNet]
 set chain_end_sinks {}
 foreach inst [$block getInsts] {
@@ -37,8 +39,8 @@ set target [array_flop_target [tile_clock_pins $settings(tile_master)] \
   [string map {@CORNER@ slow} [lindex $settings(macro_libs) end]] $settings(clock_late_derate)]
 set before [lmap inst [$block getInsts] {$inst getName}]
 unset_dont_touch [get_nets [$chain_end_net getName]]
-unset_dont_touch [get_cells -quiet {clk_chain_end_delay* clk_strip_delay* clk_chain_end_trim* clk_strip_trim* clk_memory_test_*}]
-unset_dont_touch [get_nets -quiet {clk_chain_end_delay* clk_strip_delay* clk_chain_end_trim* clk_strip_trim* clk_memory_test_*}]
+unset_dont_touch [get_cells -quiet {clk_memory_test_*}]
+unset_dont_touch [get_nets -quiet {clk_memory_test_*}]
 set branches {}
 foreach {name sinks} [list clk_chain_end $chain_end_sinks clk_strip $strip_sinks clk_memory_test $unit_sinks] {
   lappend branches $name $sinks [measure_clock_branch $name $chain_end_net $sinks $settings(clock_trim_ratio)]
@@ -47,6 +49,11 @@ set_global_routing_layer_adjustment $settings(signal_layers) $settings(layer_adj
 global_route -start_incremental
 set kept {}
 foreach {name sinks measured} $branches {
+  if {$name ne "clk_memory_test"} {
+    puts [format "array tree: %s at %.1f ps against a target of %.1f ps, kept as release 1.0 built it" \
+      $name [lindex $measured 0] $target]
+    continue
+  }
   lappend kept {*}[balance_clock_branch $name $chain_end_net $sinks $target \
     $settings(clock_delay_buffer) $settings(clock_trim_buffer) $settings(clock_trim_ratio) $measured]
 }
@@ -57,7 +64,19 @@ foreach delay $kept {
 set_dont_touch [get_nets [$chain_end_net getName]]
 set added [lmap inst [$block getInsts] {$inst getName}]
 if {[lsort $added] ne [lsort $before]} {
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^clk_(chain_end|strip|memory_test)_(delay|trim|even)} [$inst getName]]} {
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
   detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+      $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    }
+  }
   foreach inst [$block getInsts] {
     if {[regexp {^clk_(chain_end|strip|memory_test)_(delay|trim|even)} [$inst getName]]} {
       foreach iterm [$inst getITerms] {

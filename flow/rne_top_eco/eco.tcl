@@ -43,6 +43,25 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $frozen_status] instances and [dict size $start_pins] routed nets at the start"
 
+# Lock every start cell until the end, so that neither the placer, the
+# tree builder nor repair moves one
+proc lock_start_cells {} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::frozen_status [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+proc unlock_start_cells {} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::frozen_status $name]} {
+      $inst setPlacementStatus [dict get $::frozen_status $name]
+    }
+  }
+}
+lock_start_cells
+
 set_global_routing_layer_adjustment $settings(signal_layers) $settings(layer_adjustment)
 global_route -start_incremental
 
@@ -483,26 +502,9 @@ set flop_points [lmap flop $unit_flops {cell_point $flop}]
 place_at $root [expr {[tcl::mathop::+ {*}[lmap point $flop_points {lindex $point 0}]] / [llength $flop_points]}] \
   [expr {[tcl::mathop::+ {*}[lmap point $flop_points {lindex $point 1}]] / [llength $flop_points]}]
 
-# Legalize the new cells with every start cell locked
-proc lock_start_cells {} {
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::frozen_status [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-}
-proc unlock_start_cells {} {
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::frozen_status $name]} {
-      $inst setPlacementStatus [dict get $::frozen_status $name]
-    }
-  }
-}
+# Legalize the new cells around the locked start cells
 global_connect
-lock_start_cells
 detailed_placement
-unlock_start_cells
 
 # Build the branch's tree, with the clock gates' nets
 set gated_nets [lmap gate $unit_gates {[pin_net $gate GCLK] getName}]
@@ -646,9 +648,7 @@ insert_after_first scan_in\[$register_chain\] $bridge_flops 0
 global_connect
 
 # Legalize again and route the new and changed nets globally
-lock_start_cells
 detailed_placement
-unlock_start_cells
 proc unroute_changed_nets {} {
   set count 0
   dict for {name pins} $::start_pins {
@@ -670,7 +670,6 @@ global_route -end_incremental
 # keep their sizes and places, so that repair only adds cells.
 estimate_parasitics -global_routing
 global_route -start_incremental
-lock_start_cells
 foreach inst [$block getInsts] {
   if {[dict exists $frozen_status [$inst getName]] && [[$inst getMaster] getType] ne "BLOCK"} {
     $inst setDoNotTouch 1
@@ -690,12 +689,12 @@ dict for {name pins} $start_pins {
 }
 puts "eco: [llength $held_nets] start nets held from repair"
 repair_design
-repair_timing -setup -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+repair_timing -setup -skip_buffer_removal -skip_gate_cloning -skip_last_gasp -skip_cell_moves
 
 # Pad hold with the library's delay cells, which setup repair must not take
 # for buffers
 unset_dont_use [get_lib_cells $settings(hold_cells)]
-repair_timing -hold -hold_margin $settings(hold_margin)
+repair_timing -hold -hold_margin $settings(hold_margin) -skip_cell_moves
 detailed_placement
 foreach inst [$block getInsts] {
   if {[dict exists $frozen_status [$inst getName]]} {
@@ -705,10 +704,10 @@ foreach inst [$block getInsts] {
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-unlock_start_cells
 check_placement
 incr rerouted [unroute_changed_nets]
 global_route -end_incremental
+unlock_start_cells
 puts "eco: [llength [$block getInsts]] instances, [expr {[llength [$block getInsts]] - [dict size $frozen_status]}] added; $rerouted start nets rerouted"
 
 estimate_parasitics -global_routing
