@@ -21,3 +21,7 @@ $(ECO_SRC)/applied.txt: $(ECO_SRC).sha256
 	done
 	@ls $(ECO_PATCHES) > $@
 -include flow/eco.mk
+
+# Own checks and the integration views, on the changed top
+-include scripts/checks/eco_checks.mk
+-include flow/eco_views.mk
