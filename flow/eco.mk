@@ -44,3 +44,7 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/rne_top/gds.py $(TILE_DIR)/final
 # Picture of the routed change
 eco-routed-image: $(ECO_DIR)/final.def flow/lib/picture.tcl
 	$(call layout_image,$(ECO_DIR)/final.def,doc/images/rne_top_eco_routed.png,$(TOP_LEFS),1000)
+
+# Parasitics of the routed change under the name that the views expect
+$(ECO_DIR)/routed.spef: $(ECO_DIR)/eco_routed.spef
+	cp $< $@
