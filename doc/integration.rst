@@ -8,7 +8,9 @@ Four of these blocks serve one 26.5625 GBd lane. This note tells you what you
 need to place the block in the DSP, connect it, close timing and power around
 it and test it. Figures come from the release 1.0 run (commit 9460481) and
 its hand-off views unless another run is named; runs are recorded in
-``runs/``.
+``runs/``. Release 1.1 adds a memory test mode and changes nothing at the
+block's boundary. What it changes for you is in `Release 1.1`_, and every
+other part of this note that it changes is marked new in 1.1.
 
 Views
 =====
@@ -42,6 +44,16 @@ port slacks within 25 ps of the sign-off run's at that corner; and the GDS has
 the LEF's top cell and outline. The tile's views are judged by the top's
 sign-off, where the tile is a macro.
 
+New in 1.1: ``make handoff-eco`` writes the same set of files to
+``build/handoff-eco/``, with the top's views taken from the changed top
+(``build/rne_top_eco/``) and the tile's views and the constraints as in 1.0.
+It checks the views in the same way against the changed top's own sign-off
+run (``build/signoff/rne_top_eco/report.json``), which its manifest names,
+and it fails while that report is missing. It also checks that the changed
+top's abstract equals release 1.0's in outline, pins and blockages, and it
+stops if the GDS or the parasitics of the changed top are older than the
+database that they were written from.
+
 Caveats of the views
 --------------------
 
@@ -53,6 +65,232 @@ Caveats of the views
 * The Liberty views are timing models of the routed block. They carry the
   clock insertion in their arcs; the port budgets below count from the mean
   register arrival, which ``rne_top_clocks.txt`` gives per corner.
+
+Release 1.1
+===========
+
+New in 1.1. Release 1.1 adds a memory test mode to the register port, which
+gives a chip's memory test every bit of the two staging SRAMs (256 x 64)
+and the two reorder SRAMs (256 x 128). It was made as a functional ECO on
+the routed release 1.0 top. The memory test unit, its 101 flip-flops and the
+selects in front of the 424 input pins of those SRAMs were placed in free
+sites of the strip, and no cell of release 1.0 was moved. The tile is
+release 1.0's, with the same views.
+
+Release 1.1 has not been signed off yet. The figures in this section come
+from the layout of the change's eleventh run (commit 1d72e21) and from the
+views that ``make handoff-eco`` wrote of it (``runs/eco_handoff.rst``). The
+release run will replace them.
+
+What changes for you
+--------------------
+
+======================  ==================================================================
+Item                    Release 1.1 against 1.0
+======================  ==================================================================
+Ports, pins, outline    Unchanged. The changed top's abstract equals release 1.0's in its
+                        outline (586.656 x 270.000 um), in every one of its 279 pins (the
+                        supply pins included) with their 2,648 shapes, and in its
+                        blockages.
+Tile                    Unchanged
+Registers               New: ``MEM_TEST`` and two ``STATUS`` bits, and the memory windows
+                        at 0x1000 to 0x3FFF (see `Registers of the memory test mode`_)
+Sample input            Every beat offered while ``MEM_TEST.ENABLE`` is 1 is dropped and
+                        counted in ``DROP_COUNT``
+Scan chains             Chains 16 to 20 are longer, and chain 19 now inverts (see
+                        `Scan chains in 1.1`_)
+Clock insertion         Every ``clk`` register of the top is reached 9.5 to 12.7 ps later
+                        at SS (see `Clocks in 1.1`_)
+Views                   New GDS, netlist, timing views, parasitics, scan description and
+                        clock figures of the top, from ``make handoff-eco``
+======================  ==================================================================
+
+In release 1.0 the new addresses (0x0014 and 0x1000 to 0x3FFF) read 0 and
+ignored writes, and ``STATUS`` bits 3 and 9 read 0. A write of 1 to 0x0014
+now enters the memory test mode and stops the input, so make sure that your
+software writes there only to run a memory test. Software that never used
+these addresses sees no change.
+
+Registers of the memory test mode
+---------------------------------
+
+==========  ====================  ======  ========================================================
+Address     Name                  Access  Contents
+==========  ====================  ======  ========================================================
+0x0008      ``STATUS``            R/W1C   adds bit 3 ``MEM_READY`` (R), the register port holds
+                                          the four SRAMs, and bit 9 ``MEM_REFUSED`` (R/W1C), a
+                                          memory window access was refused
+0x0014      ``MEM_TEST``          R/W     bit 0 ``ENABLE``: 1 enters the mode and 0 leaves it.
+                                          Cleared by the core reset.
+0x1000 to   ``STAGE[s][w][l]``    R/W     lane ``l`` (0, 1) of word ``w`` of staging SRAM ``s``,
+0x1FFF                                    at 0x1000 + 0x800 s + 8 w + 4 l
+0x2000 to   ``REORDER[s][w][l]``  R/W     lane ``l`` (0 to 3) of word ``w`` of reorder SRAM ``s``,
+0x3FFF                                    at 0x2000 + 0x1000 s + 16 w + 4 l
+==========  ====================  ======  ========================================================
+
+Lane ``l`` holds bits ``32l + 31`` to ``32l`` of the SRAM word, the bits that
+function leaves unused included. The interface specification (Memory test
+mode) defines the mode in full, with every case where two requests meet.
+
+Memory test
+-----------
+
+Run a memory test through the register port in these steps:
+
+1. Write ``STATUS`` with bit 9 set (0x0000_0200), to clear a refusal left
+   from earlier accesses.
+2. Write ``MEM_TEST`` with ``ENABLE`` = 1. The block ends the stream after
+   the last beat that it accepted, as a drain does, and sends the rounds
+   that it holds. You do not need to stop the input: from this write on,
+   every beat is dropped and counted in ``DROP_COUNT``, and
+   ``STATUS.OVERFLOW`` is set.
+3. Read ``STATUS`` until ``MEM_READY`` is 1. It rises within 1,700 ``clk``
+   cycles (1.5 us) of the write, plus up to 760 cycles for each weight load
+   that is pending or requested meanwhile.
+4. Write and read the memory windows. A read returns one lane of the word.
+   Write the lanes of a word lowest first and its last lane (staging lane 1,
+   reorder lane 3) last, with no other window write between them. The lower
+   lanes wait in a write buffer, and the write to the last lane writes the
+   whole word at once. Reads can come between them.
+5. Read ``STATUS``. The test passes only if this read shows ``MEM_READY`` = 1
+   and ``MEM_REFUSED`` = 0. Make this read before you leave the mode,
+   because clearing ``ENABLE`` also clears ``MEM_READY``.
+6. Write ``MEM_TEST`` with ``ENABLE`` = 0. The SRAMs return to function at
+   once, and the next beat that the block accepts starts a new stream.
+   Nothing that the test left in the SRAMs reaches ``llr_data``.
+
+The check in step 5 is what makes a pass mean something. An access made
+before ``MEM_READY`` rose is refused: it reads 0, writes nothing and sets
+``MEM_REFUSED``. A core reset during the test leaves the mode, and the
+transfer held over it is refused after it. Either way a test that reads back
+zeros would otherwise pass without reaching an SRAM. Test the weight SRAM
+through ``WEIGHT[a]`` as in 1.0, in either mode. A weight load can run in the
+mode, and window accesses wait until it has ended.
+
+Test time
+---------
+
+The memory path testbench (``eco/tests/memory``) runs March C- (up w0, up r0
+w1, up r1 w0, down r0 w1, down r1 w0, up r0) and then an address pass over
+the four SRAMs through the register port, with the procedure above. Every
+read transfers one lane. Every word is written by one transfer to its last
+lane, after the write buffer has been filled with that element's value once
+for each SRAM and element (three transfers). Per SRAM, March C- thus takes
+256 words x (5 writes + 5 reads of each lane) + 5 x 3 transfers, and the
+address pass writes and reads every lane once.
+
+In the bench's march run (commit 700a6ee, its record in
+``eco/tests/memory/README.rst``) each read-and-write element took 147,704
+``clk`` cycles for 4,108 transfers, and the bench's ``clk`` period is
+890 ps, because its time step is 1 ps. That is 32.0 ns a transfer, exactly
+8 cycles of the 250 MHz ``reg_clk``, and every element and the whole run
+(26,693 transfers in 959,740 cycles, 854 us) give the same rate. The table
+gives the transfer counts at 32 ns each:
+
+==================  =====  ======================  =====================  =========
+SRAM                Lanes  March C-                Address pass           Together
+==================  =====  ======================  =====================  =========
+staging, each       2      3,855 (123.4 us)        1,024 (32.8 us)        156.1 us
+reorder, each       4      6,415 (205.3 us)        2,048 (65.5 us)        270.8 us
+all four            \-     20,540 (657.3 us)       6,144 (196.6 us)       853.9 us
+==================  =====  ======================  =====================  =========
+
+The bench's host raises each request 100 ps after a ``reg_clk`` edge and
+sees the acknowledge at the next edges, so a host that answers more slowly
+adds its own cycles to every transfer. The wait for ``MEM_READY`` comes on
+top (one poll in the bench, which ran no stream).
+
+Scan chains in 1.1
+------------------
+
+The memory test unit's 101 flip-flops are on chains 16 to 19, after each
+chain's first flip-flop and between two more lockup latches. Four flip-flops
+of the register side (held write data bits 31 to 28, which the memory
+windows read) are on chain 20. The longest chain is unchanged, so the shift
+time of a pattern is as in 1.0. Figures from the scan description of the
+views of the change's eleventh run:
+
+=====  ===========  ==========  ==========  ================  ===============
+Chain  Clock        1.0 flops   1.1 flops   1.1 inverts       1.1 lockups
+=====  ===========  ==========  ==========  ================  ===============
+0-15   ``clk``      8,376 to    unchanged   no                none
+                    8,384
+16     ``clk``      231         257         yes               11 (9 in 1.0)
+17     ``clk``      232         258         no                9 (7 in 1.0)
+18     ``clk``      231         257         yes               11 (9 in 1.0)
+19     ``clk``      232         255         yes (no in 1.0)   13 (11 in 1.0)
+20     ``reg_clk``  83          87          not traced        none
+=====  ===========  ==========  ==========  ================  ===============
+
+On this layout the scan description could not trace chain 20 (see
+`Status of release 1.1`_), so its figure is the count of ``reg_clk`` scan
+flip-flops in the netlist.
+
+Clocks in 1.1
+-------------
+
+The memory test unit's flip-flops hang from a clock branch of their own off
+the array tree's chain-end leaf, which also drives the strip's tree. The
+added load delays that leaf, and with it every ``clk`` register of the top:
+all 933 of release 1.0 arrive 9.5 to 12.7 ps later at SS (11.0 ps on
+average), and those of ``reg_clk`` 1.1 to 4.9 ps later. The insertion delay
+to the port registers, from ``rne_top_clocks.txt`` of the views of the
+eleventh run:
+
+======  ======================  =========  ======================  =========
+Corner  ``clk`` mean (range)    Skew       ``reg_clk`` mean        Skew
+======  ======================  =========  ======================  =========
+SS      514 ps (503 to 528)     24 ps      113 ps                  7 ps
+TT      382 ps                  20 ps      81 ps                   6 ps
+FF      304 ps                  16 ps      63 ps                   5 ps
+======  ======================  =========  ======================  =========
+
+A chip tree that balances the block should aim at these means. The port
+budgets are those of release 1.0 and count from the mean register arrival
+as before. The timing views of the changed top, each timed in its wrapper,
+gave port slacks within 25 ps of the sign-off command's on the same layout
+at every corner (538 slacks, at most 21.4 ps apart at SS).
+
+Power in 1.1
+------------
+
+The power of release 1.1 at the workload has not been computed yet, because
+it needs the workload activity of the changed top's sign-off run. The
+figures in `Power`_ are release 1.0's.
+
+Status of release 1.1
+---------------------
+
+On the eleventh run's layout the sign-off command passed its placement,
+grid, structure, electrical, slack, frozen, macros, crossings, clocks,
+constrained and routing groups, with setup at +22.6 ps at SS and hold at
++6.5 ps at FF (release 1.0's top alone: +31.9 ps and +3.9 ps). It missed
+one target of the change, 4,701 nets rerouted against at most 1,000, and
+its goal on the workload's throughput had no figure, because the testbench
+was not part of that run. In the bench check that came with the patched
+testbench (commit 7bc2dee) all six of its runs passed, with the workload at
+6.4 symbols a cycle.
+Equivalence, the gate-level simulation, power, IR drop, DRC and LVS have
+not been run on it, and neither have the project's own checks.
+
+Known faults and weaknesses of release 1.1 on that layout:
+
+* Chain 20 runs through logic in two places. The scan inputs of
+  ``u_bridge.held_address[8]`` and ``u_bridge.u_ack_sync.meta_q`` are driven
+  from the memory test unit's aliases of the held write bit and of address
+  bit 4, which mix in the window decode and ``MEM_READY``. In shift the
+  chain therefore does not pass its data unchanged, and the scan
+  description stops at the first of them. The layout must be corrected
+  before release.
+* The later clock arrival at the top's registers (see `Clocks in 1.1`_)
+  also moves the top's chain-end flip-flops against the tiles, and the hops
+  between the top and the tiles have not yet been timed flat on this layout.
+* The march over every bit runs in the memory path testbench, which has no
+  tiles. The full-block testbench tests the access path on chosen words
+  only, because a march takes about a million cycles.
+* The test times rest on the bench's host timing, and the SRAM timing
+  through the new selects rests on the SRAMs' typical-only views, so both
+  are estimates.
 
 Placement and pins
 ==================
@@ -100,13 +338,13 @@ specified SRAM power.
 Clocks
 ======
 
-==========  ======  ==============  ==========================================
-Clock       Period  Mode            Notes
-==========  ======  ==============  ==========================================
-``clk``     889 ps  ``func``        setup uncertainty 27 ps, hold 8 ps
-``reg_clk`` 4 ns    ``func``        asynchronous to ``clk``
-every clock 10 ns   ``shift``       ``scan_en`` and ``test_mode`` high
-==========  ======  ==============  ==========================================
+===========  ======  ==============  ==========================================
+Clock        Period  Mode            Notes
+===========  ======  ==============  ==========================================
+``clk``      889 ps  ``func``        setup uncertainty 27 ps, hold 8 ps
+``reg_clk``  4 ns    ``func``        asynchronous to ``clk``
+every clock  10 ns   ``shift``       ``scan_en`` and ``test_mode`` high
+===========  ======  ==============  ==========================================
 
 The block was timed with each clock pin driven by a BUFx4_ASAP7_75t_L. The
 ``clk`` pin loads the chip with 5.4 to 6.0 fF and ``reg_clk`` with 6.3 to
@@ -174,22 +412,24 @@ Scan shift runs with ``scan_en`` and ``test_mode`` at 1 and every clock at
 10 ns (100 MHz). In function, tie both to 0. ``test_mode`` bypasses the reset
 synchronizers, so that the resets are controlled from the pins in test.
 
-The block has 21 chains:
+In release 1.0 the block has 21 chains:
 
-=========  ==========  =============  ========  ==========  ==================
-Chains     Clock       Flops          Inverts   Lockups     Through
-=========  ==========  =============  ========  ==========  ==================
-0 to 7     ``clk``     8,376 to 8,384 no        none        south row of tiles
-8 to 15    ``clk``     8,376 to 8,384 no        none        north row of tiles
-16 to 19   ``clk``     231 to 232     16, 18    9, 7, 9, 11 the top's flops
-20         ``reg_clk`` 83             yes       none        the register side
-=========  ==========  =============  ========  ==========  ==================
+=========  ===========  ==============  ========  ===========  ==================
+Chains     Clock        Flops           Inverts   Lockups      Through
+=========  ===========  ==============  ========  ===========  ==================
+0 to 7     ``clk``      8,376 to 8,384  no        none         south row of tiles
+8 to 15    ``clk``      8,376 to 8,384  no        none         north row of tiles
+16 to 19   ``clk``      231 to 232      16, 18    9, 7, 9, 11  the top's flops
+20         ``reg_clk``  83              yes       none         the register side
+=========  ===========  ==============  ========  ===========  ==================
 
 The lockup latches (``scan_lockup_*``) sit where a top chain steps between
 the chain ends' clock branch and the strip's tree, and pass scan data on the
 falling edge of the launching branch. With the longest chain at 8,384 flops,
 one pattern's load and unload take 8,384 shift cycles, 83.8 us at 100 MHz,
 plus its capture cycles; loads and unloads overlap from pattern to pattern.
+
+New in 1.1: chains 16 to 20 are longer (see `Scan chains in 1.1`_).
 
 ``rne_top.scan`` describes every chain in tab-separated records. Lines that
 begin with ``#`` are comments. Each ``chain`` record is followed by its
@@ -212,11 +452,12 @@ Memories in test
 ----------------
 
 The weight SRAM can be written and read through the register port
-(``WEIGHT[0]`` to ``WEIGHT[29]``). The staging and reorder SRAMs are reached
-through function only: the staging SRAMs by the sample input and the reorder
-SRAMs by the results that reach ``llr_data``. None of the SRAMs is on a scan
-chain and the block has no memory built-in self-test, so a chip that needs
-one must test them through the ports in function.
+(``WEIGHT[0]`` to ``WEIGHT[63]``). None of the SRAMs is on a scan chain and
+the block has no memory built-in self-test. In release 1.0 the staging and
+reorder SRAMs are reached through function only: the staging SRAMs by the
+sample input and the reorder SRAMs by the results that reach ``llr_data``.
+New in 1.1: the memory test mode gives the register port every bit of the
+staging and reorder SRAMs (see `Memory test`_).
 
 Verification status
 ===================
