@@ -99,8 +99,11 @@ $(CHECKS_DIR)/netlists/%.v: $(CHECKS_DIR)/stamps/netlist_%.sha256
 	-NETLIST_DB=$(if $(filter rne_tile,$*),$(CHECK_TILE_ODB),$(CHECK_TOP_ODB)) NETLIST_OUT=$@ \
 	  $(CHECK_TIMING_RUN) scripts/checks/write_netlist.tcl > $@.log 2>&1 || { rm -f $@; tail -n 3 $@.log; }
 
-# Flat timing of the array: one session a corner and mode
+# Flat timing of the array: one session a corner and mode. Each pair of
+# CHECK_FLAT_UNITS (class name and instance pattern) adds a class of the
+# paths from or to that unit's sequential cells.
 FLAT_SESSIONS := slow_func slow_shift fast_func fast_shift
+CHECK_FLAT_UNITS ?=
 STAMP_flat_timing := $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(sort $(foreach corner,slow fast,$(CHECK_TILE_SPEF_$(corner)) $(CHECK_TOP_SPEF_$(corner)))) \
   constraints/rne_top_func.sdc constraints/rne_top_shift.sdc scripts/checks/flat_timing.tcl flow/settings/rne_top.tcl \
   flow/settings/rne_tile.tcl $(CHECK_TILE_REPORT) $(CHECK_TOP_REPORT)
@@ -114,7 +117,7 @@ $(CHECKS_DIR)/flat_timing/%.txt: $(CHECKS_DIR)/stamps/flat_timing.sha256
 	  FLAT_CORNER=$(word 1,$(subst _, ,$*)) FLAT_MODE=$(word 2,$(subst _, ,$*)) FLAT_FIGURES=$@ \
 	  FLAT_REPORT=$(CHECKS_DIR)/flat_timing/$*.rpt FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 	  FLAT_TOP_SPEF=$(CHECK_TOP_SPEF_$(word 1,$(subst _, ,$*))) FLAT_TILE_SPEF=$(CHECK_TILE_SPEF_$(word 1,$(subst _, ,$*))) \
-	  FLAT_TILE_REPORT=$(CHECK_TILE_REPORT) FLAT_TOP_REPORT=$(CHECK_TOP_REPORT) \
+	  FLAT_TILE_REPORT=$(CHECK_TILE_REPORT) FLAT_TOP_REPORT=$(CHECK_TOP_REPORT) FLAT_UNIT_CLASSES="$(CHECK_FLAT_UNITS)" \
 	  $(CHECK_TIMING_RUN) scripts/checks/flat_timing.tcl)
 
 # A miss of the inputs stands once, however many sessions saw it
@@ -186,6 +189,10 @@ SCAN_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wn
 TILE_SCAN_CHAINS := $(foreach side,e w,$(foreach bit,0 1 2 3 4 5 6 7,--chain scan_in_$(side)[$(bit)]:scan_out_$(side)[$(bit)]))
 TOP_SCAN_CHAINS := $(foreach chain,$(shell seq 0 20),--chain scan_in[$(chain)]:scan_out[$(chain)])
 
+# --keep-going writes a chain that cannot be traced with length 0, which the
+# bench then fails alone while it still shifts the others
+CHECK_SCAN_TRACE ?=
+
 STAMP_scan_rne_tile := $(CHECK_TILE_NETLIST) scripts/checks/scan_chains.py tests/scan/tb_scan_tile.sv tests/scan/scan_shift.svh
 STAMP_scan_rne_top := $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) scripts/checks/scan_chains.py tests/scan/tb_scan_top.sv \
   tests/scan/scan_shift.svh $(wildcard rtl/models/*.sv)
@@ -208,7 +215,7 @@ $(SCAN_DIR)/rne_top.txt: $(CHECKS_DIR)/stamps/scan_rne_top.sha256 $(CHECK_CELL_M
 	  tests/scan/tb_scan_top.sv > $(SCAN_DIR)/rne_top.f
 	$(call run_bench,$@,scan_shift_rne_top,$(SCAN_DIR)/rne_top.log,scan,\
 	  $(PYTHON) scripts/checks/scan_chains.py --top rne_top --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_TILE_NETLIST) \
-	    $(TOP_SCAN_CHAINS) --segments $(SCAN_DIR)/rne_tile.chains --block rne_tile --out $(SCAN_DIR)/rne_top.chains \
+	    $(TOP_SCAN_CHAINS) --segments $(SCAN_DIR)/rne_tile.chains --block rne_tile --out $(SCAN_DIR)/rne_top.chains $(CHECK_SCAN_TRACE) \
 	  && $(call check_sim_netlist,$(SCAN_DIR)/rne_top.f,tb_scan_top,tests/scan,+chains=$(SCAN_DIR)/rne_top.chains))
 
 $(CHECKS_DIR)/scan_shift.txt: $(SCAN_DIR)/rne_tile.txt $(SCAN_DIR)/rne_top.txt
@@ -216,7 +223,8 @@ $(CHECKS_DIR)/scan_shift.txt: $(SCAN_DIR)/rne_tile.txt $(SCAN_DIR)/rne_top.txt
 
 # Four-state run after both resets, on the RTL and on the synthesized netlists
 XPROP_DIR := $(CHECKS_DIR)/xprop
-XPROP_RTL := $(shell find rtl -name '*_pkg.sv' | sort) $(shell find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)
+XPROP_RTL_DIR ?= rtl
+XPROP_RTL := $(shell find $(XPROP_RTL_DIR) -name '*_pkg.sv' | sort) $(shell find $(XPROP_RTL_DIR) -name '*.sv' ! -name '*_pkg.sv' | sort)
 
 $(XPROP_DIR)/rtl.txt: $(XPROP_RTL) tests/xprop/tb_xprop.sv $(CHECK_CELL_MODELS)
 	@mkdir -p $(@D)

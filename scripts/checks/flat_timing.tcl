@@ -618,6 +618,24 @@ if {[llength $sram_cells] == 0 || [llength $tile_blocks] == 0} {
   figure flat_classes_inputs 0 "no SRAM or no tile among the sequential cells"
 }
 
+# Classes of named units, from FLAT_UNIT_CLASSES as pairs of class name and
+# instance pattern: the paths from or to their sequential cells, which
+# still count in their block's class too
+set unit_cells [dict create]
+foreach {class pattern} [expr {[info exists ::env(FLAT_UNIT_CLASSES)] ? $::env(FLAT_UNIT_CLASSES) : ""}] {
+  dict set unit_cells $class {}
+  dict for {name cell} $sequential {
+    if {[string match $pattern [string map {\\ {}} $name]]} {
+      dict lappend unit_cells $class $cell
+    }
+  }
+  say "class $class: [llength [dict get $unit_cells $class]] sequential cells match $pattern"
+  if {[llength [dict get $unit_cells $class]] == 0} {
+    figure flat_classes_inputs 0 "no sequential cell matches $pattern for the $class class"
+    dict unset unit_cells $class
+  }
+}
+
 # The block of a path's end, for the check that every path has a class
 proc end_class {name} {
   if {[string first / $name] < 0} {
@@ -695,7 +713,13 @@ foreach check $checks {
     dict set found hop {}
   }
 
-  foreach class {tile hop top port sram} {
+  # Each named unit: from its registers, and to its registers and gates
+  dict for {class cells} $unit_cells {
+    set starts [lmap cell $cells {expr {[string match ICG* [get_property $cell ref_name]] ? [continue] : $cell}}]
+    dict set found $class [concat [path_list [concat $delay [list -from $starts]]] [path_list [concat $delay [list -to $cells]]]]
+  }
+
+  foreach class [concat {tile hop top port sram} [dict keys $unit_cells]] {
     set key flat_${class}_${check_name}_${corner_tag}_$mode
     set path [worst_path [dict get $found $class]]
     if {$path eq ""} {

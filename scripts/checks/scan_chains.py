@@ -261,6 +261,7 @@ def main():
     parser.add_argument("--segments", help="chain file of a block that the chains pass through")
     parser.add_argument("--block", help="module name of that block")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--keep-going", action="store_true", help="write a chain that cannot be traced with length 0")
     args = parser.parse_args()
 
     try:
@@ -282,7 +283,14 @@ def main():
         rows = []
         for index, pair in enumerate(args.chain):
             in_port, out_port = pair.split(":")
-            flops, parity = follow(design, design.port_net(in_port), out_port, segments)
+            try:
+                flops, parity = follow(design, design.port_net(in_port), out_port, segments)
+            except ValueError as error:
+                if not args.keep_going:
+                    raise
+                say(f"FAIL chain {index} {in_port} cannot be traced: {error}")
+                rows.append(f"chain {index} {in_port} {out_port} 0 0")
+                continue
             rows.append(f"chain {index} {in_port} {out_port} {flops} {parity}")
             say(f"chain {index} {in_port} -> {out_port}: {flops} flops, {'inverting' if parity else 'not inverting'}")
     except (OSError, ValueError, KeyError) as error:

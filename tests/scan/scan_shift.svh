@@ -30,7 +30,7 @@
       $fatal(1, "scan: cannot read %s", path);
     end
     while ($fscanf(file, "%s %d %s %s %d %d", word, index, in_port, out_port, chain_length, parity) == 6) begin
-      if (word != "chain" || index < 0 || index >= CHAINS || chain_length < 1 || chain_length > MAX_CHAIN) begin
+      if (word != "chain" || index < 0 || index >= CHAINS || chain_length < 0 || chain_length > MAX_CHAIN) begin
         $fatal(1, "scan: bad line for chain %0d in %s", index, path);
       end
       length[index] = chain_length;
@@ -51,10 +51,11 @@
     return result;
   endfunction
 
+  // A chain of length 0 could not be traced from the netlist
   function automatic int shortest();
     int result = MAX_CHAIN;
     foreach (length[chain]) begin
-      result = length[chain] < result ? length[chain] : result;
+      result = length[chain] > 0 && length[chain] < result ? length[chain] : result;
     end
     return result;
   endfunction
@@ -114,8 +115,14 @@
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       bit polarity;
-      int delay = measured_delay(chain, polarity);
+      int delay;
       int wrong = 0;
+      if (length[chain] == 0) begin
+        failures++;
+        $display("scan: chain %0d: not traced from the netlist, so not judged", chain);
+        continue;
+      end
+      delay = measured_delay(chain, polarity);
       for (int k = length[chain]; k < length[chain] + PATTERN; k++) begin
         if (stream_out[chain][k] !== (stream_in[chain][k - length[chain]] ^ inverting[chain])) begin
           wrong++;
