@@ -25,3 +25,5 @@ flat_timing_every_path_bad_input,2026-12-24,756030e,rne_top,check,8.6,,,,,,,"top
 eco_memory_test_route,2026-12-24,68c79d2,rne_top_eco,eco_detailed,-44.4,-52.3,7.4,0,0,3111,,"memory test change on the final 1.0 top, run 8 (unit gates beside the registers they drive): functional paths met in the flow's view, scan_in[16] and scan_in[19] to their first new flip-flop miss under the functional scan input budget; 3,111 cells added; not signed off"
 eco_memory_test_route_9,2026-12-24,9ad9e15,rne_top_eco,final,31.1,0,6.1,0,0,3132,,"memory test change, run 9 (new bands after each chain's first flip-flop), balanced on extracted wires and filled; sign-off slack, electrical, clocks and constrained pass (setup +31.1 ps, hold +6.1 ps, SRAM paths estimates); whole sign-off not run"
 ci_time,2026-12-24,ae57d71,rne_top,ci,,,,,,,,"make ci side by side under make -j 4 on eight cores: 19 min 53 s with the release 1.1 steps (18 min 43 s in an earlier run), from 23 min 32 s for the 1.0 steps one after another"
+eco_own_checks,2026-12-24,69c2ffe,rne_top_eco,check,11.8,0,6.5,,,7546,,"own checks on ECO layout run 11 (stage of 1d72e21): 72 pass, 8 miss; clock shift at release 1.0 sinks 13.65 ps SS and 7.56 ps FF against 5 ps; chain 20 broken by the alias edit of two shared repeaters; chains 16 to 19 255 to 258 flops; flat timing of every class passes"
+clock_shift_bad_input,2026-12-24,69c2ffe,rne_top,check,,,,,,,,"release 1.0 top against itself 0.00 ps; one strip leaf resized BUFx12 to BUFx8 gives 4.01 ps and passes, to BUFx4 gives 19.14 ps at SS and 8.20 ps at FF and fails"
