@@ -29,11 +29,22 @@ diff -ruN a/tb/rne_tb.sv b/tb/rne_tb.sv
  
    int stream_sent = 0;
    logic [47:0] stream_prev = '0;
-@@ -215,14 +222,23 @@
+@@ -210,19 +217,34 @@
+   longint round_ready_cycle[$];
+   int round_epoch[$];
+ 
++  // Accepted beats in order, kept while a run asks for them
++  logic [47:0] accepted_beats[$];
++  bit keep_accepted = 1'b0;
++
+   function automatic void push_beat(logic [47:0] data);
+     pend_data.push_back(data);
      pend_marker.push_back(1'b0);
      pend_epoch.push_back(acked_epoch);
      pend_cycle.push_back(cycle);
 +    pend_free.push_back(0);
++    if (keep_accepted)
++      accepted_beats.push_back(data);
      stream_sent++;
 +    input_count++;
    endfunction
@@ -53,7 +64,7 @@ diff -ruN a/tb/rne_tb.sv b/tb/rne_tb.sv
      stream_sent = 0;
      sent_streams++;
    endfunction
-@@ -233,6 +249,7 @@
+@@ -233,6 +255,7 @@
        void'(pend_marker.pop_front());
        void'(pend_epoch.pop_front());
        void'(pend_cycle.pop_front());
@@ -61,7 +72,7 @@ diff -ruN a/tb/rne_tb.sv b/tb/rne_tb.sv
      end
    endfunction
  
-@@ -253,10 +270,19 @@
+@@ -253,10 +276,19 @@
    endfunction
  
    // Input recorder
@@ -82,7 +93,7 @@ diff -ruN a/tb/rne_tb.sv b/tb/rne_tb.sv
    always @(posedge clk) begin
      cycle++;
      if (!rst_n) begin
-@@ -267,10 +293,16 @@
+@@ -267,10 +299,16 @@
          core_out_time = $realtime;
      end
      if (smp_valid === 1'b1) begin
@@ -102,7 +113,7 @@ diff -ruN a/tb/rne_tb.sv b/tb/rne_tb.sv
      end
    end
  
-@@ -342,6 +374,8 @@
+@@ -342,6 +380,8 @@
      run_length = 0;
      load_pending = 1'b0;
      reset_generation++;
@@ -111,7 +122,7 @@ diff -ruN a/tb/rne_tb.sv b/tb/rne_tb.sv
    endfunction
  
    // Reference of one window from a candidate alignment
-@@ -431,6 +465,49 @@
+@@ -431,6 +471,49 @@
      return 1'b0;
    endfunction
  
@@ -161,7 +172,7 @@ diff -ruN a/tb/rne_tb.sv b/tb/rne_tb.sv
    function automatic void resolve_round(int received);
      logic [47:0] beats[258];
      logic [383:0] expected;
-@@ -448,6 +525,8 @@
+@@ -448,6 +531,8 @@
      bit ends;
      bit may_end;
      int mismatches;
@@ -170,7 +181,7 @@ diff -ruN a/tb/rne_tb.sv b/tb/rne_tb.sv
  
      // Skip drains that found an empty stream, and streams whose every beat
      // was dropped (their drains found an empty stream too)
-@@ -512,15 +591,28 @@
+@@ -512,15 +597,28 @@
          chosen_drop = 0;
      end
  
@@ -201,7 +212,7 @@ diff -ruN a/tb/rne_tb.sv b/tb/rne_tb.sv
      may_end = 1'b0;
      next_drops.delete();
      beats[257] = '0;
-@@ -752,9 +844,12 @@
+@@ -752,9 +850,12 @@
      weight_known[word] = 1'b1;
    endfunction
  
@@ -215,7 +226,7 @@ diff -ruN a/tb/rne_tb.sv b/tb/rne_tb.sv
        fail($sformatf("STATUS reserved bits set: %h", status));
    endtask
  
-@@ -1011,7 +1106,7 @@
+@@ -1011,7 +1112,7 @@
            if (generation == reset_generation && longint'(data) < drops_since_reset)
              fail($sformatf("DROP_COUNT %0d below the %0d drops seen in the output", data, drops_since_reset));
          end
@@ -224,7 +235,7 @@ diff -ruN a/tb/rne_tb.sv b/tb/rne_tb.sv
        endcase
        chatter_reads++;
        repeat (rand_range(0, 12))
-@@ -1310,15 +1405,15 @@
+@@ -1310,15 +1411,15 @@
    // Register map
    task automatic check_register_map();
      logic [15:0] reserved[4];
@@ -243,7 +254,7 @@ diff -ruN a/tb/rne_tb.sv b/tb/rne_tb.sv
      reg_write(ADDR_ID, 32'hFFFF_FFFF);
      expect_read(ADDR_ID, ID_VALUE, "ID after a write");
      reg_write(ADDR_ROUND_COUNT, 32'hFFFF_FFFF);
-@@ -1984,6 +2079,795 @@
+@@ -1984,6 +2085,836 @@
  
  
  
@@ -570,6 +581,41 @@ diff -ruN a/tb/rne_tb.sv b/tb/rne_tb.sv
 +                   memory_reads));
 +  endtask
 +
++  // Words that function wrote in the first stream after reset, read through
++  // the windows. A staging word holds its beat in bits 47 to 0 and a reorder
++  // word its output beat in bits 95 to 0, and the bits above read 0.
++  task automatic function_words(input int staged);
++    int stage_words[2][3];
++    int reorder_words[2];
++    int index;
++    int parity;
++    stage_words = '{'{3, 130, 254}, '{6, 65, 85}};
++    reorder_words = '{9, 250};
++    if (staged > 2 * ROUND_BEATS || rounds_since_reset < 1) begin
++      fail($sformatf("%0d beats staged and %0d rounds sent, too many or too few to name the SRAMs' words", staged,
++                     rounds_since_reset));
++      return;
++    end
++    for (int ram = 0; ram < 2; ram++)
++      for (int n = 0; n < 3; n++) begin
++        index = ROUND_BEATS * ram + stage_words[ram][n];
++        if (index >= staged) begin
++          fail($sformatf("beat %0d was not accepted before the entry", index));
++          continue;
++        end
++        set_word(ram, stage_words[ram][n], {80'h0, accepted_beats[index]});
++        check_lanes(ram, stage_words[ram][n]);
++      end
++
++    // The last round out left its beats in its parity's reorder SRAM
++    parity = (rounds_since_reset - 1) % 2;
++    foreach (reorder_words[n]) begin
++      set_word(2 + parity, reorder_words[n], {32'h0, out_beats[reorder_words[n]]});
++      check_lanes(2 + parity, reorder_words[n]);
++    end
++    note($sformatf("memory: words that function wrote, in both staging SRAMs and reorder SRAM %0d", parity));
++  endtask
++
 +  // Access path, write buffer rules, entry and exit with the input running
 +  // at 4 beats in 5 throughout, a load and a drain in the mode, a session
 +  // that leaves random words, and ENABLE cleared before MEM_READY rose
@@ -580,6 +626,7 @@ diff -ruN a/tb/rne_tb.sv b/tb/rne_tb.sv
 +    longint entry;
 +    longint begin_cycle;
 +    int changed[3];
++    int staged;
 +    bit passed;
 +
 +    start_block();
@@ -588,6 +635,8 @@ diff -ruN a/tb/rne_tb.sv b/tb/rne_tb.sv
 +    image = random_image(1'b1);
 +    load_image(image);
 +    note("memory: stream at 4 beats in 5 through entry, test and exit");
++    accepted_beats.delete();
++    keep_accepted = 1'b1;
 +    fork
 +      pace_beats(1000000);
 +    join_none
@@ -613,6 +662,8 @@ diff -ruN a/tb/rne_tb.sv b/tb/rne_tb.sv
 +    while (stream_sent < ROUND_BEATS + 90)
 +      @(negedge clk);
 +    clear_refused();
++    staged = accepted_beats.size();
++    keep_accepted = 1'b0;
 +    enable_write();
 +    entry = cycle;
 +    note("memory: ENABLE written in mid-stream");
@@ -624,6 +675,7 @@ diff -ruN a/tb/rne_tb.sv b/tb/rne_tb.sv
 +    expect_read(ADDR_MEM_TEST, 32'h1, "MEM_TEST after ENABLE");
 +    wait_ready(entry, 0, 1'b0);
 +    clear_refused();
++    function_words(staged);
 +
 +    // No access that was served has written the buffer yet
 +    memory_write(2, 0, 3, 32'h1234_5678);
@@ -1039,7 +1091,7 @@ diff -ruN a/tb/rne_tb.sv b/tb/rne_tb.sv
    // Model cases
    task automatic read_case(input string name);
      string path;
-@@ -2061,6 +2945,8 @@
+@@ -2061,6 +2992,8 @@
        "resets": test_resets();
        "sweep": test_sweep();
        "hold": test_hold();
