@@ -27,3 +27,4 @@ eco_memory_test_route_9,2026-12-24,9ad9e15,rne_top_eco,final,31.1,0,6.1,0,0,3132
 ci_time,2026-12-24,ae57d71,rne_top,ci,,,,,,,,"make ci side by side under make -j 4 on eight cores: 19 min 53 s with the release 1.1 steps (18 min 43 s in an earlier run), from 23 min 32 s for the 1.0 steps one after another"
 eco_own_checks,2026-12-24,69c2ffe,rne_top_eco,check,11.8,0,6.5,,,7546,,"own checks on ECO layout run 11 (stage of 1d72e21): 72 pass, 8 miss; clock shift at release 1.0 sinks 13.65 ps SS and 7.56 ps FF against 5 ps; chain 20 broken by the alias edit of two shared repeaters; chains 16 to 19 255 to 258 flops; flat timing of every class passes"
 clock_shift_bad_input,2026-12-24,69c2ffe,rne_top,check,,,,,,,,"release 1.0 top against itself 0.00 ps; one strip leaf resized BUFx12 to BUFx8 gives 4.01 ps and passes, to BUFx4 gives 19.14 ps at SS and 8.20 ps at FF and fails"
+eco_mutants,2026-12-24,bd8ca32,rne_top_eco,bench,,,,,,,,"memory run reads words that function wrote through the windows, pad bits 0: catches survivor 14 (all 27 of 30, control 19 of 20); survivors 2, 21, 29 and 99 are 1.0's, shown by no port sequence; bench 23.2 s of 30 s, 6.4 symbols a cycle; coverage unchanged"
