@@ -2,10 +2,12 @@
 
 ECO_DIR := build/rne_top_eco
 ECO_FLOW := $(FLOW_LIB) flow/settings/rne_top.tcl flow/rne_top/setup.tcl flow/rne_top_eco/clock.tcl \
-  scripts/clock/array_tree.tcl scripts/scan/stitch_chains.tcl scripts/scan/swap_flops.tcl
+  scripts/clock/array_tree.tcl scripts/scan/stitch_chains.tcl scripts/scan/swap_flops.tcl \
+  flow/rne_top_eco/held.tcl
 
-.PHONY: eco-route eco-routed-image
+.PHONY: eco-route eco-gds eco-routed-image
 eco-route: $(ECO_DIR)/final.odb
+eco-gds: $(ECO_DIR)/final.gds
 
 # The unit's cells and nets, as the layout change reads them
 $(ECO_DIR)/unit_cells.tcl: build/eco/synth/rne_memory_test/synth.v scripts/eco/netlist_cells.py
@@ -20,7 +22,7 @@ $(ECO_DIR)/eco_detailed.odb: $(TOP_DIR)/final.odb $(ECO_DIR)/unit_cells.tcl $(EC
 $(ECO_DIR)/eco_detailed.spef: $(ECO_DIR)/eco_detailed.odb ;
 
 # Balance the clock branches again on the extracted wires
-$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/eco_detailed.odb flow/rne_top_eco/balance.tcl flow/rne_top_eco/clock.tcl
+$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/eco_detailed.odb flow/rne_top_eco/balance.tcl flow/rne_top_eco/clock.tcl flow/rne_top_eco/held.tcl
 	$(call layout_stage,rne_top_eco,balance,$(TOP_NETLIST),$(TOP_FLOW_SDC),eco_routed)
 
 $(ECO_DIR)/eco_routed.spef: $(ECO_DIR)/eco_routed.odb ;

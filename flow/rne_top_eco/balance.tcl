@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. rne_top setup.tcl]
 source [file join $::repo_dir scripts clock array_tree.tcl]
 source [file join $::repo_dir scripts scan stitch_chains.tcl]
 source [file join $::repo_dir flow rne_top_eco clock.tcl]
+source [file join $::repo_dir flow rne_top_eco held.tcl]
 load_stage eco_detailed
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -91,8 +92,10 @@ if {[lsort $added] ne [lsort $before]} {
     odb::dbWire_destroy [$chain_end_net getWire]
   }
   global_route -end_incremental
-  detailed_route -output_drc [file join $::report_dir eco_balance_drc.rpt] \
+  set held [hold_routed_nets $block]
+  route_around_held $block held $::held_pin_margin [file join $::report_dir eco_balance_drc.rpt] \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  release_held_nets $held
   check_antennas
 } else {
   global_route -end_incremental

@@ -5,6 +5,7 @@ source [file join $::repo_dir scripts clock array_tree.tcl]
 source [file join $::repo_dir scripts scan stitch_chains.tcl]
 source [file join $::repo_dir scripts scan swap_flops.tcl]
 source [file join $::repo_dir flow rne_top_eco clock.tcl]
+source [file join $::repo_dir flow rne_top_eco held.tcl]
 source [layout_path ECO_UNIT_CELLS build/rne_top_eco/unit_cells.tcl]
 
 set start_db [layout_path ECO_START_DB build/rne_top/final.odb]
@@ -153,6 +154,33 @@ proc scan_only {iterm} {
 # Present another value of a register to its functional loads. The new net
 # carries the register's QN polarity, as those loads expect.
 set aliases 0
+# Functional loads of a net. A buffer that also feeds a scan input stays
+# for scan, and its functional loads are taken in its place.
+proc functional_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [scan_only $iterm]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $output ne "NULL"} {
+      set mixed 0
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && [scan_only $load]} {
+          set mixed 1
+        }
+      }
+      if {$mixed} {
+        lappend loads {*}[functional_loads [$output getNet]]
+        continue
+      }
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
 proc alias_register {name value_net} {
   set flop [register $name]
   set source [pin_net $flop QN]
@@ -164,10 +192,7 @@ proc alias_register {name value_net} {
   set moved 0
   set sum_x 0
   set sum_y 0
-  foreach iterm [$source getITerms] {
-    if {![$iterm isInputSignal] || [scan_only $iterm]} {
-      continue
-    }
+  foreach iterm [functional_loads $source] {
     set load [$iterm getInst]
     if {[string match eco_value_* [$load getName]]} {
       continue
@@ -495,12 +520,16 @@ for {set round 0} {$round < 40} {incr round} {
 
 # Hang the unit's clock on a branch of its own off the chain-end leaf, so
 # that no leaf of release 1.0 gains a sink
-set root [new_cell clk_memory_test_root $settings(array_leaf_buffer)]
+# Put the branch's root beside the chain-end leaf's driver, so that the net
+# that clocks release 1.0's strip gains one small input and no long wire. A
+# root at the unit's flip-flops added up to 10 fF there, which moved every
+# 1.0 flip-flop of the strip by about 10 ps.
+set settings(branch_root_buffer) BUFx8_ASAP7_75t_R
+set root [new_cell clk_memory_test_root $settings(branch_root_buffer)]
 [$root findITerm A] connect $chain_end_net
 [$root findITerm Y] connect $unit_clock
-set flop_points [lmap flop $unit_flops {cell_point $flop}]
-place_at $root [expr {[tcl::mathop::+ {*}[lmap point $flop_points {lindex $point 0}]] / [llength $flop_points]}] \
-  [expr {[tcl::mathop::+ {*}[lmap point $flop_points {lindex $point 1}]] / [llength $flop_points]}]
+lassign [$clock_leaf getLocation] leaf_x leaf_y
+place_at $root [expr {$leaf_x + [[$clock_leaf getMaster] getWidth]}] $leaf_y
 
 # Legalize the new cells around the locked start cells
 global_connect
@@ -570,14 +599,14 @@ proc nearest_first {origin flops} {
   }
   return $order
 }
-proc new_lockup {launch data} {
+proc new_lockup {beside data clock} {
   set latch [new_cell scan_lockup_eco_$::lockups $::settings(lockup_latch)]
   incr ::lockups
-  [$latch findITerm CLK] connect [pin_net $launch CLK]
+  [$latch findITerm CLK] connect $clock
   [$latch findITerm D] connect $data
   set output [new_net [$latch getName]_net]
   [$latch findITerm Q] connect $output
-  lassign [$launch getLocation] x y
+  lassign [$beside getLocation] x y
   place_at $latch $x $y
   return $output
 }
@@ -613,38 +642,74 @@ proc reaches_scan_input {iterm depth} {
 
 # Put a band of new flip-flops into a chain right after its first
 # flip-flop, so that the path from the scan input port stays as release
-# 1.0 built it. Lockup latches stand where the chain steps onto and off
-# the memory test branch.
-proc insert_after_first {port flops with_latches} {
+# 1.0 built it
+proc insert_after_first {port flops} {
   lassign [first_scan_input $port] net first_input
   set first [$first_input getInst]
   set exit [scan_exit $first]
   set flops [nearest_first $first $flops]
   set previous [pin_net $first QN]
-  if {$with_latches} {
-    set previous [new_lockup $first $previous]
-  }
   foreach flop $flops {
     [$flop findITerm SI] connect $previous
     set previous [pin_net $flop QN]
   }
-  if {$with_latches} {
-    set previous [new_lockup [lindex $flops end] $previous]
-  }
   $exit disconnect
   $exit connect $previous
-  puts [format "eco: %s takes %d new flip-flops after [$first getName]%s" \
-    $port [llength $flops] [expr {$with_latches ? ", between two lockup latches" : ""}]]
+  puts [format "eco: %s takes %d new flip-flops after [$first getName]" $port [llength $flops]]
 }
+
+# Put a band of the unit's flip-flops at the head of a chain, right behind
+# the port's input buffer, with a lockup latch where the chain steps back
+# onto release 1.0's tree. The hold buffers that release 1.0 put between
+# the port and the chain's first flip-flop stay on that path, and no latch
+# adds a sink to a 1.0 leaf. The latch stands beside the memory test
+# branch's root and is clocked from it, well ahead of the branch's leaves,
+# so that the half cycle through it and 1.0's hold buffers keeps setup
+# margin in the functional mode, and the branch gains only short stubs.
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc insert_at_head {port flops} {
+  lassign [first_scan_input $port] net first_input
+  set first [$first_input getInst]
+  set port_loads [input_loads [port_net $port]]
+  if {[llength $port_loads] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    error "eco: $port does not end on one input buffer"
+  }
+  set head [pin_net [[lindex $port_loads 0] getInst] Y]
+  set loads [input_loads $head]
+  set flops [lreverse [nearest_first $first $flops]]
+  set previous $head
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set previous [pin_net $flop QN]
+  }
+  set latch_output [new_lockup $::root $previous $::unit_clock]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $latch_output
+  }
+  puts [format "eco: %s takes %d new flip-flops at its head, ahead of [$first getName], with a lockup latch" \
+    $port [llength $flops]]
+}
+
+# Share the unit's flip-flops out evenly over the strip's clk chains
 lassign [lindex $settings(top_chains) 0] clock first_chain chain_count
 set ordered [serpentine $unit_flops y]
-set band [expr {int(ceil([llength $ordered] / double($chain_count)))}]
+set start 0
 for {set index 0} {$index < $chain_count} {incr index} {
-  set members [lrange $ordered [expr {$index * $band}] [expr {($index + 1) * $band - 1}]]
-  insert_after_first scan_in\[[expr {$first_chain + $index}]\] $members 1
+  set size [expr {[llength $ordered] / $chain_count + ($index < [llength $ordered] % $chain_count)}]
+  insert_at_head scan_in\[[expr {$first_chain + $index}]\] [lrange $ordered $start [expr {$start + $size - 1}]]
+  incr start $size
 }
 lassign [lindex $settings(top_chains) 1] clock register_chain
-insert_after_first scan_in\[$register_chain\] $bridge_flops 0
+insert_after_first scan_in\[$register_chain\] $bridge_flops
 global_connect
 
 # Legalize again and route the new and changed nets globally
@@ -717,11 +782,17 @@ if {[info exists ::env(ECO_GLOBAL_ONLY)] && $::env(ECO_GLOBAL_ONLY) eq "1"} {
   exit
 }
 
-# Route in detail within the top's layers
+# Route in detail within the top's layers. The router moves wires of
+# routed nets to make way, which reroutes thousands of release 1.0 nets for
+# a few hundred changed ones, so every routed net is held as fixed metal
+# and only the nets without wires are routed.
 repair_antennas
 lassign [split $settings(signal_layers) -] bottom_layer top_layer
-detailed_route -output_drc [file join $::report_dir eco_drc.rpt] \
+set held [hold_routed_nets $block]
+puts "eco: [expr {[llength $held] / 2}] routed nets held"
+route_around_held $block held $::held_pin_margin [file join $::report_dir eco_drc.rpt] \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+release_held_nets $held
 check_antennas
 
 # Save before extraction, which drops the router's patches
