@@ -186,3 +186,44 @@ Not checked
 * The top's hold alone comes from a sign-off report of the timing groups
   only. The whole sign-off report (``build/signoff/rne_top_eco/report.json``,
   the default of ``ECO_SIGNOFF_REPORT``) did not exist yet.
+
+Layout run 21
+=============
+
+``make own-checks-eco`` ran again on layout run 21 (commit 696f9ac, built in
+``build/rne_top_eco``), with the whole sign-off report of that layout for
+the top's hold alone. 73 figures passed and 6 failed.
+
+========================================  ===================  ====================
+Figure                                    Run 11               Run 21
+========================================  ===================  ====================
+Clock shift at 1.0 sinks, SS (limit 5)    13.65 ps, fail       9.54 ps, fail
+Clock shift at 1.0 sinks, FF (limit 5)    7.56 ps, fail        6.08 ps, fail
+Flat setup, SRAM class, SS func           +66.8 ps             -17.7 ps, fail
+Flat setup, top class, SS func            +11.8 ps             +8.0 ps
+Flat hold, every class, FF                +13.1 ps (top)       +6.5 ps (tile), +14.5 ps (top)
+Top hold lost flat, SS / FF               2.5 / none           2.2 / none
+Scan shift, top                           chain 20 broken      21 chains pass
+Chains 16 to 19                           257 to 258 and 255   256 to 257
+Hold buffers, top                         1.43 %               1.49 %
+SLVT, top                                 9.51 %               10.48 %
+========================================  ===================  ====================
+
+.. code-block:: text
+
+   own: FAIL flat_sram_setup_ss_func   -17.7 ps, u_scheduler.address_q[5]$_SDFFE_PP1P_/QN
+                                       -> u_staging.g_parity[1].u_ram.u_macro/ce_in
+   own: FAIL clock_shift_ss_func       9.54 ps at u_loader.word_q[2]$_SDFFE_PP0P_/CLK
+                                       (register, max_rise 526.9 to 536.4 ps) over 1070 release 1.0 sinks
+   own: PASS scan_shift_rne_top        21 chains of 87 to 8384 flops shift 256 bits through
+   own: PASS scan_targets_balance_16-19  chains 16-19 hold 256 to 257 flops
+
+The clock shift no longer comes from the branch root, which now stands
+beside the chain-end leaf's driver, nor from lockup latches on 1.0 leaves,
+of which there are none. What remains comes from the router moving clock
+wires of release 1.0 while it routes the change: clock nets are left to it,
+because held as fixed metal they lose their rule's double spacing (layout
+runs 12 to 17 in the route record). The SRAM path passes the sign-off's
+slack check at +3.9 ps, and fails here by 17.7 ps; both rest on the SRAMs'
+typical-only view. Neither miss is mended yet; a repair stage on the routed
+database is the next step.
