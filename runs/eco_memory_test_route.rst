@@ -1,17 +1,18 @@
-=====================================
-Memory test change, first ECO routes
-=====================================
+===============================
+Memory test change, ECO routes
+===============================
 
 The memory test change (release 1.1) is made on the final release 1.0 top
-by the stage ``flow/rne_top_eco/eco.tcl`` (``make eco-route``). These runs
-were made by hand in the working build with the stage as it stood at each
-step, four threads, stopping after global routing (``ECO_GLOBAL_ONLY=1``)
-up to run 6 and going on through detailed routing from run 7. Run 9 is the
-committed stage, followed by ``flow/rne_top_eco/balance.tcl`` and
-``flow/rne_top_eco/final.tcl``. The figures are
-the flow's own, from its combined view of both corners with ``scan_en``
-freed, on global-route estimates or, for the last run, extracted wires. The
-sign-off command has not been run on any of them.
+by the stage ``flow/rne_top_eco/eco.tcl`` (``make eco-route``), followed by
+``flow/rne_top_eco/balance.tcl`` and ``flow/rne_top_eco/final.tcl``. These
+runs were made by hand with the stage as it stood at each step, on four
+threads, stopping after global routing (``ECO_GLOBAL_ONLY=1``) up to run 6
+and going on through detailed routing from run 7. Runs 1 to 11 are in the
+first table, with the flow's own figures from its combined view of both
+corners with ``scan_en`` freed, on global-route estimates or, from run 7,
+extracted wires. Runs 12 to 21 are in `Runs 12 to 21`_. Run 21 is the stage
+of commit 696f9ac, the layout that is built in ``build/rne_top_eco`` and
+signed off.
 
 Runs
 ====
@@ -33,7 +34,8 @@ Run    Change                                            WNS ps    TNS ps    Hol
        beside it; detailed route, extraction
 9      new bands entered after each chain's first        +20.7     0.0       +7.5      3,132
        flip-flop, between two lockup latches; then
-       balance on extracted wires (+24.9, +7.5) and fill
+       balance on extracted wires (+24.9, +7.5) and
+       fill
 11     start cells locked throughout; 1.0 branches only  sign-off  \-        sign-off  3,156
        measured in the balance                           +22.6               +6.5
 =====  ================================================  ========  ========  ========  =======
@@ -154,9 +156,27 @@ Sign-off on run 11's filled layout (``signoff run signoff/rne_top_eco.toml
 Setup is +22.6 ps (SS, func) and hold +6.5 ps (FF, func and shift), against
 +31.9 ps and +3.9 ps for release 1.0's top alone; cells added 3,156, cells
 moved, removed and resized 0. The goal on the bench's throughput had no
-figure because the bench was not in that run. The rerouted nets miss their
-target: 830 1.0 nets changed pins, and the detailed router rerouted about
-3,900 of their neighbours as well. This stands in ``signoff/pending``.
+figure because the bench was not in that run.
+
+The rerouted nets miss their target. An earlier version of this record
+said that 830 1.0 nets changed pins and that the detailed router rerouted
+about 3,900 of their neighbours. That was wrong. The sign-off figure
+``nets_rerouted`` counts every net whose routing differs from the start
+DEF, the change's new nets included, and run 11's 4,701 are made up of
+these:
+
+==================================================================  =====
+Nets of run 11                                                      Count
+==================================================================  =====
+New nets of the change                                              3,156
+Release 1.0 nets whose pins changed                                 931
+Release 1.0 nets with unchanged pins that the router moved          615
+Total, ``nets_rerouted``                                            4,701
+==================================================================  =====
+
+The target of 1,000 was set on the belief that only release 1.0 nets
+count. With about 3,150 new nets, no layout of this change can meet it.
+It stays as written, missed, in ``signoff/pending``.
 
 Run 7 at the last stage::
 
@@ -174,13 +194,274 @@ Run 8 at the last stage::
   tns max -52.3
   worst slack min 7.4
 
-Not done yet
-============
 
-The ECO's whole sign-off (its bench and mutants need the patched
-testbench, which has not landed), its equivalence with the patched RTL, the
-own checks on the ECO top (flat timing by class, the largest clock arrival
-shift at a 1.0 flip-flop, scan shift through the longer chains) and the
-release have not been run. The cells added (3,156 in run 11, most of them repeaters on
-the unit's long nets and selects) are more than the plan's estimate of
-1,000 to 1,400.
+Runs 12 to 21
+=============
+
+From run 12 on, each run took the stage as it stood into a build folder of
+its own, on four threads, from release 1.0's final top, and ran the balance
+and final stages after it. The columns are these:
+
+* Shift: the own check ``clock_shift``, the largest clock arrival shift at
+  a release 1.0 sink in the functional mode, at SS and FF (target 5 ps).
+* Flow setup: the flow's own worst setup at SS after the balance stage.
+* Sign-off: ``signoff run --only slack,electrical,clocks`` on the filled
+  layout, worst setup and hold.
+* Given up: held release 1.0 nets that the routing around held wires gave
+  back to the router (flow log).
+
+Number 18 was a make of the stage that was stopped before its first stage
+ended, and it gave no figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 46 14 10 12 8
+
+   * - Run
+     - Change
+     - Shift ps, SS / FF
+     - Flow setup ps
+     - Sign-off ps, setup / hold
+     - Given up
+   * - 12
+     - every routed net held as fixed special wiring; a BUFx4 tap beside
+       ``clk_array_leaf_end`` feeds the old branch root
+     - 30.63 / 19.17
+     - +0.7
+     - not run
+     - 168
+   * - 13
+     - clock nets left to the router
+     - 7.74 / 5.49
+     - -20.5
+     - not run
+     - 160
+   * - 14
+     - the tap becomes the branch root, a BUFx8 beside the leaf's driver
+     - 7.83 / 5.18
+     - +15.5
+     - not run
+     - 164
+   * - 15
+     - bands ahead of each chain's first flip-flop, one lockup each on
+       the unit's branch; repeaters that feed a scan input kept
+     - 9.24 / 6.07
+     - -49.7
+     - not run
+     - 168
+   * - 16
+     - held clock nets widened by their rule's extra spacing
+     - not run
+     - -64.1
+     - not run
+     - 1,313
+   * - 17
+     - as 16, with a clock net's wiring narrowed before it is given up
+     - not run
+     - -68.5
+     - not run
+     - 1,313
+   * - 19
+     - bands behind each port's input buffer
+     - 8.21 / 4.65
+     - -0.9
+     - +13.5 / +6.6
+     - 154
+   * - 20
+     - lockups clocked from the branch root, placed at their bands
+     - not run
+     - -3.3
+     - not run
+     - 158
+   * - 21
+     - lockups clocked from the branch root and placed beside it
+     - 9.54 / 6.08
+     - -17.7
+     - +3.9 / +7.7
+     - 148
+
+Routing around held wires
+-------------------------
+
+In run 11 the detailed router moved the wires of 615 release 1.0 nets whose
+pins had not changed. From run 12 the stage holds every routed net as
+special wiring while it routes, so that only the nets without wires are
+routed (``flow/rne_top_eco/held.tcl``). Where a pin has no access point
+(DRT-0073, two to four pins in each run), the held nets within 0.1 um of it
+are given up. Where the router leaves markers, the held nets that a marker
+names are given up, or those within 0.5 um where it names none, and the
+router runs again. Run 21's log::
+
+  eco: 6702 routed nets held
+  held: attempt 1, 2 pins without access, 12 held nets given up
+  held: attempt 2, 65 markers left, 83 held nets given up
+  held: attempt 3, 12 markers left, 1 held nets given up
+  held: attempt 4, 9 markers left, 0 held nets given up
+  held: attempt 4, 52 held nets given up within 0.5 um of the markers
+  held: attempt 5 routed clean
+
+Clock nets
+----------
+
+Run 12 held the clock nets too, and its shift rose to 30.6 ps at SS. Held
+as special wiring, a clock net loses the double spacing of its non-default
+rule, and the router laid new wires right beside it. With their routes
+unchanged, the output net of ``clkbuf_0_clk`` grew from 40.5 to 54.7 fF and
+the ``clk`` port's net from 5.4 to 6.9 fF. From run 13 the clock nets (those
+of use CLOCK or with a non-default rule) are left to the router.
+
+Runs 16 and 17 tried to hold the clock nets after all. Run 16 widened their
+special wiring by the rule's extra spacing, and run 17 also narrowed a
+clock net's wiring before giving it up. The widened wiring shut in pins, so
+the router gave up ``clk``, ``reg_clk`` and the strip's leaves and routed
+them again (1,313 held nets given up), and the flow's setup fell to -64.1 and
+-68.5 ps. Both were dropped.
+
+Branch root
+-----------
+
+Run 11's branch root (a BUFx12f among the unit's flip-flops) put 4.7 to
+10.2 fF more on the chain-end leaf's net and raised the leaf's output slew
+from 13.5 to 21.5 ps, which moved every 1.0 flip-flop below the leaf (see
+``runs/eco_own_checks.rst``). Run 12 fed the old root from a BUFx4 tap
+beside ``clk_array_leaf_end``. With the tap, the root and the branch's tree
+in series, the unit's flip-flops came far too late in run 13::
+
+  array tree: clk_memory_test has no delay and arrives at 594.5 ps, target 546.0 ps
+
+and setup failed by 20.5 ps from ``ready_q`` to the staging unit through the
+alias. From run 14 the tap itself is the root: a BUFx8 beside the leaf's
+driver (0.80 fF of input) drives the whole branch. The unit's flip-flops
+then arrived at 557.7 ps and the flow's setup was +15.5 ps.
+
+Scan bands and lockups
+----------------------
+
+Run 14's worst shift (7.83 ps at SS) was at
+``u_staging.g_parity[1].first_q[25]``, on a release 1.0 gated leaf that had
+gained the lockup latch ``scan_lockup_eco_4``, since each band still entered
+its chain after the first flip-flop between two latches. Run 15 moved each
+band ahead of the chain's first flip-flop with one lockup latch, on the
+unit's branch, so that no latch sits on a 1.0 leaf. Chains 16 to 19 came to
+257, 257, 256 and 257 flip-flops, within one of each other. Chain 20 was
+mended as well: the alias edit now leaves in place a repeater that also
+feeds a scan input and moves only its functional loads. The own scan shift
+and scan target checks passed from this run on. Two faults remained. The
+path from ``scan_in[19]`` to the first flip-flop of the unit now ran through
+release 1.0's hold buffers on that port (about 235 ps) and a long wire, and
+failed flat by 46.2 ps against the functional mode's 444 ps input budget.
+The shift grew to 9.24 ps at SS, worst at the chain-end flip-flops of row 1,
+where the router had moved clock wires.
+
+Run 19 put each band right behind the port's input buffer, so that the
+release 1.0 hold buffers stay between the lockup latch and the chain's 1.0
+first flip-flop. Its worst path, -0.9 ps, ran from a lockup's Q through
+those hold buffers to ``u_staging.g_parity[1].first_q[3]/SI``, with half a
+cycle from the falling edge of the unit's gated leaf that clocked the
+latch. Run 20 clocked the lockups from the branch root instead, well ahead
+of the unit's leaves, but left them at their bands: the root net's long
+stubs delayed the unit's flip-flops to 573.9 ps, and setup was -3.3 ps. It
+was dropped. Run 21 places each lockup beside the root. The unit's
+flip-flops arrive at 568.6 ps against a target of 546.1 ps::
+
+  balance: chain-end flops at 557.3 ps, strip flops at 546.3 ps, memory test flops at 568.6 ps, target 546.1 ps
+
+The scan paths now pass, the worst of the memory test class by +36.8 ps
+flat (from ``scan_in[19]``).
+
+Run 21
+======
+
+The flow's worst setup on run 21, -17.7 ps, is an SRAM input path through
+one of the change's selects, from ``u_scheduler.address_q[5]`` to
+``u_staging.g_parity[1].u_ram.u_macro/ce_in``. The sign-off command times the
+same path at +3.9 ps. The flow and the own flat check read the flow's
+extraction after routing, and the sign-off its own extraction, and most
+stages of the path are 1 to 4 ps slower in the first. Both figures rest on the
+SRAMs' typical-only view and are estimates.
+
+The change's whole sign-off run on this layout is recorded in "Sign-off of
+the memory test change, layout run 21" (``runs/rne_top_eco_signoff.rst``). It
+gave SIGNOFF FAIL with 29 checks passed. The goal on rerouted nets is open,
+as listed in ``signoff/pending``, and the ``levels`` check failed because the
+tile's GDS in the build folder had been streamed again after the tile's own
+last sign-off run. From its log::
+
+  PASS  slack        39 of 39 items passed, 38 s
+  PASS  frozen       5 of 5 items passed, 42 s
+  PASS  rtl          6 of 6 items passed, 305 s
+  PASS  equiv        6 of 6 items passed, 331 s
+  PASS  lvs          7 of 7 items passed, 352 s
+  PASS  drc          3 of 3 items passed, 2006 s
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail rne_tile: no run of its own has judged this GDS; see 'signoff help levels'
+  OPEN  goals        4 of 5 items passed, 0 s
+          fail nets_rerouted: 4280 (at most 1000) [open: ...]
+  SIGNOFF FAIL rne_top_eco (not signed off): 29 passed; failed: levels; open: goals; not applicable: antenna, faults, record
+
+The own checks (``make own-checks-eco``, the checks of commit 69c2ffe) ran
+on the same layout, with its netlist written from the final database and
+the flow's parasitics. They gave 73 passes and 6 misses::
+
+  own: FAIL flat_sram_setup_ss_func          -17.7 ps, u_scheduler.address_q[5]$_SDFFE_PP1P_/QN -> u_staging.g_parity[1].u_ram.u_macro/ce_in
+  own: FAIL flat_every_path_setup_ss_func    -17.7 ps, worst of the mode (top -> sram, ...)
+  own: PASS scan_shift_rne_top               21 chains of 87 to 8384 flops shift 256 bits through, each after exactly its length
+  own: PASS scan_targets_balance_16-19       chains 16-19 hold 256 to 257 flops, target within one flop of each other
+  own: FAIL clock_shift_ss_func              9.54 ps at u_loader.word_q[2]$_SDFFE_PP0P_/CLK (register, max_rise 526.9 to 536.4 ps) over 1070 release 1.0 sinks, 0 unclocked in both; limit 5 ps
+  own: FAIL clock_shift_ff_func              6.08 ps at u_loader.word_q[2]$_SDFFE_PP0P_/CLK (register, max_rise 308.9 to 315.0 ps) ...
+  own: 73 passed, 6 failed
+
+The shift checks of the shift mode fail with the same figures. By kind of
+sink the largest shift is 9.54 ps at the strip's registers, 8.30 ps at the
+chain ends, 4.57 ps at the SRAM clock pins and 1.68 ps at the tiles' pins,
+at SS (6.08, 5.19, 2.54 and 0.82 ps at FF). In the sign-off timing of the
+top's worst setup path (SS, late arrivals), the chain-end leaf's output
+comes 2.7 ps later than in release 1.0, its net at 5.4 fF against 4.4 fF
+with the root's input and stub, and the strip's tree adds about 1 ps at
+each of the next levels. The routes of those tree nets have the same length
+as in release 1.0 (``clknet_0_clk`` 218.8 um, ``clknet_leaf_3_clk`` 29.3 um)
+while their capacitance grew by about 0.5 fF, which points to new wires
+beside them. The sign-off's own extraction gives a smaller shift: the
+mean clock arrival at the port registers moved from 505.0 ps in release
+1.0 to 510.4 ps at SS. The cause has not been traced further.
+
+Before and after
+----------------
+
+==========================================  ===============  ================
+Figure                                      Run 11           Run 21
+==========================================  ===============  ================
+Nets rerouted, sign-off count               4,701            4,280
+of them, new nets of the change             3,156            3,177
+of them, 1.0 nets whose pins changed        931              929
+of them, 1.0 nets moved with the same pins  615              174
+Cells added                                 3,156            3,177
+Setup at SS, sign-off                       +22.6 ps         +3.9 ps
+Hold at FF, sign-off                        +6.5 ps          +7.7 ps
+Clock arrival shift, SS / FF                13.65 / 7.56 ps  9.54 / 6.08 ps
+Memory test flops, balance stage            551.5 ps         568.6 ps
+Chains 16 to 19                             255 to 258       256 to 257
+Chain 20                                    broken           87 flops, traced
+Own checks                                  72 pass, 8 miss  73 pass, 6 miss
+==========================================  ===============  ================
+
+Failed or not checked
+=====================
+
+* The target of at most 1,000 rerouted nets is missed (4,280) and cannot
+  be met by this change as it is counted. It stands in ``signoff/pending``.
+* The clock arrival shift misses its 5 ps target at SS (9.54 ps) and at FF
+  (6.08 ps). It is not listed in ``signoff/pending``.
+* The own flat check misses setup at SS by 17.7 ps on the staging SRAM's
+  ``ce_in`` path, where the sign-off passes it at +3.9 ps. It is not listed
+  in ``signoff/pending`` either.
+* The unit's branch arrives 22.5 ps after the target of the balance stage.
+* The flat check's hold lost in assembly took the top's hold alone from the
+  sign-off timing of run 11 (+25.9 ps at SS, +6.5 ps at FF), not from run
+  21's (+25.2 ps and +7.7 ps), so its loss figures (2.9 ps at SS, none at
+  FF) are those of that reference.
+* Runs 16, 17 and 20 were dropped on the flow's figures and their own checks
+  were not run. Only runs 19 and 21 were timed by the sign-off command, and
+  only run 21 in whole.
+* The cells added (3,177, mostly repeaters on the unit's long nets and the
+  selects) are more than the plan's estimate of 1,000 to 1,400.
