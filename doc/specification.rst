@@ -450,6 +450,7 @@ Register       Bits    Contents
 ``ready_q``    1       ``MEM_READY`` and the select of the SRAM pins
 ``refused_q``  1       ``MEM_REFUSED``
 ``stopped_q``  1       a beat was offered while the input was stopped
+``select_q``   1       copy of ``ready_q`` that drives the SRAM selects
 write buffer   3 x 32  entries for lanes 0, 1 and 2, behind clock gates
 =============  ======  =====================================================
 
@@ -599,17 +600,20 @@ Clocking and scan
 
 The unit is in the ``clk`` domain and uses the register port's existing
 crossing, the held fields into ``clk`` and the held read data back to
-``reg_clk``, so release 1.1 adds no crossing. Its 100 flip-flops (the write
-buffer's 96, ``enable_q``, ``ready_q``, ``refused_q`` and ``stopped_q``) are
-scan flip-flops in the layout. They are stitched into the top's ``clk`` chains
-16 to 19, and chain 20 does not change. The write buffer's clock gates are
+``reg_clk``, so release 1.1 adds no crossing. Its 101 flip-flops (the write
+buffer's 96, ``enable_q``, ``ready_q``, ``refused_q``, ``stopped_q`` and
+``select_q``) are scan flip-flops in the layout. They are stitched into the
+top's ``clk`` chains 16 to 19. Chain 20 (``reg_clk``) gains the four
+flip-flops that the register bridge adds for ``held_write_data[31:28]``,
+which the memory windows read. The write buffer's clock gates are
 ``rne_clock_gate`` instances with ``scan_en`` as their test enable.
 
 The unit's flip-flops hang from a new branch of the strip's clock tree off
 the chain-end leaf, with delay buffers of their own, so no 1.0 leaf gains a
 sink. This is needed because the top alone meets hold at FF by only 3.9 ps in
 the release 1.0 run, and a shift of a few ps at a 1.0 leaf would fail hold on
-paths that the change never touched.
+paths that the change never touched. The layout of the branch is described
+in `Release 1.1 ECO`_.
 
 SRAM contents after the mode
 ----------------------------
@@ -705,7 +709,8 @@ row's, 16 to 19 the top's ``clk`` chains and 20 the ``reg_clk`` chain.
 Scan flip-flops are swapped in after the floorplan and stitched by location
 after the first global placement; the RTL has the scan ports with the tile's
 outputs tied low. New in 1.1: the memory test unit's flip-flops are stitched
-into chains 16 to 19 by the ECO (see `Release 1.1 ECO`_).
+into chains 16 to 19 by the ECO, and four flip-flops of the register bridge
+into chain 20 (see `Release 1.1 ECO`_).
 
 Floorplan
 =========
@@ -867,18 +872,24 @@ map again as a whole and without their hold and repair cells. The RTL of the
 change is therefore written for few layout edits (see `Memory test unit`_).
 
 1. The memory test unit is synthesized alone and placed as a group in free
-   sites of the strip beside the SRAM pins.
+   sites of the strip beside the SRAM pins. Every release 1.0 cell is
+   locked in place from the start to the end of the stage.
 2. The ECO script makes explicit edits to the 1.0 netlist, each found by
    query: a select cell at each of the 424 SRAM input pins, found by macro
-   pin, and a gate on each of the named nets below. Every other cell keeps
-   its place.
-3. The unit's flip-flops are stitched into chains 16 to 19.
-4. The unit's clock branch is added off the chain-end leaf, and the balance
-   stage is run again on extracted wires.
-5. Setup and hold are repaired and timed over the whole top at SS and FF in
-   both modes, and the flat check is run again with its 5 ps margin (see
-   `Hold margins`_).
-6. The touched nets are routed incrementally.
+   pin, and a gate on each of the named nets below. Where a release 1.0
+   repeater on an aliased net also feeds a scan input, the repeater stays
+   for scan and only its functional loads move to the alias.
+3. The unit's clock branch is added off the chain-end leaf (see `ECO clock
+   branch`_), and the unit's flip-flops are stitched into chains 16 to 19
+   (see `ECO scan chains`_).
+4. Setup and hold are repaired over the whole top at SS and FF in both
+   modes, without moving any cell, and the touched nets are routed (see
+   `ECO routing`_).
+5. The balance stage is run again on extracted wires. It balances the
+   unit's branch alone and only measures the chain ends' and the strip's
+   branches, since a change there would move every chain-end flip-flop by
+   more than the top's hold margin at FF. The flat check is then run again
+   with its 5 ps margin (see `Hold margins`_).
 
 .. list-table::
    :header-rows: 1
@@ -897,33 +908,125 @@ change is therefore written for few layout edits (see `Memory test unit`_).
    * - next value of ``u_staging.in_valid_q``
      - gated off while the input is stopped
 
+ECO clock branch
+----------------
+
+The root of the unit's branch is a BUFx8 placed beside the driver of the
+chain-end leaf (``clk_array_leaf_end``). The leaf's net, which also clocks
+release 1.0's strip and chain ends, thus gains one input of 0.8 fF and a
+short stub. A root placed among the unit's flip-flops added up to 10 fF of
+wire to that net and delayed the 1.0 flip-flops below it by up to 13.7 ps
+at SS, and a separate tap beside the leaf in front of such a root made the
+unit's branch about 50 ps too late. The root drives the branch's own tree
+and the four lockup latches of the scan bands.
+
+ECO scan chains
+---------------
+
+The unit's 101 flip-flops are shared over chains 16 to 19 (26, 25, 25 and
+25), so that the four chains stay within one flip-flop of each other (256
+to 257). Each band is placed at the head of its chain, right behind the
+scan input port's input buffer, and ends in one lockup latch that hands
+the chain back to release 1.0's flip-flops. The hold buffers that release
+1.0 put between the port and its first flip-flop stay on that path, behind
+the latch. Each latch is clocked from the branch root and placed beside
+it, so that it adds no sink to a 1.0 leaf and the half cycle through the
+latch and the hold buffers keeps its setup margin in the functional mode.
+The bridge's four new flip-flops enter chain 20 right after its first
+flip-flop.
+
+ECO routing
+-----------
+
+Left to itself, the detailed router moves the wires of routed nets to make
+room, and it moved 615 release 1.0 nets with unchanged pins in an early
+run. The routing stage therefore holds every routed signal net of release
+1.0 as fixed special wiring while it routes the nets that have no wires.
+Where a pin has no access point, the held nets within 0.1 um of it are
+given up to the router. Where the router leaves violations, the held nets
+that a violation names are given up, or those within 0.5 um where it names
+none, and the router runs again.
+
+Clock nets (those of use CLOCK or with a non-default rule) are never held
+and stay with the router. As special wiring a clock net loses its rule's
+double spacing, so new wires are routed right beside it. In a trial the
+strip's root net grew from 40.5 to 54.7 fF with its route unchanged, and
+the clock arrival at 1.0 flip-flops moved by about 30 ps. Holding them with
+wiring widened by the rule's spacing shut pins in instead.
+
 Sign-off
 --------
 
 The ECO has its own sign-off configuration, with the same locked limits, a
-``[frozen]`` table (the ports, pin shapes, pin order, outline and tile
-instances unchanged) and targets of its own: cells added, cells moved, nets
-rerouted and the largest clock arrival shift at a 1.0 flip-flop. The routed
+``[frozen]`` table (the ports, pin shapes, pin order, outline and placement
+of release 1.0 unchanged) and targets of its own for cells added, cells
+moved and nets rerouted. ``nets_rerouted`` counts every net whose routing
+differs from release 1.0's, the change's new nets included. The target of
+at most 1,000 was set before that was known, and with about 3,200 new nets
+no layout of this change can meet it, so it stays missed and listed. The
+largest clock arrival shift at a release 1.0 clock sink is judged by an own
+check (``clock_shift``), at most 5 ps at each corner and mode. The routed
 ECO netlist must be proved equivalent to the patched RTL. The outline does
 not grow, so if the change cannot be placed and routed in the strip at the
 1.0 outline, the ECO is not signed off and the README says why.
 
-The table below is filled from the ECO's sign-off run. Until that run is
-recorded, every entry reads "not run".
+The figures below come from layout run 21 (commit 696f9ac,
+``build/rne_top_eco``), judged by the change's whole sign-off run (1) and
+by the own checks of ``make own-checks-eco`` (2) on the same layout. Both
+runs are recorded in ``runs/rne_top_eco_signoff.rst`` and
+``runs/eco_memory_test_route.rst``. Figures on paths through the SRAMs rest
+on their typical-only view and are estimates.
 
-==============================================  ===========================  ========
-Figure                                          Target                       ECO run
-==============================================  ===========================  ========
-Cells added                                     ECO configuration            not run
-Cells moved                                     ECO configuration            not run
-Nets rerouted                                   ECO configuration            not run
-Largest clock arrival shift at a 1.0 flip-flop  ECO configuration            not run
-Setup at SS                                     slack >= 0 at 889 ps         not run
-Hold at SS and FF                               slack >= 0                   not run
-Flat timing, worst setup and hold               slack >= 0                   not run
-Equivalence, routed netlist and patched RTL     proved                       not run
-Outline                                         586.656 x 270.000 um         not run
-==============================================  ===========================  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Target
+     - Layout run 21
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL, 29 checks pass; ``levels`` fails on the tile's GDS,
+       which no tile run had judged, and ``goals`` is open (1)
+   * - Cells added
+     - at most 6,500
+     - 3,177 (1)
+   * - Cells moved
+     - none
+     - none (1)
+   * - Nets rerouted
+     - at most 1,000
+     - 4,280, missed: 3,177 new nets, 929 1.0 nets whose pins changed and
+       174 1.0 nets given up to the router (1)
+   * - Largest clock arrival shift at a 1.0 sink
+     - at most 5 ps
+     - 9.54 ps at SS and 6.08 ps at FF, missed (2)
+   * - Setup at SS
+     - slack >= 0 at 889 ps
+     - +3.9 ps, on a staging SRAM's ``ce_in`` (1)
+   * - Hold at SS and FF
+     - slack >= 0
+     - +25.2 ps at SS, +7.7 ps at FF (1)
+   * - Flat timing, worst setup and hold
+     - slack >= 0
+     - setup -17.7 ps at SS, missed, on the same SRAM path; hold +6.5 ps
+       at FF (2)
+   * - Equivalence, routed netlist and patched RTL
+     - proved
+     - proved with ``scan_en`` = 0, the final netlist against the patched
+       RTL and against the patched top's synthesized netlist (1)
+   * - Outline
+     - 586.656 x 270.000 um
+     - unchanged (1)
+   * - Chains 16 to 19
+     - within one flip-flop
+     - 256 to 257 flip-flops; all 21 chains shift through (2)
+
+The flat setup miss and the sign-off's pass are the same path, timed on
+different parasitics: the own check reads the flow's extraction and the
+sign-off its own. The flat check's hold lost in assembly was taken against
+the top's hold alone from an earlier layout's sign-off timing, and has not
+been run against run 21's.
 
 Verification
 ============
