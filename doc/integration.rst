@@ -77,10 +77,14 @@ selects in front of the 424 input pins of those SRAMs were placed in free
 sites of the strip, and no cell of release 1.0 was moved. The tile is
 release 1.0's, with the same views.
 
-Release 1.1 has not been signed off yet. The figures in this section come
-from the layout of the change's eleventh run (commit 1d72e21) and from the
-views that ``make handoff-eco`` wrote of it (``runs/eco_handoff.rst``). The
-release run will replace them.
+Release 1.1 has not been signed off yet (see `Status of release 1.1`_). The
+figures in this section come from the change's layout run 21 (commit
+696f9ac), its whole sign-off run and the own checks on it
+(``runs/rne_top_eco_signoff.rst`` and ``runs/eco_memory_test_route.rst``).
+The views of run 21 have not been written yet, so the figures of the
+abstract, the timing views and the port slacks are those of the views of
+the eleventh run (commit 1d72e21, ``runs/eco_handoff.rst``). The release
+run will replace them.
 
 What changes for you
 --------------------
@@ -88,19 +92,21 @@ What changes for you
 ======================  ==================================================================
 Item                    Release 1.1 against 1.0
 ======================  ==================================================================
-Ports, pins, outline    Unchanged. The changed top's abstract equals release 1.0's in its
-                        outline (586.656 x 270.000 um), in every one of its 279 pins (the
-                        supply pins included) with their 2,648 shapes, and in its
-                        blockages.
+Ports, pins, outline    Unchanged. The sign-off of run 21 found no change in the ports,
+                        pins, pin order, outline or placement of release 1.0. The
+                        eleventh run's abstract equals release 1.0's in its outline
+                        (586.656 x 270.000 um), in every one of its 279 pins (the supply
+                        pins included) with their 2,648 shapes, and in its blockages.
 Tile                    Unchanged
 Registers               New: ``MEM_TEST`` and two ``STATUS`` bits, and the memory windows
                         at 0x1000 to 0x3FFF (see `Registers of the memory test mode`_)
 Sample input            Every beat offered while ``MEM_TEST.ENABLE`` is 1 is dropped and
                         counted in ``DROP_COUNT``
-Scan chains             Chains 16 to 20 are longer, and chain 19 now inverts (see
-                        `Scan chains in 1.1`_)
-Clock insertion         Every ``clk`` register of the top is reached 9.5 to 12.7 ps later
-                        at SS (see `Clocks in 1.1`_)
+Scan chains             Chains 16 to 20 are longer, and chains 17, 18 and 19 change
+                        their inversion (see `Scan chains in 1.1`_)
+Clock insertion         The top's ``clk`` registers are reached up to 9.5 ps later at SS,
+                        5.4 ps later on average at the port registers (see
+                        `Clocks in 1.1`_)
 Views                   New GDS, netlist, timing views, parasitics, scan description and
                         clock figures of the top, from ``make handoff-eco``
 ======================  ==================================================================
@@ -203,88 +209,116 @@ top (one poll in the bench, which ran no stream).
 Scan chains in 1.1
 ------------------
 
-The memory test unit's 101 flip-flops are on chains 16 to 19, after each
-chain's first flip-flop and between two more lockup latches. Four flip-flops
-of the register side (held write data bits 31 to 28, which the memory
-windows read) are on chain 20. The longest chain is unchanged, so the shift
-time of a pattern is as in 1.0. Figures from the scan description of the
-views of the change's eleventh run:
+The memory test unit's 101 flip-flops are placed at the heads of chains 16
+to 19, 26 on chain 16 and 25 on each of the others, right behind the scan
+input's buffer. Each band ends in one lockup latch, clocked from the root of
+the unit's clock branch, before the chain's release 1.0 flip-flops. Four
+flip-flops of the register side (held write data bits 31 to 28, which the
+memory windows read) are on chain 20, after its first flip-flop. The
+longest chain is unchanged, so the shift time of a pattern is as in 1.0.
+
+The lengths and inversions below are those that the own checks traced
+through the netlist of layout run 21, and every chain shifted a pattern
+through after exactly its length in the scan shift simulation. The scan
+description (``rne_top.scan``) of run 21 has not been written yet.
 
 =====  ===========  ==========  ==========  ================  ===============
 Chain  Clock        1.0 flops   1.1 flops   1.1 inverts       1.1 lockups
 =====  ===========  ==========  ==========  ================  ===============
 0-15   ``clk``      8,376 to    unchanged   no                none
                     8,384
-16     ``clk``      231         257         yes               11 (9 in 1.0)
-17     ``clk``      232         258         no                9 (7 in 1.0)
-18     ``clk``      231         257         yes               11 (9 in 1.0)
-19     ``clk``      232         255         yes (no in 1.0)   13 (11 in 1.0)
-20     ``reg_clk``  83          87          not traced        none
+16     ``clk``      231         257         yes               10 (9 in 1.0)
+17     ``clk``      232         257         yes (no in 1.0)   8 (7 in 1.0)
+18     ``clk``      231         256         no (yes in 1.0)   10 (9 in 1.0)
+19     ``clk``      232         257         yes (no in 1.0)   12 (11 in 1.0)
+20     ``reg_clk``  83          87          yes               none
 =====  ===========  ==========  ==========  ================  ===============
-
-On this layout the scan description could not trace chain 20 (see
-`Status of release 1.1`_), so its figure is the count of ``reg_clk`` scan
-flip-flops in the netlist.
 
 Clocks in 1.1
 -------------
 
-The memory test unit's flip-flops hang from a clock branch of their own off
-the array tree's chain-end leaf, which also drives the strip's tree. The
-added load delays that leaf, and with it every ``clk`` register of the top:
-all 933 of release 1.0 arrive 9.5 to 12.7 ps later at SS (11.0 ps on
-average), and those of ``reg_clk`` 1.1 to 4.9 ps later. The insertion delay
-to the port registers, from ``rne_top_clocks.txt`` of the views of the
-eleventh run:
+The memory test unit's flip-flops hang from a clock branch of their own. Its
+root buffer sits beside the array tree's chain-end leaf, which also drives
+the strip's tree, and adds one input and a short stub to the leaf's net.
+The top's ``clk`` registers of release 1.0 are nevertheless reached later.
+The own check of the clock arrival shift on layout run 21 found these
+largest shifts at release 1.0's clock sinks, against a target of 5 ps:
 
-======  ======================  =========  ======================  =========
-Corner  ``clk`` mean (range)    Skew       ``reg_clk`` mean        Skew
-======  ======================  =========  ======================  =========
-SS      514 ps (503 to 528)     24 ps      113 ps                  7 ps
-TT      382 ps                  20 ps      81 ps                   6 ps
-FF      304 ps                  16 ps      63 ps                   5 ps
-======  ======================  =========  ======================  =========
+======  ================  ==========  ================  ===========
+Corner  Strip registers   Chain ends  SRAM clock pins   Tile pins
+======  ================  ==========  ================  ===========
+SS      9.54 ps           8.30 ps     4.57 ps           1.68 ps
+FF      6.08 ps           5.19 ps     2.54 ps           0.82 ps
+======  ================  ==========  ================  ===========
 
-A chip tree that balances the block should aim at these means. The port
-budgets are those of release 1.0 and count from the mean register arrival
-as before. The timing views of the changed top, each timed in its wrapper,
-gave port slacks within 25 ps of the sign-off command's on the same layout
-at every corner (538 slacks, at most 21.4 ps apart at SS).
+The mean clock arrival at the port registers and their skew, from the
+sign-off runs of release 1.0's top and of run 21 (with 5% derates):
+
+======  =====================  ================  =====================  ================
+Corner  ``clk`` mean, 1.0/1.1  Skew, 1.0/1.1     ``reg_clk`` mean       Skew, 1.0/1.1
+======  =====================  ================  =====================  ================
+SS      505.0 / 510.4 ps       18.5 / 23.7 ps    109.9 / 111.4 ps       2.7 / 3.5 ps
+TT      375.6 / 379.4 ps       15.5 / 15.6 ps    78.7 / 79.8 ps         2.4 / 2.9 ps
+FF      299.4 / 302.3 ps       13.5 / 13.4 ps    60.6 / 61.4 ps         2.1 / 2.5 ps
+======  =====================  ================  =====================  ================
+
+Release 1.1 has 154 ``clk`` port registers against 152, and the latest at
+SS is one of the unit's flip-flops at the head of a scan chain. A chip tree
+that balances the block should aim at the 1.1 means. The port budgets are
+those of release 1.0 and count from the mean register arrival as before.
+The sign-off's figures differ slightly from those of ``rne_top_clocks.txt``
+in `Clocks`_, and that file has not been written for run 21. The timing
+views of the eleventh run, each timed in its wrapper, gave port slacks
+within 25 ps of the sign-off command's on the same layout at every corner
+(538 slacks, at most 21.4 ps apart at SS).
 
 Power in 1.1
 ------------
 
-The power of release 1.1 at the workload has not been computed yet, because
-it needs the workload activity of the changed top's sign-off run. The
-figures in `Power`_ are release 1.0's.
+The sign-off run of layout run 21 gave 40.67 mW at TT for the top at the
+workload, against 40.07 mW in release 1.0's sign-off of the top. In both the
+tiles and the SRAMs count only as far as their Liberty views state, so the
+figure is not the block's total. The static IR drop of the top is 1.77% on
+VDD and 1.43% on VSS, as in 1.0. The power by part (``rne_top_power.txt``)
+has not been written for 1.1, so the figures in `Power`_ are release 1.0's.
 
 Status of release 1.1
 ---------------------
 
-On the eleventh run's layout the sign-off command passed its placement,
-grid, structure, electrical, slack, frozen, macros, crossings, clocks,
-constrained and routing groups, with setup at +22.6 ps at SS and hold at
-+6.5 ps at FF (release 1.0's top alone: +31.9 ps and +3.9 ps). It missed
-one target of the change, 4,701 nets rerouted against at most 1,000, and
-its goal on the workload's throughput had no figure, because the testbench
-was not part of that run. In the bench check that came with the patched
-testbench (commit 7bc2dee) all six of its runs passed, with the workload at
-6.4 symbols a cycle.
-Equivalence, the gate-level simulation, power, IR drop, DRC and LVS have
-not been run on it, and neither have the project's own checks.
+The whole sign-off run on layout run 21 gave SIGNOFF FAIL, with 29 checks
+passed: equivalence of the final netlist with the patched RTL, the bench and
+its mutants and coverage, the gate-level simulation, slack, clocks,
+electrical, frozen, placement, routing, power, IR drop, DRC on a sample of
+331 of the 1,652 windows and LVS among them. Setup is +3.9 ps at SS, on a
+staging SRAM's ``ce_in`` and so an estimate, and hold +7.7 ps at FF
+(release 1.0's top alone: +31.9 ps and +3.9 ps). Two items are not passed:
+
+* The goal on rerouted nets is open at 4,280 against at most 1,000. The
+  figure counts the change's 3,177 new nets, so no layout of this change can
+  meet the target as written. It stands in ``signoff/pending``.
+* The check ``levels`` failed, because the tile's GDS in the build folder
+  had been written again after the tile's last sign-off run, and no run of
+  the tile had judged it. The tile's own sign-off must be run again on that
+  GDS before the top can pass.
+
+The own checks on the same layout gave 73 passes and 6 misses. Scan shift
+passed through all 21 chains, chains 16 to 19 are within one flip-flop, and
+the hops between the top and the tiles pass flat, with hold at FF of
++38.3 ps at worst and leaf skew of 29.7 ps at SS against 40 ps.
 
 Known faults and weaknesses of release 1.1 on that layout:
 
-* Chain 20 runs through logic in two places. The scan inputs of
-  ``u_bridge.held_address[8]`` and ``u_bridge.u_ack_sync.meta_q`` are driven
-  from the memory test unit's aliases of the held write bit and of address
-  bit 4, which mix in the window decode and ``MEM_READY``. In shift the
-  chain therefore does not pass its data unchanged, and the scan
-  description stops at the first of them. The layout must be corrected
-  before release.
-* The later clock arrival at the top's registers (see `Clocks in 1.1`_)
-  also moves the top's chain-end flip-flops against the tiles, and the hops
-  between the top and the tiles have not yet been timed flat on this layout.
+* The clock arrival at release 1.0's sinks moves by up to 9.54 ps at SS and
+  6.08 ps at FF, against the change's target of 5 ps (see `Clocks in
+  1.1`_).
+* The flat check misses setup at SS by 17.7 ps on the path from
+  ``u_scheduler.address_q[5]`` to staging SRAM 1's ``ce_in``, through the
+  change's select. The sign-off command times the same path at +3.9 ps on
+  its own parasitics. Both figures rest on the SRAMs' typical-only view.
+* The flat check's hold lost in assembly (at most 2.9 ps) was taken against
+  the top's hold alone from the eleventh run's sign-off timing.
+* The views of run 21 (GDS, LEF, timing views, scan description, clock
+  figures and the view check) have not been written or checked yet.
 * The march over every bit runs in the memory path testbench, which has no
   tiles. The full-block testbench tests the access path on chosen words
   only, because a march takes about a million cycles.
