@@ -13,8 +13,8 @@ The change plan of release 1.1, the memory test mode made as an ECO on the
 routed release 1.0 top, was reviewed in the same way, from the requirements,
 the change plan and the release 1.0 interface and specification alone. Its
 cases are marked MT, and each one changed the plan. Their tests and runs
-belong to the ECO, and the table gives no figures for them until the ECO's
-runs are recorded.
+belong to the ECO. MT-4 gives the figures of the ECO's layout run 21, and
+the others name their tests.
 
 .. list-table::
    :header-rows: 1
@@ -169,11 +169,16 @@ runs are recorded.
        a few ps fail hold at FF, where the top alone has 3.9 ps, on paths
        that the ECO never touched.
      - The new flip-flops hang from a new branch off the chain-end leaf,
-       with delay buffers of their own. The balance stage is run again on
-       extracted wires, and timing is repaired and judged over the whole
-       top at SS and FF in both modes, with the flat check.
-     - The ECO's sign-off timing, the flat check, and the ECO's target on
-       the largest clock arrival shift at a 1.0 flip-flop.
+       with delay buffers of their own. Its root is placed beside the
+       leaf's driver, and the scan bands' lockup latches are clocked from
+       that root, so no 1.0 leaf gains a sink. The balance stage is run
+       again on extracted wires, and timing is repaired and judged over the
+       whole top at SS and FF in both modes, with the flat check.
+     - Layout run 21 (``runs/eco_memory_test_route.rst``): the sign-off
+       timing passes, hold +7.7 ps at FF and +25.2 ps at SS. The own check
+       of the clock arrival shift at a 1.0 sink misses its 5 ps target,
+       9.54 ps at SS and 6.08 ps at FF, and the flat check passes hold
+       (+6.5 ps at FF) but misses setup by 17.7 ps on a staging SRAM input.
    * - MT-5
      - low
      - A refused access lets a memory test pass without touching an SRAM.
