@@ -90,6 +90,7 @@ Side by side, 1.1 stand-ins        7639af3  release 1.0, with a second 1.0   18 
                                             of the 1.1 steps
 Side by side, with release 1.1     9fb243d  release 1.0 and 1.1              18 min 43 s
 Side by side, with release 1.1     ae57d71  release 1.0 and 1.1              19 min 53 s
+Side by side, with release 1.1     79e0acc  release 1.0 and 1.1              17 min 11 s
 =================================  =======  ===============================  ==========
 
 The first run with release 1.1 used the CI files of ae57d71 on 9fb243d, and
@@ -105,9 +106,14 @@ A variant that ran every step but the draws at a lower priority took
 18 min 59 s with the 1.1 stand-ins, no faster, and on a loaded machine it
 would yield to other jobs as well, so it was dropped.
 
+The run on 79e0acc, a clean clone with an empty HOME beside a release run
+and the own checks (load average 6 to 12), passed in 17 min 11 s. Its
+patched bench includes the memory run's new reads of words that function
+wrote.
+
 Open
 ====
 
-The margin was 7 s to 77 s. The draws' proofs set the length of CI, so a
+The margin was 7 s to 77 s in the earlier runs and 169 s in the last. The draws' proofs set the length of CI, so a
 third draw, a bench that makes every mutant run longer, or more load on the
 machine would take CI past 20 minutes on eight cores.
