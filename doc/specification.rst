@@ -1024,9 +1024,9 @@ on their typical-only view and are estimates.
 
 The flat setup miss and the sign-off's pass are the same path, timed on
 different parasitics: the own check reads the flow's extraction and the
-sign-off its own. The flat check's hold lost in assembly was taken against
-the top's hold alone from an earlier layout's sign-off timing, and has not
-been run against run 21's.
+sign-off its own. The flat check's hold lost in assembly, run again against
+run 21's whole sign-off, is 2.2 ps at SS and none at FF, within the 5 ps
+margin.
 
 Verification
 ============

@@ -47,7 +47,7 @@ Against release 1.0's top in its release run, setup at SS fell from
 +31.9 ps to +3.9 ps and hold at FF rose from +3.9 ps to +7.7 ps. The worst
 setup path is an SRAM input through one of the change's selects, so it
 rests on the SRAMs' typical-only view and is an estimate, as are the power
-and IR figures. The ``rtl`` check proves the patched top's synthesized
-netlist against the patched RTL, and ``equiv`` the routed netlist against
-that synthesized netlist. The DRC deck ran on a sample of windows, as for
+and IR figures. Both equivalence checks compare the routed netlist: ``rtl`` with the
+patched RTL and ``equiv`` with the patched top's synthesized netlist, each
+with ``scan_en`` at 0. The DRC deck ran on a sample of windows, as for
 release 1.0's top.
