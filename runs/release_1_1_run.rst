@@ -19,8 +19,12 @@ Release 1.0 top                    SIGNOFF PASS rne_top: 31 passed (release bars
 Memory test change, layout         rebuilt from the clone, ``final.def`` SHA-256
                                    c11d0d55, equal to the working build of layout
                                    run 21
-Memory test change, sign-off       running at landing (see below)
-Own checks, views                  not reached at landing
+Memory test change, sign-off       SIGNOFF FAIL rne_top_eco: 30 passed (levels
+                                   among them); goals fails under the release
+                                   bars on the open nets-rerouted goal, and
+                                   record, since the clone predates the commit
+                                   of the change's rows in ``runs/signoff.csv``
+Own checks, views                  running at landing
 =================================  ==============================================
 
 .. code-block:: text
@@ -29,14 +33,23 @@ Own checks, views                  not reached at landing
    PASS  drc          3 of 3 items passed, 3906 s
    SIGNOFF PASS rne_top: 31 passed; not applicable: frozen, antenna, faults
    layout: rne_top_eco eco took 92.28 s, 1540828 kB
+   PASS  drc          3 of 3 items passed, 4128 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail nets_rerouted: 4280 (at most 1000)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for rne_top_eco: run once with --record, and commit it
+   SIGNOFF FAIL rne_top_eco (not signed off): 30 passed; failed: goals, record; not applicable: antenna, faults
 
-The top's DRC took 3,906 s at four jobs on the shared machine, against
-about 1,400 s for the tile, so the run had not finished the change's
-sign-off when the session's work had to land. Under the release bars the
-change cannot pass as it stands, since its goal on rerouted nets is open
-(``signoff/pending``) and nothing may be open there; its own checks miss
-the clock arrival shift target and one flat SRAM path (``runs/eco_own_checks.rst``).
-The working build's whole sign-off of the same layout is in
-``runs/rne_top_eco_signoff.rst``.
+The DRC of each top took over an hour at four jobs on the shared machine
+(3,906 s and 4,128 s, against 1,384 s for the tile), so the run reached the
+own checks only as the session's work had to land. Every check of the
+change that the working build's run judged gave the same result here, and
+``levels`` passed, since the clone signs the tile off first; power counts
+every tile's copy in this run (215.17 mW at TT, an estimate). Under the
+release bars the change cannot pass while its goal on rerouted nets is open
+(``signoff/pending``). The ``record`` check will pass from commit 79e0acc
+on, which holds the change's rows. Its own checks miss the clock arrival
+shift target and one flat SRAM path (``runs/eco_own_checks.rst``).
 
-Not done: the release run to its end, and release 1.1's views from it.
+Not done: the release run's own checks and release 1.1's views, stopped at landing.
