@@ -6,7 +6,7 @@ ECO_FLOW := $(FLOW_LIB) flow/settings/rne_top.tcl flow/rne_top/setup.tcl flow/rn
   flow/rne_top_eco/held.tcl
 
 .PHONY: eco-route eco-gds eco-routed-image
-eco-route: $(ECO_DIR)/final.odb
+eco-route: $(ECO_DIR)/final.odb $(ECO_DIR)/routed.spef
 eco-gds: $(ECO_DIR)/final.gds
 
 # The unit's cells and nets, as the layout change reads them
