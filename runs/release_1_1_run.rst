@@ -24,7 +24,14 @@ Memory test change, sign-off       SIGNOFF FAIL rne_top_eco: 30 passed (levels
                                    bars on the open nets-rerouted goal, and
                                    record, since the clone predates the commit
                                    of the change's rows in ``runs/signoff.csv``
-Own checks, views                  running at landing
+Own checks of 1.0's layouts        66 passed, 0 failed
+Own checks of the change           73 passed, 6 failed (the clock arrival shift
+                                   in four sessions, and one SRAM path in two
+                                   flat figures)
+Views of release 1.1               failed: nothing had written the changed
+                                   top's ``routed.spef``; with ``eco-route``
+                                   writing it (``flow/eco.mk``), ``make
+                                   handoff-eco`` then passed in the same clone
 =================================  ==============================================
 
 .. code-block:: text
@@ -42,8 +49,8 @@ Own checks, views                  running at landing
    SIGNOFF FAIL rne_top_eco (not signed off): 30 passed; failed: goals, record; not applicable: antenna, faults
 
 The DRC of each top took over an hour at four jobs on the shared machine
-(3,906 s and 4,128 s, against 1,384 s for the tile), so the run reached the
-own checks only as the session's work had to land. Every check of the
+(3,906 s and 4,128 s, against 1,384 s for the tile), and the whole run took
+10,654 s. Every check of the
 change that the working build's run judged gave the same result here, and
 ``levels`` passed, since the clone signs the tile off first; power counts
 every tile's copy in this run (215.17 mW at TT, an estimate). Under the
@@ -52,4 +59,12 @@ release bars the change cannot pass while its goal on rerouted nets is open
 on, which holds the change's rows. Its own checks miss the clock arrival
 shift target and one flat SRAM path (``runs/eco_own_checks.rst``).
 
-Not done: the release run's own checks and release 1.1's views, stopped at landing.
+The views written afterwards in the clone (with the ``eco-route`` fix
+copied in) passed their checks: the changed top's abstract equals release
+1.0's in outline, all 279 pins and blockages; the port slacks of all three
+timing views lie within 25 ps of the sign-off run (worst +21.7 ps at SS);
+the power table gives 196.3 mW at TT for the block (an estimate, with the
+SRAMs' typical view and each tile at tile 0's activity).
+
+Not done: a release run on a commit that holds both the ``eco-route`` fix
+and the change's rows in ``runs/signoff.csv``.
