@@ -21,8 +21,13 @@ $(ECO_DIR)/eco_detailed.odb: $(TOP_DIR)/final.odb $(ECO_DIR)/unit_cells.tcl $(EC
 
 $(ECO_DIR)/eco_detailed.spef: $(ECO_DIR)/eco_detailed.odb ;
 
+# Release 1.0's clock arrivals on its extracted wires, which the branches
+# below the chain-end leaf are brought back to
+$(ECO_DIR)/start_clock.tcl: $(TOP_DIR)/final.odb $(TOP_DIR)/routed.spef $(ECO_FLOW) flow/rne_top_eco/start.tcl
+	$(call layout_stage,rne_top_eco,start,$(TOP_NETLIST),$(TOP_FLOW_SDC),start)
+
 # Balance the clock branches again on the extracted wires
-$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/eco_detailed.odb flow/rne_top_eco/balance.tcl flow/rne_top_eco/clock.tcl flow/rne_top_eco/held.tcl
+$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/eco_detailed.odb $(ECO_DIR)/start_clock.tcl flow/rne_top_eco/balance.tcl flow/rne_top_eco/clock.tcl flow/rne_top_eco/held.tcl
 	$(call layout_stage,rne_top_eco,balance,$(TOP_NETLIST),$(TOP_FLOW_SDC),eco_routed)
 
 $(ECO_DIR)/eco_routed.spef: $(ECO_DIR)/eco_routed.odb ;

@@ -13,6 +13,7 @@ read_spef [stage_file eco_detailed spef]
 lassign [split $settings(signal_layers) -] bottom_layer top_layer
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # Even out the memory test branch against the tiles on the extracted wires,
 # then route the changed nets again. The chain ends' and the strip's
@@ -38,6 +39,40 @@ foreach pin [strip_clock_pins clk $settings(chain_end_pattern)] {
 set unit_sinks [lmap flop $unit_flops {iterm_pin_name [$flop findITerm CLK]}]
 set target [array_flop_target [tile_clock_pins $settings(tile_master)] \
   [string map {@CORNER@ slow} [lindex $settings(macro_libs) end]] $settings(clock_late_derate)]
+
+# Bring the chain ends' and the strip's branches back to release 1.0's
+# arrivals. New wires beside the tree's wires load it, and moved every
+# release 1.0 flip-flop below the chain-end leaf by 5 to 9 ps at SS in
+# layout run 25, most of it in common. Each branch's trim buffer takes the
+# threshold flavour of the same cell that comes nearest release 1.0's mean
+# arrival at the branch's flip-flops; the flavours share one footprint, so
+# nothing moves and no wire changes.
+source [stage_file start_clock tcl]
+set flavours {R L SL}
+foreach {name sinks} [list clk_chain_end $chain_end_sinks clk_strip $strip_sinks] {
+  set start $::start_clock_arrival($name)
+  lassign [branch_buffers $name [branch_head $chain_end_net [lindex $sinks 0]]] delays trims
+  foreach trim $trims {
+    set master [[$trim getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
+      error "balance: trim [$trim getName] of $name is a $master, which has no threshold flavours"
+    }
+    set best $flavour
+    set best_gap [expr {abs([mean_arrival $sinks] - $start)}]
+    set was [mean_arrival $sinks]
+    foreach other $flavours {
+      $trim swapMaster [$db findMaster $stem$other]
+      set gap [expr {abs([mean_arrival $sinks] - $start)}]
+      if {$gap < $best_gap - 0.05} {
+        set best $other
+        set best_gap $gap
+      }
+    }
+    $trim swapMaster [$db findMaster $stem$best]
+    puts [format "array tree: %s at %.1f ps against release 1.0's %.1f ps; trim %s from %s to %s, now %.1f ps" \
+      $name $was $start [$trim getName] $master $stem$best [mean_arrival $sinks]]
+  }
+}
 set before [lmap inst [$block getInsts] {$inst getName}]
 unset_dont_touch [get_nets [$chain_end_net getName]]
 unset_dont_touch [get_cells -quiet {clk_memory_test_*}]

@@ -396,6 +396,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
 # net while the select is low, the unit's drive while it is high
 set select_net [output_net test_select]
 set select_cells {}
+set function_nets {}
 set memory_index 0
 foreach memory [concat $staging_rams $reorder_rams] {
   set inverter [new_cell eco_select_inverse_$memory_index INVx2_ASAP7_75t_R]
@@ -428,6 +429,7 @@ foreach memory [concat $staging_rams $reorder_rams] {
     if {$function eq "NULL"} {
       error "eco: [$memory getName]/$pin is on no net"
     }
+    lappend function_nets $function
     set select [new_cell eco_select_${memory_index}_[string map {[ _ ] {}} $pin] AO22x1_ASAP7_75t_R]
     [$select findITerm A1] connect $function
     [$select findITerm A2] connect $inverse
@@ -752,7 +754,22 @@ dict for {name pins} $start_pins {
     lappend held_nets $net
   }
 }
-puts "eco: [llength $held_nets] start nets held from repair"
+
+# Keep repair off the function's nets into the selects too. Each select
+# stands at the SRAM pin where its net ended in release 1.0, so the net's
+# driver sees the wire that it drove there; buffers that repair adds on the
+# global routes' estimate land in the strip's few free sites, often tens of
+# microns off the net's path, and made one SRAM enable 190 ps later than in
+# release 1.0 (layout run 21).
+set function_held 0
+foreach net [lsort -unique $function_nets] {
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+    incr function_held
+  }
+}
+puts "eco: [llength $held_nets] start nets held from repair, $function_held of them the function's nets into the selects"
 repair_design
 repair_timing -setup -skip_buffer_removal -skip_gate_cloning -skip_last_gasp -skip_cell_moves
 

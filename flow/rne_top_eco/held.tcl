@@ -169,6 +169,7 @@ proc route_around_held {block held_name margin drc_report args} {
       set freed [free_pins $block held $pins $margin]
       puts "held: attempt $attempt, [llength $pins] pins without access, $freed held nets given up"
     } else {
+      file copy -force $drc_report $drc_report.$attempt
       set markers [read_markers $drc_report]
       if {![llength $markers]} {
         puts "held: attempt $attempt routed clean"
