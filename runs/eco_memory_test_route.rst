@@ -465,3 +465,119 @@ Failed or not checked
   only run 21 in whole.
 * The cells added (3,177, mostly repeaters on the unit's long nets and the
   selects) are more than the plan's estimate of 1,000 to 1,400.
+
+Runs 22 to 27
+=============
+
+Run 21 left two own-check misses: one SRAM input path 17.7 ps short in flat
+timing, and the clock arrival at release 1.0's sinks up to 9.54 ps later
+than in release 1.0. Each run below was built from the working tree into a
+scratch folder with the same unit netlist and start database, at four
+threads, and judged by the own clock shift check and, where named, the own
+flat timing check and ``signoff run --only slack,electrical,clocks``. Run 27
+was then rebuilt in the working build from commit b5508a8 with ``make
+eco-route eco-gds``; its ``final.def`` is identical (SHA-256 7588cabb).
+
+SRAM path
+---------
+
+In run 21 the net from release 1.0's ``_06459_`` (an AO21x1) to the select
+in front of ``u_staging.g_parity[1].u_ram.u_macro/ce_in`` carried five
+buffers added by the change's repair: ``rebuffer3426`` and ``wire3387`` at
+y = 141 to 143 um, ``load_slew3300`` at 140 um, ``load_slew3213`` at 178 um,
+``load_slew2846`` at 140 um, and the select at 181 um, beside the SRAM pin;
+the driver stands at 159 um. The repair placed them on the global routes'
+estimate and the legalizer put them in the strip's few free sites, tens of
+microns off the path, so the wire zig-zagged over 40 um three times. The
+SRAM's enable arrived at 1,322 ps at SS against 1,104 ps in release 1.0,
+where the same driver drove the pin directly with +196 ps of slack.
+
+From run 22 on, the function's nets into the 376 selects are held from
+repair like the start nets that keep their pins: each select stands at the
+SRAM pin where its net ended, so the driver sees about the wire that it
+drove in release 1.0. Repair then adds 1,513 buffers in 728 nets instead
+of 1,880 in 1,053, and the change adds 2,799 cells instead of 3,177. The
+worst flat SRAM setup rose from -17.7 ps to +54.8 ps at SS in run 24 and
+to +41.3 ps in run 27, where the worst SRAM path is now a staging address
+input, and the sign-off command's worst setup at SS from +3.9 ps to +25.2
+ps (run 27).
+
+Clock arrival shift
+-------------------
+
+Four ways to keep release 1.0's clock wires were tried:
+
+==========  =====================================================  ==============
+Run         Clock nets in the held route                           Largest shift,
+                                                                   SS / FF
+==========  =====================================================  ==============
+22, 23      held, drawn wider by the rule's extra spacing on M4    route did not
+            to M9                                                  hold (below)
+24          held as drawn                                          31.16 / 17.18 ps
+25          left to the router, as in run 21                       9.42 / 5.44 ps
+26          held as drawn, with keep-outs of the rule's extra      11.17 / 5.70 ps
+            spacing on M5 to M7
+27          as run 25, each branch's trim buffer given the         4.76 / 3.63 ps
+            threshold flavour nearest release 1.0's arrivals
+==========  =====================================================  ==============
+
+* Run 22: the widened wiring broke the wide-metal spacing table against the
+  held neighbours (262 width-table and 318 spacing markers among 698), and
+  the route gave up 1,229 held nets, the clock trees among them, so the
+  router moved the trees after all. Run 23 repeated it with each attempt's
+  marker report kept, to read those markers, and was stopped.
+* Run 24: held as drawn, the trees kept their wires, but new wires came as
+  near as the default spacing, and every strip flip-flop moved by about 30
+  ps at SS: capacitance grew on every level of the tree.
+* Run 26: the keep-outs (obstructions of the wire's own width for the
+  spacing rules) were reported as shorts with the held clock wires inside
+  them, markers that the route then passed over; the shift came to 11.17
+  ps, no better than leaving the trees to the router.
+* Run 25 timed by sink: the strip's flip-flops moved by 1.2 to 9.4 ps at
+  SS (mean 6.0), the chain ends' by 4.8 to 7.4 ps, the SRAMs' by 5.1 to 6.0
+  ps, the tiles' by 1.6 to 1.8 ps. Along the path to one strip register the
+  chain-end leaf's output came 2.3 ps later (its net 4.15 to 5.10 fF, with
+  the new root's input), the strip's root buffer 3.5 ps later (38.0 to 39.6
+  fF) and each leaf 1 to 3 fF heavier. Most of the shift is common to each
+  branch below the chain-end leaf.
+* Run 27 adds a stage, ``flow/rne_top_eco/start.tcl``, that times release
+  1.0's top on its own extracted wires and writes the mean arrival at the
+  chain ends' and the strip's flip-flops (551.9 and 540.4 ps). The balance
+  stage then tries the R, L and SL flavours of each branch's trim buffer,
+  which share one footprint, and keeps the one nearest those arrivals: both
+  trims, ``clk_chain_end_trim1520`` and ``clk_strip_trim1289``, became
+  BUFx6f_ASAP7_75t_L, and the branches came to 552.2 and 541.6 ps. No cell
+  moved and no wire changed; two release 1.0 cells are resized. The largest
+  shift is now 4.76 ps at SS, at a reg_clk leaf that gained the four new
+  write data flip-flops (``u_bridge.held_write_data[14]``), and 3.63 ps at
+  FF.
+
+Before and after, runs 21 and 27
+--------------------------------
+
+==========================================  ===============  ================
+Figure                                      Run 21           Run 27
+==========================================  ===============  ================
+Cells added                                 3,177            2,799
+Repair buffers, repair_design               1,880 in 1,053   1,513 in 728
+                                            nets             nets
+Nets rerouted (new, pins changed, moved)    4,280 (3,177,    3,904 (2,799,
+                                            929, 174)        929, 176)
+Flat SRAM setup, SS                         -17.7 ps         +41.3 ps
+Flat worst setup of the mode, SS func       -17.7 ps         +16.5 ps (tile)
+Flat worst hold, FF                         +6.5 ps (tile)   +6.5 ps (tile)
+Sign-off setup at SS (--only slack)         +3.9 ps          +25.2 ps
+Sign-off hold at FF (--only slack)          +7.7 ps          +7.9 ps
+Clock arrival shift, SS / FF                9.54 / 6.08 ps   4.76 / 3.63 ps
+Memory test flops, balance stage            568.6 ps         563.9 ps
+==========================================  ===============  ================
+
+The run-27 figures of the flat and shift checks are from the scratch build
+(own checks of commit b5508a8's tree); the nets rerouted are counted by
+comparing the DEFs' routing, as the sign-off command counts them. The
+whole-top figures of the working build are in "Sign-off of the memory test
+change" and "Own checks of the memory test change".
+
+Not done in these runs: the unit's branch still arrives 17.6 ps after the
+balance stage's target (563.9 against 546.3 ps); the own checks other than
+flat timing and clock shift were run on run 27 in the working build only.
