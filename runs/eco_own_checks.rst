@@ -1,5 +1,5 @@
 =====================================
-Own checks on the memory test change
+Own checks of the memory test change
 =====================================
 
 ``make own-checks-eco`` runs every own check of release 1.0 on the changed
@@ -227,3 +227,82 @@ runs 12 to 17 in the route record). The SRAM path passes the sign-off's
 slack check at +3.9 ps, and fails here by 17.7 ps; both rest on the SRAMs'
 typical-only view. Neither miss is mended yet; a repair stage on the routed
 database is the next step.
+
+Layout run 27
+=============
+
+``make own-checks-eco`` ran on layout run 27, built in ``build/rne_top_eco``
+by ``make eco-route eco-gds`` from commit b5508a8 (``final.def`` SHA-256
+7588cabb). The checks are those of the same tree, and the check scripts are
+unchanged since commit 69c2ffe. The top's hold alone came from the sign-off
+report of run 27 (``ECO_SIGNOFF_REPORT=build/signoff/rne_top_eco_run27/report.json``).
+Flat timing ran in a second call after the other checks, once that report
+existed. 75 figures passed and 4 failed.
+
+========================================  ===================  ===================
+Figure                                    Run 21               Run 27
+========================================  ===================  ===================
+Own checks                                73 pass, 6 miss      75 pass, 4 miss
+Clock shift at 1.0 sinks, SS (limit 5)    9.54 ps, fail        4.76 ps
+Clock shift at 1.0 sinks, FF (limit 5)    6.08 ps, fail        3.63 ps
+Largest shift at SS, strip registers      9.54 ps              4.76 ps
+Largest shift at SS, chain ends           8.30 ps              2.32 ps
+Largest shift at SS, SRAM clock pins      4.57 ps              2.15 ps
+Largest shift at SS, tile pins            1.68 ps              1.83 ps
+Flat setup, SRAM class, SS func           -17.7 ps, fail       +41.3 ps
+Flat setup, top class, SS func            +8.0 ps              +17.0 ps
+Flat setup, every path, SS func           -17.7 ps, fail       +16.5 ps (tile)
+Flat hold, FF                             +6.5 ps (tile),      +6.5 ps (tile),
+                                          +14.5 ps (top)       +13.6 ps (top)
+Top hold lost flat, SS / FF               2.2 ps / none        2.2 ps / none
+Tile hold lost flat, SS / FF              none / none          not judged, fail
+Leaf skew, SS / FF (limit 40)             29.7 / 19.4 ps       29.7 / 19.5 ps
+Scan shift, top                           21 chains pass       21 chains pass
+Chains 16 to 19                           256 to 257           257, 257, 256, 257
+Hold buffers, top                         1.49 %               1.53 % (184)
+SLVT, top                                 10.48 %              9.42 % of 7,189
+Utilization of the strip                  55.99 %              55.99 %
+========================================  ===================  ===================
+
+.. code-block:: text
+
+   own: PASS flat_sram_setup_ss_func          +41.3 ps, u_staging.gather_position_q[3]$_SDFFE_PP0P_/QN
+                                              -> u_staging.g_parity[1].u_ram.u_macro/addr_in[1]
+   own: PASS flat_hold_loss_top_ff_func       +7.9 ps alone, +8.9 ps flat, -1.0 ps lost against the flow's hold margin of 5.0 ps
+   own: FAIL flat_hold_loss_tile_ff_func      no hold figure of the tile alone in 'build/signoff/rne_tile/report.json' or of its paths flat
+   own: PASS scan_shift_rne_top               21 chains of 87 to 8384 flops shift 256 bits through, each after exactly its length
+   own: PASS clock_shift_ss_func              4.76 ps at u_bridge.held_write_data[14]$_DFF_P_/CLK (register,
+                                              max_rise 120.1 to 124.9 ps) over 1070 release 1.0 sinks, 0 unclocked in both; limit 5 ps
+   own: PASS clock_shift_ff_func              3.63 ps at u_loader.weight_index[0]$_DFF_P_/CLK (register,
+                                              max_rise 308.8 to 312.5 ps) ...
+   own: 75 passed, 4 failed
+
+Both misses of run 21 are mended by the layout. The function's nets into
+the SRAM selects are now held from repair, so the staging SRAM's ``ce_in``
+is driven over about the wire of release 1.0, and the worst SRAM path is a
+staging address input at +41.3 ps. The chain ends' and the strip's trim
+buffers take the threshold flavour that comes nearest release 1.0's
+arrivals, which removes most of the common shift below the chain-end leaf.
+The largest shift at SS is now at the ``reg_clk`` leaf that gained the
+bridge's four new write data flip-flops, 4.76 ps, and the largest at a
+``clk`` register is 4.07 ps (``u_staging.ended_q[1]``).
+
+Missed or not checked on run 27:
+
+* The four figures of the tile's hold lost in assembly (SS and FF, both
+  modes) failed, because the tile's own sign-off report was missing. The
+  tile's whole sign-off was being run again in the working build at the
+  time and had not yet written it. The tile's layout is release 1.0's, and
+  its flat hold passes (+19.7 ps at SS, +6.5 ps at FF), but the loss was
+  not judged. The misses stand until the checks run again on that report.
+  They are not listed in ``signoff/pending``.
+* Checks whose inputs had not changed were not run again, because their
+  stamps matched: the tile's cell mix and scan shift, both utilizations
+  (judged on release 1.0's floorplan, which the change keeps) and the two
+  four-state runs (the patched RTL and its synthesis are those of run 21).
+  Their results are those of the earlier runs of the same scripts.
+* The four-state run still never enters the memory test mode, and the
+  clock shift at the SRAM clock pins and every flat SRAM figure rest on the
+  SRAMs' typical view, so they are estimates.
+* The unit's own branch still arrives 17.6 ps after the balance stage's
+  target (563.9 against 546.3 ps). No own check judges it.
