@@ -13,7 +13,7 @@ The change plan of release 1.1, the memory test mode made as an ECO on the
 routed release 1.0 top, was reviewed in the same way, from the requirements,
 the change plan and the release 1.0 interface and specification alone. Its
 cases are marked MT, and each one changed the plan. Their tests and runs
-belong to the ECO. MT-4 gives the figures of the ECO's layout run 21, and
+belong to the ECO. MT-4 gives the figures of the ECO's layout run 27, and
 the others name their tests.
 
 .. list-table::
@@ -172,13 +172,18 @@ the others name their tests.
        with delay buffers of their own. Its root is placed beside the
        leaf's driver, and the scan bands' lockup latches are clocked from
        that root, so no 1.0 leaf gains a sink. The balance stage is run
-       again on extracted wires, and timing is repaired and judged over the
-       whole top at SS and FF in both modes, with the flat check.
-     - Layout run 21 (``runs/eco_memory_test_route.rst``): the sign-off
-       timing passes, hold +7.7 ps at FF and +25.2 ps at SS. The own check
-       of the clock arrival shift at a 1.0 sink misses its 5 ps target,
-       9.54 ps at SS and 6.08 ps at FF, and the flat check passes hold
-       (+6.5 ps at FF) but misses setup by 17.7 ps on a staging SRAM input.
+       again on extracted wires. It brings the strip's and the chain ends'
+       branches back to release 1.0's arrivals by the threshold flavour of
+       their trim buffers, against the load of the change's new wires beside
+       the tree. Timing is repaired and judged over the whole top at SS and
+       FF in both modes, with the flat check.
+     - Layout run 27 (run records "Memory test change, ECO routes" and "Own
+       checks of the memory test change"): the sign-off timing passes, hold
+       +7.9 ps at FF and +23.5 ps at SS. The own check of the clock arrival
+       shift at a 1.0 sink passes its 5 ps target, 4.76 ps at SS and
+       3.63 ps at FF, and the flat check passes every class, hold +6.5 ps
+       at FF and setup +16.5 ps at SS. The tile's hold lost in assembly was
+       not judged in that run.
    * - MT-5
      - low
      - A refused access lets a memory test pass without touching an SRAM.

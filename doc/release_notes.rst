@@ -9,9 +9,10 @@ Release 1.1 adds a memory test mode to the register port, so that a chip's
 memory test can write and read every bit of the two staging SRAMs and the
 two reorder SRAMs. It is made as a functional ECO on the routed release 1.0
 top, and the release 1.0 sources and flow are unchanged, so ``make`` still
-rebuilds release 1.0. The release run of 1.1 has not been made yet. The
-figures below come from the change's layout run 21 (commit 696f9ac) and the
-other runs named with them, and the release run will replace them.
+rebuilds release 1.0. The release run of 1.1 on its final layout has not
+been recorded yet. The figures below come from the change's layout run 27
+(commit b5508a8) and the other runs named with them, and the release run
+will replace them.
 
 Changes
 -------
@@ -24,9 +25,12 @@ Changes
 * While the mode is on, the block takes no input. Every beat offered is
   dropped and counted as an overflow.
 * The memory test unit (101 flip-flops) and the selects at the 424 input pins
-  of the four SRAMs are placed in free sites of the strip. In layout run 21,
-  3,177 cells were added and no release 1.0 cell was moved, removed or
-  resized.
+  of the four SRAMs are placed in free sites of the strip. In layout run 27,
+  2,799 cells were added and no release 1.0 cell was moved or removed.
+* Two release 1.0 clock trim buffers, one each on the strip's and the chain
+  ends' branches, are resized on their own sites to another threshold
+  flavour, which brings those branches back to release 1.0's clock
+  arrivals.
 * The unit's flip-flops are at the heads of scan chains 16 to 19, 25 or 26
   on each, with one more lockup latch each, so those chains hold 256 to 257
   flip-flops. Chain 20 holds four more flip-flops (the held write data bits
@@ -39,11 +43,11 @@ Compatibility
 -------------
 
 The ports, the pins and the outline are unchanged. The sign-off of layout
-run 21 found no change in them. The abstract of the eleventh layout run
-equals release 1.0's in its outline, all 279 pins and their 2,648 shapes,
-and its blockages, in the check that ``make handoff-eco`` makes (run record
-``runs/eco_handoff.rst``). The tile and its views are those of release 1.0,
-and so are the constraints and the port budgets.
+run 27 found no change in them. The abstract of layout run 21, which the
+first release run with release 1.1 wrote, equals release 1.0's in its
+outline, all 279 pins and its blockages, in the check that ``make
+handoff-eco`` makes. The tile and its views are those of release 1.0, and
+so are the constraints and the port budgets.
 
 These change for a chip that used release 1.0:
 
@@ -51,8 +55,8 @@ These change for a chip that used release 1.0:
   0x0014 now stops the input until 0 is written there.
 * The scan chain description, and so the test patterns, change for chains
   16 to 20.
-* The clock reaches the top's ``clk`` registers later, by up to 9.54 ps at
-  SS in layout run 21. The mean arrival at the port registers is 510.4 ps
+* The clock reaches the top's registers later, by up to 4.76 ps at SS in
+  layout run 27. The mean arrival at the ``clk`` port registers is 505.6 ps
   at SS against 505.0 ps in 1.0, in the sign-off runs.
 * The timing views, netlist, parasitics and GDS of the top are new files.
 
@@ -62,53 +66,50 @@ Results
 =====================================  ============================  =================================================
 Figure                                 Limit                         Latest run
 =====================================  ============================  =================================================
-Sign-off of the changed top            SIGNOFF PASS                  SIGNOFF FAIL, 29 checks pass; levels fails,
-                                                                     goals open (1)
-Setup at SS                            slack >= 0 at 889 ps          +3.9 ps, an estimate (1)
-Hold at SS and FF                      slack >= 0                    +25.2 ps at SS, +7.7 ps at FF (1)
+Sign-off of the changed top            SIGNOFF PASS                  SIGNOFF FAIL, 24 checks pass; goals gives ERROR
+                                                                     on the unmeasured throughput and is open (1)
+Setup at SS                            slack >= 0 at 889 ps          +25.2 ps (1)
+Hold at SS and FF                      slack >= 0                    +23.5 ps at SS, +7.9 ps at FF (1)
 Equivalence with the patched RTL       proved                        proved, with ``scan_en`` = 0 (1)
 Frozen ports, pins, order, outline     unchanged                     5 of 5 items passed (1)
 and placement
-Cells added, moved                     at most 6,500, none           3,177, none (1)
-Nets rerouted                          at most 1,000                 4,280, missed (1)
-Throughput                             6.4 symbols a cycle           6.4, bit-exact (1)
-Mutants, all and control               85%, 70%                      27 of 30, 19 of 20 (1)
-Coverage, lines and branches           90%                           99.32%, 98.74% (1)
+Cells added, moved                     at most 6,500, none           2,799, none (1)
+Nets rerouted                          at most 1,000                 3,904, missed (1)
 Static IR drop, top                    2.5%                          1.77% VDD, 1.43% VSS, an estimate (1)
-DRC markers                            none beyond a stock block's   none, in 331 of the 1,652 windows (1)
-Clock arrival shift at 1.0 sinks       at most 5 ps                  9.54 ps at SS, 6.08 ps at FF, missed (2)
-Flat timing, worst setup and hold      slack >= 0                    -17.7 ps at SS, missed (an estimate);
-                                                                     +6.5 ps at FF (2)
+Clock arrival shift at 1.0 sinks       at most 5 ps                  4.76 ps at SS, 3.63 ps at FF (2)
+Flat timing, worst setup and hold      slack >= 0                    +16.5 ps at SS, +6.5 ps at FF (2)
 Scan chains 16 to 19                   within one flip-flop          256 to 257, all 21 chains shift (2)
+Throughput                             6.4 symbols a cycle           6.4, bit-exact (5)
+Mutants, all and control               85%, 70%                      27 of 30, 19 of 20 (5)
+Coverage, lines and branches           90%                           99.32%, 98.74% (5)
+DRC markers                            none beyond a stock block's   not run on layout run 27
 Abstract against release 1.0           equal                         outline, 279 pins and blockages equal (3)
-Port slacks of the timing views        within 25 ps of the sign-off  538 slacks, at most 21.4 ps apart at SS (3)
+Port slacks of the timing views        within 25 ps of the sign-off  at most 21.7 ps apart at SS (3)
 March over every bit, four SRAMs       passes                        March C- and address pass, 26,693 transfers (4)
 =====================================  ============================  =================================================
 
-(1) The whole sign-off run on layout run 21 (commit 696f9ac, built in
-``build/rne_top_eco``), recorded in ``runs/rne_top_eco_signoff.rst``.
-Figures through the SRAMs are estimates. (2) The own checks on the same
-layout, recorded in ``runs/eco_memory_test_route.rst``. (3) The views that
-``make handoff-eco`` wrote of the eleventh layout run, checked against its
-partial sign-off (``runs/eco_handoff.rst``). (4) The memory path
-testbench's march run (commit 700a6ee), without tiles.
+(1) The sign-off run on layout run 27 (commit b5508a8, built in
+``build/rne_top_eco``) in the working build, without bench, coverage,
+mutants, drc, rebuilt, levels and faults, recorded in "Sign-off of the
+memory test change". Figures through the SRAMs are estimates. (2) The own
+checks on the same layout, recorded in "Own checks of the memory test
+change". (3) The views that the first release run with release 1.1 wrote
+of layout run 21, recorded in that run's record. (4) The memory path
+testbench's march run (commit 700a6ee), without tiles. (5) The whole
+sign-off run on layout run 21 (commit 696f9ac), on the same RTL and
+testbench.
 
 Known limits
 ------------
 
-* Release 1.1 is not signed off. The check ``levels`` failed because the
-  tile's GDS in the build folder had been written again after the tile's
-  last sign-off run, so the tile must be signed off again on it.
-* The rerouted nets miss the change's target (4,280 against 1,000). The
-  figure counts the change's 3,177 new nets, so no layout of this change can
+* Release 1.1 is not signed off. DRC and the check ``levels`` have not been
+  run on layout run 27, and the tile's hold lost in assembly was not judged
+  there, because the tile's own sign-off report was being written again.
+* The rerouted nets miss the change's target (3,904 against 1,000). The
+  figure counts the change's 2,799 new nets, so no layout of this change can
   meet the target as written. It stands in ``signoff/pending``.
-* The clock arrival at release 1.0's sinks moves by up to 9.54 ps at SS and
-  6.08 ps at FF, against the change's target of 5 ps.
-* The flat check misses setup at SS by 17.7 ps on a staging SRAM's ``ce_in``
-  through the change's select, a path that the sign-off command times at
-  +3.9 ps on its own parasitics.
-* The views of layout run 21 have not been written or checked, and the
-  power by part of the changed top has not been written.
+* The views and the scan description of layout run 27 come from ``make
+  handoff-eco`` on that layout and have not been checked yet.
 * The march over every bit runs in a testbench of the strip's memory path
   alone. The full-block testbench tests the access path on chosen words.
 * The weaknesses of release 1.0 stand: thin hold at FF, one set of
