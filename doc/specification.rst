@@ -1012,12 +1012,12 @@ not grow, so if the change cannot be placed and routed in the strip at the
 The figures below come from layout run 27, built in ``build/rne_top_eco``
 from commit b5508a8, judged by the change's sign-off run on that layout (1)
 and by the own checks of ``make own-checks-eco`` (2). The sign-off run left
-out bench, coverage, mutants, drc, rebuilt, levels and faults, because the
-RTL is that of layout run 21, whose whole run passed them, and DRC and
-levels are judged in the release run. Both runs are recorded in "Sign-off
-of the memory test change" and "Own checks of the memory test change"
-(section Layout run 27). Figures on paths through the SRAMs rest on their
-typical-only view and are estimates.
+out bench, coverage, mutants, drc, rebuilt, levels and faults. The RTL and
+the testbench are those of layout run 21, whose whole run passed the bench,
+coverage and mutants, and DRC and levels are judged in the release run.
+Both runs are recorded in "Sign-off of the memory test change" and "Own
+checks of the memory test change" (section Layout run 27). Figures on paths
+through the SRAMs rest on their typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
