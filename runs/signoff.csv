@@ -36,16 +36,16 @@ rne_top_eco,bench_cycles,6472
 rne_top_eco,bench_symbols_per_cycle,6.4
 rne_top_eco,bench_workload_from_ns,2594.99
 rne_top_eco,bench_workload_to_ns,5439.79
-rne_top_eco,cell_area_um2,1002.4
+rne_top_eco,cell_area_um2,962.484
 rne_top_eco,core_area_um2,153615
 rne_top_eco,die_area_um2,158397
 rne_top_eco,excepted_endpoints,1846
 rne_top_eco,exceptions,15
-rne_top_eco,hold_slack_ns,0.00765
+rne_top_eco,hold_slack_ns,0.007889
 rne_top_eco,max_delays_ns,0.889
 rne_top_eco,period_ns,0.889
-rne_top_eco,power_mw,40.6663
-rne_top_eco,setup_slack_ns,0.003876
+rne_top_eco,power_mw,215.045
+rne_top_eco,setup_slack_ns,0.025247
 rne_top_eco,synth_cells,3572
 rne_top_eco,timed_endpoints,11188
-rne_top_eco,wire_length_um,193157
+rne_top_eco,wire_length_um,189580
