@@ -78,13 +78,14 @@ sites of the strip, and no cell of release 1.0 was moved. The tile is
 release 1.0's, with the same views.
 
 Release 1.1 has not been signed off yet (see `Status of release 1.1`_). The
-figures in this section come from the change's layout run 21 (commit
-696f9ac), its whole sign-off run and the own checks on it
-(``runs/rne_top_eco_signoff.rst`` and ``runs/eco_memory_test_route.rst``).
-The views of run 21 have not been written yet, so the figures of the
-abstract, the timing views and the port slacks are those of the views of
-the eleventh run (commit 1d72e21, ``runs/eco_handoff.rst``). The release
-run will replace them.
+figures in this section come from the change's layout run 27 (commit
+b5508a8), its sign-off run in the working build and the own checks on it
+(run records "Sign-off of the memory test change" and "Own checks of the
+memory test change", section Layout run 27). The views and the scan
+description of release 1.1 come from ``make handoff-eco`` on this layout,
+and they have not been checked yet on run 27. The figures of the abstract
+and of the timing views' port slacks below are those of the views that the
+first release run with release 1.1 wrote of layout run 21.
 
 What changes for you
 --------------------
@@ -92,11 +93,11 @@ What changes for you
 ======================  ==================================================================
 Item                    Release 1.1 against 1.0
 ======================  ==================================================================
-Ports, pins, outline    Unchanged. The sign-off of run 21 found no change in the ports,
+Ports, pins, outline    Unchanged. The sign-off of run 27 found no change in the ports,
                         pins, pin order, outline or placement of release 1.0. The
-                        eleventh run's abstract equals release 1.0's in its outline
+                        abstract of run 21 equals release 1.0's in its outline
                         (586.656 x 270.000 um), in every one of its 279 pins (the supply
-                        pins included) with their 2,648 shapes, and in its blockages.
+                        pins included) and in its blockages.
 Tile                    Unchanged
 Registers               New: ``MEM_TEST`` and two ``STATUS`` bits, and the memory windows
                         at 0x1000 to 0x3FFF (see `Registers of the memory test mode`_)
@@ -104,8 +105,8 @@ Sample input            Every beat offered while ``MEM_TEST.ENABLE`` is 1 is dro
                         counted in ``DROP_COUNT``
 Scan chains             Chains 16 to 20 are longer, and chains 17, 18 and 19 change
                         their inversion (see `Scan chains in 1.1`_)
-Clock insertion         The top's ``clk`` registers are reached up to 9.5 ps later at SS,
-                        5.4 ps later on average at the port registers (see
+Clock insertion         The top's registers are reached up to 4.8 ps later at SS, the
+                        ``clk`` port registers 0.6 ps later on average (see
                         `Clocks in 1.1`_)
 Views                   New GDS, netlist, timing views, parasitics, scan description and
                         clock figures of the top, from ``make handoff-eco``
@@ -218,9 +219,10 @@ memory windows read) are on chain 20, after its first flip-flop. The
 longest chain is unchanged, so the shift time of a pattern is as in 1.0.
 
 The lengths and inversions below are those that the own checks traced
-through the netlist of layout run 21, and every chain shifted a pattern
+through the netlist of layout run 27, and every chain shifted a pattern
 through after exactly its length in the scan shift simulation. The scan
-description (``rne_top.scan``) of run 21 has not been written yet.
+description (``rne_top.scan``) comes from ``make handoff-eco`` on this
+layout and has not been checked yet on run 27.
 
 =====  ===========  ==========  ==========  ================  ===============
 Chain  Clock        1.0 flops   1.1 flops   1.1 inverts       1.1 lockups
@@ -240,85 +242,96 @@ Clocks in 1.1
 The memory test unit's flip-flops hang from a clock branch of their own. Its
 root buffer sits beside the array tree's chain-end leaf, which also drives
 the strip's tree, and adds one input and a short stub to the leaf's net.
-The top's ``clk`` registers of release 1.0 are nevertheless reached later.
-The own check of the clock arrival shift on layout run 21 found these
-largest shifts at release 1.0's clock sinks, against a target of 5 ps:
+The change's new wires beside the strip's tree load it too, and the two
+trim buffers of the strip's and the chain ends' branches were changed to
+a faster threshold flavour on their own sites to take that delay back. The
+own check of the clock arrival shift on layout run 27 found these largest
+shifts at release 1.0's clock sinks, against a target of 5 ps:
 
 ======  ================  ==========  ================  ===========
 Corner  Strip registers   Chain ends  SRAM clock pins   Tile pins
 ======  ================  ==========  ================  ===========
-SS      9.54 ps           8.30 ps     4.57 ps           1.68 ps
-FF      6.08 ps           5.19 ps     2.54 ps           0.82 ps
+SS      4.76 ps           2.32 ps     2.15 ps           1.83 ps
+FF      3.63 ps           2.72 ps     1.76 ps           0.88 ps
 ======  ================  ==========  ================  ===========
 
+The largest shift at SS is at ``reg_clk`` registers of the bridge, on the
+leaf that gained the four new write data flip-flops. The largest at a
+``clk`` register is 4.07 ps at SS.
+
 The mean clock arrival at the port registers and their skew, from the
-sign-off runs of release 1.0's top and of run 21 (with 5% derates):
+sign-off runs of release 1.0's top and of run 27 (with 5% derates):
 
 ======  =====================  ================  =====================  ================
 Corner  ``clk`` mean, 1.0/1.1  Skew, 1.0/1.1     ``reg_clk`` mean       Skew, 1.0/1.1
 ======  =====================  ================  =====================  ================
-SS      505.0 / 510.4 ps       18.5 / 23.7 ps    109.9 / 111.4 ps       2.7 / 3.5 ps
-TT      375.6 / 379.4 ps       15.5 / 15.6 ps    78.7 / 79.8 ps         2.4 / 2.9 ps
-FF      299.4 / 302.3 ps       13.5 / 13.4 ps    60.6 / 61.4 ps         2.1 / 2.5 ps
+SS      505.0 / 505.6 ps       18.5 / 19.6 ps    109.9 / 111.8 ps       2.7 / 3.4 ps
+TT      375.6 / 376.6 ps       15.5 / 16.2 ps    78.7 / 80.0 ps         2.4 / 2.9 ps
+FF      299.4 / 300.6 ps       13.5 / 13.9 ps    60.6 / 61.7 ps         2.1 / 2.5 ps
 ======  =====================  ================  =====================  ================
 
-Release 1.1 has 154 ``clk`` port registers against 152, and the latest at
-SS is one of the unit's flip-flops at the head of a scan chain. A chip tree
-that balances the block should aim at the 1.1 means. The port budgets are
-those of release 1.0 and count from the mean register arrival as before.
-The sign-off's figures differ slightly from those of ``rne_top_clocks.txt``
-in `Clocks`_, and that file has not been written for run 21. The timing
-views of the eleventh run, each timed in its wrapper, gave port slacks
-within 25 ps of the sign-off command's on the same layout at every corner
-(538 slacks, at most 21.4 ps apart at SS).
+Release 1.1 has 154 ``clk`` port registers against 152. A chip tree that
+balances the block should aim at the 1.1 means. The port budgets are those
+of release 1.0 and count from the mean register arrival as before. The
+sign-off's figures differ slightly from those of ``rne_top_clocks.txt`` in
+`Clocks`_, and that file has not been checked yet for run 27. The timing
+views that the first release run wrote of layout run 21, each timed in its
+wrapper, gave port slacks within 25 ps of the sign-off command's on the
+same layout at every corner (at most 21.7 ps apart at SS).
 
 Power in 1.1
 ------------
 
-The sign-off run of layout run 21 gave 40.67 mW at TT for the top at the
-workload, against 40.07 mW in release 1.0's sign-off of the top. In both the
-tiles and the SRAMs count only as far as their Liberty views state, so the
-figure is not the block's total. The static IR drop of the top is 1.77% on
-VDD and 1.43% on VSS, as in 1.0. The power by part (``rne_top_power.txt``)
-has not been written for 1.1, so the figures in `Power`_ are release 1.0's.
+At the workload the block draws 215.04 mW at TT on layout run 27, with each
+tile counted at the 10.91 mW of its own sign-off run. The first release run
+gave 215.17 mW for layout run 21 in the same way. The SRAMs count only as
+far as their Liberty views and the sign-off configuration state, so the
+figure is an estimate. The first sign-off run of run 27 left the tiles out,
+because the tile's report in the working build was older than its GDS, and
+gave 40.55 mW for the top alone (40.07 mW in release 1.0). The static IR
+drop of the top is 1.77% on VDD and 1.43% on VSS, as in 1.0. The power by
+part (``rne_top_power.txt``) of run 27 comes from ``make handoff-eco`` and
+has not been checked yet, so the figures in `Power`_ are release 1.0's.
 
 Status of release 1.1
 ---------------------
 
-The whole sign-off run on layout run 21 gave SIGNOFF FAIL, with 29 checks
-passed: equivalence of the final netlist with the patched RTL, the bench and
-its mutants and coverage, the gate-level simulation, slack, clocks,
-electrical, frozen, placement, routing, power, IR drop, DRC on a sample of
-331 of the 1,652 windows and LVS among them. Setup is +3.9 ps at SS, on a
-staging SRAM's ``ce_in`` and so an estimate, and hold +7.7 ps at FF
-(release 1.0's top alone: +31.9 ps and +3.9 ps). Two items are not passed:
+The sign-off run on layout run 27 in the working build left out bench,
+coverage, mutants, drc, rebuilt, levels and faults. The RTL and the
+testbench are those of layout run 21, whose whole run passed the bench, its
+mutants and coverage, and DRC and levels are judged in the release run. It
+gave SIGNOFF FAIL, with 24 checks passed: equivalence of the final netlist
+with the patched RTL, the gate-level simulation, slack, clocks, electrical,
+frozen, placement, routing, power, IR drop and LVS among them. Setup is
++25.2 ps at SS, on a path from ``scan_in[9]`` into a tile, and hold +7.9 ps
+at FF (release 1.0's top alone: +31.9 ps and +3.9 ps). The check ``goals``
+did not pass:
 
-* The goal on rerouted nets is open at 4,280 against at most 1,000. The
-  figure counts the change's 3,177 new nets, so no layout of this change can
+* It gave ERROR on the bench's throughput, which a run without the bench
+  does not measure. Layout run 21's whole run measured 6.4 symbols a cycle
+  on the same RTL.
+* The goal on rerouted nets is open at 3,904 against at most 1,000. The
+  figure counts the change's 2,799 new nets, so no layout of this change can
   meet the target as written. It stands in ``signoff/pending``.
-* The check ``levels`` failed, because the tile's GDS in the build folder
-  had been written again after the tile's last sign-off run, and no run of
-  the tile had judged it. The tile's own sign-off must be run again on that
-  GDS before the top can pass.
 
-The own checks on the same layout gave 73 passes and 6 misses. Scan shift
-passed through all 21 chains, chains 16 to 19 are within one flip-flop, and
-the hops between the top and the tiles pass flat, with hold at FF of
-+38.3 ps at worst and leaf skew of 29.7 ps at SS against 40 ps.
+The own checks on the same layout gave 75 passes and 4 misses. The clock
+arrival shift is within its target, every flat path class passes at SS and
+FF, scan shift passed through all 21 chains, and chains 16 to 19 are within
+one flip-flop. The hops between the top and the tiles pass flat, with hold
+at FF of +39.9 ps at worst and leaf skew of 29.7 ps at SS against 40 ps.
+The four misses are the tile's hold lost in assembly at both corners in
+both modes. It was not judged, because the tile's own sign-off report was
+being written again in the working build at the time.
 
 Known faults and weaknesses of release 1.1 on that layout:
 
-* The clock arrival at release 1.0's sinks moves by up to 9.54 ps at SS and
-  6.08 ps at FF, against the change's target of 5 ps (see `Clocks in
-  1.1`_).
-* The flat check misses setup at SS by 17.7 ps on the path from
-  ``u_scheduler.address_q[5]`` to staging SRAM 1's ``ce_in``, through the
-  change's select. The sign-off command times the same path at +3.9 ps on
-  its own parasitics. Both figures rest on the SRAMs' typical-only view.
-* The flat check's hold lost in assembly (at most 2.9 ps) was taken against
-  the top's hold alone from the eleventh run's sign-off timing.
-* The views of run 21 (GDS, LEF, timing views, scan description, clock
-  figures and the view check) have not been written or checked yet.
+* The tile's hold lost in assembly has not been judged on run 27. The tile
+  is release 1.0's, and its flat hold passes (+6.5 ps at FF).
+* DRC has not been run on run 27 yet. The check ``levels`` passed when
+  power was run again after the tile's own sign-off in the working build.
+* The views of run 27 (GDS, LEF, timing views, scan description, clock
+  figures and the view check) come from ``make handoff-eco`` on this layout
+  and have not been checked yet.
 * The march over every bit runs in the memory path testbench, which has no
   tiles. The full-block testbench tests the access path on chosen words
   only, because a march takes about a million cycles.
