@@ -66,7 +66,7 @@ Results
 =====================================  ============================  =================================================
 Figure                                 Limit                         Latest run
 =====================================  ============================  =================================================
-Sign-off of the changed top            SIGNOFF PASS                  SIGNOFF FAIL, 24 checks pass; goals gives ERROR
+Sign-off of the changed top            SIGNOFF PASS                  SIGNOFF FAIL, 24 checks pass, goals gives ERROR
                                                                      on the unmeasured throughput and is open (1)
 Setup at SS                            slack >= 0 at 889 ps          +25.2 ps (1)
 Hold at SS and FF                      slack >= 0                    +23.5 ps at SS, +7.9 ps at FF (1)

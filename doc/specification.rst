@@ -1028,7 +1028,7 @@ through the SRAMs rest on their typical-only view and are estimates.
      - Layout run 27
    * - Sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL, 24 checks pass; ``goals`` gives ERROR for the bench's
+     - SIGNOFF FAIL, 24 checks pass. ``goals`` gives ERROR for the bench's
        throughput, which that run did not measure, and is open on nets
        rerouted (1)
    * - Cells added
@@ -1052,8 +1052,8 @@ through the SRAMs rest on their typical-only view and are estimates.
      - +23.5 ps at SS, +7.9 ps at FF (1)
    * - Flat timing, worst setup and hold
      - slack >= 0
-     - setup +16.5 ps at SS, in a tile, and +41.3 ps on the SRAM paths;
-       hold +6.5 ps at FF, in a tile (2)
+     - setup +16.5 ps at SS in a tile and +41.3 ps on the SRAM paths,
+       hold +6.5 ps at FF in a tile (2)
    * - Equivalence, routed netlist and patched RTL
      - proved
      - proved with ``scan_en`` = 0, the final netlist against the patched
