@@ -314,19 +314,15 @@ did not pass:
   figure counts the change's 2,799 new nets, so no layout of this change can
   meet the target as written. It stands in ``signoff/pending``.
 
-The own checks on the same layout gave 75 passes and 4 misses. The clock
+The own checks on the same layout gave 79 passes and no miss. The clock
 arrival shift is within its target, every flat path class passes at SS and
 FF, scan shift passed through all 21 chains, and chains 16 to 19 are within
 one flip-flop. The hops between the top and the tiles pass flat, with hold
 at FF of +39.9 ps at worst and leaf skew of 29.7 ps at SS against 40 ps.
-The four misses are the tile's hold lost in assembly at both corners in
-both modes. It was not judged, because the tile's own sign-off report was
-being written again in the working build at the time.
+The tile loses no hold in assembly at SS and gains 0.5 ps at FF.
 
 Known faults and weaknesses of release 1.1 on that layout:
 
-* The tile's hold lost in assembly has not been judged on run 27. The tile
-  is release 1.0's, and its flat hold passes (+6.5 ps at FF).
 * DRC has not been run on run 27 yet. The check ``levels`` passed when
   power was run again after the tile's own sign-off in the working build.
 * The views of run 27 (GDS, LEF, timing views, scan description, clock

@@ -102,9 +102,8 @@ testbench.
 Known limits
 ------------
 
-* Release 1.1 is not signed off. DRC has not been run on layout run 27,
-  and the tile's hold lost in assembly was not judged there, because the
-  tile's own sign-off report was being written again at the time.
+* Release 1.1 is not signed off. DRC has not been run on layout run 27
+  in the working build.
 * The rerouted nets miss the change's target (3,904 against 1,000). The
   figure counts the change's 2,799 new nets, so no layout of this change can
   meet the target as written. It stands in ``signoff/pending``.

@@ -237,12 +237,16 @@ by ``make eco-route eco-gds`` from commit b5508a8 (``final.def`` SHA-256
 unchanged since commit 69c2ffe. The top's hold alone came from the sign-off
 report of run 27 (``ECO_SIGNOFF_REPORT=build/signoff/rne_top_eco_run27/report.json``).
 Flat timing ran in a second call after the other checks, once that report
-existed. 75 figures passed and 4 failed.
+existed, and gave 75 passes and 4 misses: the tile's hold lost in assembly
+could not be judged, because the tile's own sign-off was being run again in
+the working build and its report was not there yet. Once that run had
+passed, a third call judged flat timing again and gave 79 passes and no
+miss.
 
 ========================================  ===================  ===================
 Figure                                    Run 21               Run 27
 ========================================  ===================  ===================
-Own checks                                73 pass, 6 miss      75 pass, 4 miss
+Own checks                                73 pass, 6 miss      79 pass, 0 miss
 Clock shift at 1.0 sinks, SS (limit 5)    9.54 ps, fail        4.76 ps
 Clock shift at 1.0 sinks, FF (limit 5)    6.08 ps, fail        3.63 ps
 Largest shift at SS, strip registers      9.54 ps              4.76 ps
@@ -255,7 +259,7 @@ Flat setup, every path, SS func           -17.7 ps, fail       +16.5 ps (tile)
 Flat hold, FF                             +6.5 ps (tile),      +6.5 ps (tile),
                                           +14.5 ps (top)       +13.6 ps (top)
 Top hold lost flat, SS / FF               2.2 ps / none        2.2 ps / none
-Tile hold lost flat, SS / FF              none / none          not judged, fail
+Tile hold lost flat, SS / FF              none / none          none / none
 Leaf skew, SS / FF (limit 40)             29.7 / 19.4 ps       29.7 / 19.5 ps
 Scan shift, top                           21 chains pass       21 chains pass
 Chains 16 to 19                           256 to 257           257, 257, 256, 257
@@ -269,13 +273,13 @@ Utilization of the strip                  55.99 %              55.99 %
    own: PASS flat_sram_setup_ss_func          +41.3 ps, u_staging.gather_position_q[3]$_SDFFE_PP0P_/QN
                                               -> u_staging.g_parity[1].u_ram.u_macro/addr_in[1]
    own: PASS flat_hold_loss_top_ff_func       +7.9 ps alone, +8.9 ps flat, -1.0 ps lost against the flow's hold margin of 5.0 ps
-   own: FAIL flat_hold_loss_tile_ff_func      no hold figure of the tile alone in 'build/signoff/rne_tile/report.json' or of its paths flat
+   own: PASS flat_hold_loss_tile_ff_func      +6.0 ps alone, +6.5 ps flat, -0.5 ps lost against the flow's hold margin of 5.0 ps
    own: PASS scan_shift_rne_top               21 chains of 87 to 8384 flops shift 256 bits through, each after exactly its length
    own: PASS clock_shift_ss_func              4.76 ps at u_bridge.held_write_data[14]$_DFF_P_/CLK (register,
                                               max_rise 120.1 to 124.9 ps) over 1070 release 1.0 sinks, 0 unclocked in both; limit 5 ps
    own: PASS clock_shift_ff_func              3.63 ps at u_loader.weight_index[0]$_DFF_P_/CLK (register,
                                               max_rise 308.8 to 312.5 ps) ...
-   own: 75 passed, 4 failed
+   own: 79 passed, 0 failed
 
 Both misses of run 21 are mended by the layout. The function's nets into
 the SRAM selects are now held from repair, so the staging SRAM's ``ce_in``
@@ -289,13 +293,10 @@ bridge's four new write data flip-flops, 4.76 ps, and the largest at a
 
 Missed or not checked on run 27:
 
-* The four figures of the tile's hold lost in assembly (SS and FF, both
-  modes) failed, because the tile's own sign-off report was missing. The
-  tile's whole sign-off was being run again in the working build at the
-  time and had not yet written it. The tile's layout is release 1.0's, and
-  its flat hold passes (+19.7 ps at SS, +6.5 ps at FF), but the loss was
-  not judged. The misses stand until the checks run again on that report.
-  They are not listed in ``signoff/pending``.
+* In the second call the four figures of the tile's hold lost in assembly
+  failed, since the tile's sign-off report was missing while that report
+  was being written again. They passed in the third call (none lost at SS,
+  -0.5 ps at FF).
 * Checks whose inputs had not changed were not run again, because their
   stamps matched: the tile's cell mix and scan shift, both utilizations
   (judged on release 1.0's floorplan, which the change keeps) and the two
