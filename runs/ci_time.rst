@@ -91,6 +91,7 @@ Side by side, 1.1 stand-ins        7639af3  release 1.0, with a second 1.0   18 
 Side by side, with release 1.1     9fb243d  release 1.0 and 1.1              18 min 43 s
 Side by side, with release 1.1     ae57d71  release 1.0 and 1.1              19 min 53 s
 Side by side, with release 1.1     79e0acc  release 1.0 and 1.1              17 min 11 s
+Side by side, with release 1.1     c6add5d  release 1.0 and 1.1              18 min 54 s
 =================================  =======  ===============================  ==========
 
 The first run with release 1.1 used the CI files of ae57d71 on 9fb243d, and
@@ -110,6 +111,12 @@ The run on 79e0acc, a clean clone with an empty HOME beside a release run
 and the own checks (load average 6 to 12), passed in 17 min 11 s. Its
 patched bench includes the memory run's new reads of words that function
 wrote.
+
+The run on c6add5d, a clean clone with an empty HOME, ran beside the
+release run of release 1.1 (which was then signing off release 1.0's top
+with eight jobs), and passed in 18 min 54 s. The commits since 79e0acc
+change the memory test change's layout scripts and the records, which CI
+does not run.
 
 Open
 ====
