@@ -121,6 +121,6 @@ does not run.
 Open
 ====
 
-The margin was 7 s to 77 s in the earlier runs and 169 s in the last. The draws' proofs set the length of CI, so a
+The margin was 7 s to 77 s in the earlier runs, 169 s on 79e0acc and 66 s on c6add5d. The draws' proofs set the length of CI, so a
 third draw, a bench that makes every mutant run longer, or more load on the
 machine would take CI past 20 minutes on eight cores.
