@@ -183,7 +183,9 @@ the others name their tests.
        shift at a 1.0 sink passes its 5 ps target, 4.76 ps at SS and
        3.63 ps at FF, and the flat check passes every class, hold +6.5 ps
        at FF and setup +16.5 ps at SS. Neither level loses more than 2.2 ps
-       of hold in assembly.
+       of hold in assembly. The release run on commit feaac20 rebuilt the
+       same layout and gave the same sign-off timing, and its own checks
+       passed.
    * - MT-5
      - low
      - A refused access lets a memory test pass without touching an SRAM.

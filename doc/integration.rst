@@ -77,15 +77,11 @@ selects in front of the 424 input pins of those SRAMs were placed in free
 sites of the strip, and no cell of release 1.0 was moved. The tile is
 release 1.0's, with the same views.
 
-Release 1.1 has not been signed off yet (see `Status of release 1.1`_). The
-figures in this section come from the change's layout run 27 (commit
-b5508a8), its sign-off run in the working build and the own checks on it
-(run records "Sign-off of the memory test change" and "Own checks of the
-memory test change", section Layout run 27). The views and the scan
-description of release 1.1 come from ``make handoff-eco`` on this layout,
-and they have not been checked yet on run 27. The figures of the abstract
-and of the timing views' port slacks below are those of the views that the
-first release run with release 1.1 wrote of layout run 21.
+Release 1.1 is not signed off (see `Status of release 1.1`_). The figures
+in this section come from the release run on commit feaac20, which holds
+the change's layout run 27, and from its views and own checks (run record
+"First release run with release 1.1", section Second release run), unless
+they name another run.
 
 What changes for you
 --------------------
@@ -95,7 +91,7 @@ Item                    Release 1.1 against 1.0
 ======================  ==================================================================
 Ports, pins, outline    Unchanged. The sign-off of run 27 found no change in the ports,
                         pins, pin order, outline or placement of release 1.0. The
-                        abstract of run 21 equals release 1.0's in its outline
+                        abstract of run 27 equals release 1.0's in its outline
                         (586.656 x 270.000 um), in every one of its 279 pins (the supply
                         pins included) and in its blockages.
 Tile                    Unchanged
@@ -221,8 +217,8 @@ longest chain is unchanged, so the shift time of a pattern is as in 1.0.
 The lengths and inversions below are those that the own checks traced
 through the netlist of layout run 27, and every chain shifted a pattern
 through after exactly its length in the scan shift simulation. The scan
-description (``rne_top.scan``) comes from ``make handoff-eco`` on this
-layout and has not been checked yet on run 27.
+description (``rne_top.scan``) that the release run wrote gives the same
+lengths, inversions and lockup latches.
 
 =====  ===========  ==========  ==========  ================  ===============
 Chain  Clock        1.0 flops   1.1 flops   1.1 inverts       1.1 lockups
@@ -273,61 +269,55 @@ FF      299.4 / 300.6 ps       13.5 / 13.9 ps    60.6 / 61.7 ps         2.1 / 2.
 Release 1.1 has 154 ``clk`` port registers against 152. A chip tree that
 balances the block should aim at the 1.1 means. The port budgets are those
 of release 1.0 and count from the mean register arrival as before. The
-sign-off's figures differ slightly from those of ``rne_top_clocks.txt`` in
-`Clocks`_, and that file has not been checked yet for run 27. The timing
-views that the first release run wrote of layout run 21, each timed in its
-wrapper, gave port slacks within 25 ps of the sign-off command's on the
-same layout at every corner (at most 21.7 ps apart at SS).
+sign-off's figures differ slightly from those of ``rne_top_clocks.txt``,
+which reads the flow's parasitics: there the 154 ``clk`` port registers
+arrive at 504.6 ps on average at SS (493.0 to 535.4 ps). The timing views
+that the release run wrote, each timed in its wrapper, gave port slacks
+within 25 ps of the sign-off command's at every corner (at most 21.8 ps
+apart, at SS).
 
 Power in 1.1
 ------------
 
-At the workload the block draws 215.04 mW at TT on layout run 27, with each
-tile counted at the 10.91 mW of its own sign-off run. The first release run
-gave 215.17 mW for layout run 21 in the same way. The SRAMs count only as
+At the workload the block draws 215.04 mW at TT on layout run 27 in the
+release run, with each tile counted at the 10.91 mW of its own sign-off
+run. The SRAMs count only as
 far as their Liberty views and the sign-off configuration state, so the
 figure is an estimate. The first sign-off run of run 27 left the tiles out,
 because the tile's report in the working build was older than its GDS, and
 gave 40.55 mW for the top alone (40.07 mW in release 1.0). The static IR
-drop of the top is 1.77% on VDD and 1.43% on VSS, as in 1.0. The power by
-part (``rne_top_power.txt``) of run 27 comes from ``make handoff-eco`` and
-has not been checked yet, so the figures in `Power`_ are release 1.0's.
+drop of the top is 1.77% on VDD and 1.44% on VSS in the release run (1.77%
+and 1.43% in 1.0). The power by part (``rne_top_power.txt``) that the
+release run wrote gives 196.2 mW for the block at TT on the flow's
+parasitics, of which 176.3 mW in the tiles, 16.0 mW in the SRAMs and 3.6 mW
+in the strip's logic and the array clock tree; the figures in `Power`_ are
+release 1.0's.
 
 Status of release 1.1
 ---------------------
 
-The sign-off run on layout run 27 in the working build left out bench,
-coverage, mutants, drc, rebuilt, levels and faults. The RTL and the
-testbench are those of layout run 21, whose whole run passed the bench, its
-mutants and coverage, and DRC and levels are judged in the release run. It
-gave SIGNOFF FAIL, with 24 checks passed: equivalence of the final netlist
-with the patched RTL, the gate-level simulation, slack, clocks, electrical,
-frozen, placement, routing, power, IR drop and LVS among them. Setup is
-+25.2 ps at SS, on a path from ``scan_in[9]`` into a tile, and hold +7.9 ps
-at FF (release 1.0's top alone: +31.9 ps and +3.9 ps). The check ``goals``
-did not pass:
+The release run on commit feaac20 gave SIGNOFF PASS for the tile and for
+release 1.0's top under the release bars, and SIGNOFF FAIL for the changed
+top: 31 checks passed, equivalence of the final netlist with the patched
+RTL, DRC, LVS, frozen, slack, power, IR drop, levels and record among them,
+and ``goals`` failed. Setup is +25.2 ps at SS, on a path from ``scan_in[9]``
+into a tile, and hold +7.9 ps at FF (release 1.0's top alone: +31.9 ps and
++3.9 ps). The goal on rerouted nets is open at 3,904 against at most 1,000,
+and the release bars allow nothing open. The figure counts the change's
+2,799 new nets, so no layout of this change can meet the target as written.
+It stands in ``signoff/pending``. Release 1.0 remains the signed-off
+hand-off, and the views of 1.1 are for a chip that accepts this open goal.
 
-* It gave ERROR on the bench's throughput, which a run without the bench
-  does not measure. Layout run 21's whole run measured 6.4 symbols a cycle
-  on the same RTL.
-* The goal on rerouted nets is open at 3,904 against at most 1,000. The
-  figure counts the change's 2,799 new nets, so no layout of this change can
-  meet the target as written. It stands in ``signoff/pending``.
-
-The own checks on the same layout gave 79 passes and no miss. The clock
+The own checks of the same run gave 79 passes and no miss. The clock
 arrival shift is within its target, every flat path class passes at SS and
 FF, scan shift passed through all 21 chains, and chains 16 to 19 are within
 one flip-flop. The hops between the top and the tiles pass flat, with hold
 at FF of +39.9 ps at worst and leaf skew of 29.7 ps at SS against 40 ps.
-The tile loses no hold in assembly at SS and gains 0.5 ps at FF.
+The tile loses no hold in assembly at SS and gains 0.5 ps at FF. The views
+passed their checks.
 
-Known faults and weaknesses of release 1.1 on that layout:
+Known faults and weaknesses of release 1.1:
 
-* DRC has not been run on run 27 yet. The check ``levels`` passed when
-  power was run again after the tile's own sign-off in the working build.
-* The views of run 27 (GDS, LEF, timing views, scan description, clock
-  figures and the view check) come from ``make handoff-eco`` on this layout
-  and have not been checked yet.
 * The march over every bit runs in the memory path testbench, which has no
   tiles. The full-block testbench tests the access path on chosen words
   only, because a march takes about a million cycles.

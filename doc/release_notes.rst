@@ -9,10 +9,12 @@ Release 1.1 adds a memory test mode to the register port, so that a chip's
 memory test can write and read every bit of the two staging SRAMs and the
 two reorder SRAMs. It is made as a functional ECO on the routed release 1.0
 top, and the release 1.0 sources and flow are unchanged, so ``make`` still
-rebuilds release 1.0. The release run of 1.1 on its final layout has not
-been recorded yet. The figures below come from the change's layout run 27
-(commit b5508a8) and the other runs named with them, and the release run
-will replace them.
+rebuilds release 1.0. The release commit is feaac20, with the change's
+layout run 27. Its release run passed every check of the changed top but
+one: the goal on rerouted nets, which no layout of this change can meet as
+the figure is counted, so release 1.1 is not signed off under the release
+bars, and release 1.0 remains the signed-off hand-off. The views of 1.1 are
+delivered for a chip team that accepts that open goal.
 
 Changes
 -------
@@ -43,11 +45,10 @@ Compatibility
 -------------
 
 The ports, the pins and the outline are unchanged. The sign-off of layout
-run 27 found no change in them. The abstract of layout run 21, which the
-first release run with release 1.1 wrote, equals release 1.0's in its
-outline, all 279 pins and its blockages, in the check that ``make
-handoff-eco`` makes. The tile and its views are those of release 1.0, and
-so are the constraints and the port budgets.
+run 27 found no change in them, and the abstract that the release run wrote
+equals release 1.0's in its outline, all 279 pins and its 15 blockages, in
+the check that ``make handoff-eco`` makes. The tile and its views are those
+of release 1.0, and so are the constraints and the port budgets.
 
 These change for a chip that used release 1.0:
 
@@ -64,51 +65,44 @@ Results
 -------
 
 =====================================  ============================  =================================================
-Figure                                 Limit                         Latest run
+Figure                                 Limit                         Release run
 =====================================  ============================  =================================================
-Sign-off of the changed top            SIGNOFF PASS                  SIGNOFF FAIL, 24 checks pass, goals gives ERROR
-                                                                     on the unmeasured throughput and is open (1)
-Setup at SS                            slack >= 0 at 889 ps          +25.2 ps (1)
-Hold at SS and FF                      slack >= 0                    +23.5 ps at SS, +7.9 ps at FF (1)
-Equivalence with the patched RTL       proved                        proved, with ``scan_en`` = 0 (1)
-Frozen ports, pins, order, outline     unchanged                     5 of 5 items passed (1)
+Sign-off of the changed top            SIGNOFF PASS                  SIGNOFF FAIL, release bars: 31 checks pass, goals
+                                                                     fails on the open goal on rerouted nets
+Setup at SS                            slack >= 0 at 889 ps          +25.2 ps
+Hold at SS and FF                      slack >= 0                    +23.5 ps at SS, +7.9 ps at FF
+Equivalence with the patched RTL       proved                        proved, with ``scan_en`` = 0
+Frozen ports, pins, order, outline     unchanged                     5 of 5 items passed
 and placement
-Cells added, moved                     at most 6,500, none           2,799, none (1)
-Nets rerouted                          at most 1,000                 3,904, missed (1)
-Static IR drop, top                    2.5%                          1.77% VDD, 1.43% VSS, an estimate (1)
-Clock arrival shift at 1.0 sinks       at most 5 ps                  4.76 ps at SS, 3.63 ps at FF (2)
-Flat timing, worst setup and hold      slack >= 0                    +16.5 ps at SS, +6.5 ps at FF (2)
-Scan chains 16 to 19                   within one flip-flop          256 to 257, all 21 chains shift (2)
-Throughput                             6.4 symbols a cycle           6.4, bit-exact (5)
-Mutants, all and control               85%, 70%                      27 of 30, 19 of 20 (5)
-Coverage, lines and branches           90%                           99.32%, 98.74% (5)
-DRC markers                            none beyond a stock block's   not run on layout run 27
-Abstract against release 1.0           equal                         outline, 279 pins and blockages equal (3)
-Port slacks of the timing views        within 25 ps of the sign-off  at most 21.7 ps apart at SS (3)
-March over every bit, four SRAMs       passes                        March C- and address pass, 26,693 transfers (4)
+Cells added, moved, resized            at most 6,500, none, \-       2,799, none, 2
+Nets rerouted                          at most 1,000                 3,904, missed
+DRC markers                            none beyond a stock block's   none, in 331 of the 1,652 windows
+Static IR drop, top                    2.5%                          1.77% VDD, 1.44% VSS, an estimate
+Power at the workload, TT              \-                            215.0 mW, an estimate
+Throughput                             6.4 symbols a cycle           6.4, bit-exact
+Mutants, all and control               85%, 70%                      27 of 30, 19 of 20
+Coverage, lines and branches           90%                           99.32%, 98.74%
+Clock arrival shift at 1.0 sinks       at most 5 ps                  4.76 ps at SS, 3.63 ps at FF (1)
+Flat timing, worst setup and hold      slack >= 0                    +16.5 ps at SS, +6.5 ps at FF (1)
+Scan chains 16 to 19                   within one flip-flop          256 to 257, all 21 chains shift (1)
+Abstract against release 1.0           equal                         outline, 279 pins and blockages equal
+Port slacks of the timing views        within 25 ps of the sign-off  at most 21.8 ps apart
+March over every bit, four SRAMs       passes                        March C- and address pass, 26,693 transfers (2)
 =====================================  ============================  =================================================
 
-(1) The sign-off run on layout run 27 (commit b5508a8, built in
-``build/rne_top_eco``) in the working build, without bench, coverage,
-mutants, drc, rebuilt, levels and faults, recorded in "Sign-off of the
-memory test change". Figures through the SRAMs are estimates. (2) The own
-checks on the same layout, recorded in "Own checks of the memory test
-change". (3) The views that the first release run with release 1.1 wrote
-of layout run 21, recorded in that run's record. (4) The memory path
-testbench's march run (commit 700a6ee), without tiles. (5) The whole
-sign-off run on layout run 21 (commit 696f9ac), on the same RTL and
-testbench.
+Figures come from the release run on commit feaac20 (runs/release_1_1_run.rst,
+"Second release run"), and figures through the SRAMs are estimates. (1) The
+own checks of that run. (2) The memory path testbench's march run (commit
+700a6ee), without tiles.
 
 Known limits
 ------------
 
-* Release 1.1 is not signed off. DRC has not been run on layout run 27
-  in the working build.
+* Release 1.1 is not signed off: under the release bars the changed top
+  fails the ``goals`` check on its open target for rerouted nets.
 * The rerouted nets miss the change's target (3,904 against 1,000). The
   figure counts the change's 2,799 new nets, so no layout of this change can
   meet the target as written. It stands in ``signoff/pending``.
-* The views and the scan description of layout run 27 come from ``make
-  handoff-eco`` on that layout and have not been checked yet.
 * The march over every bit runs in a testbench of the strip's memory path
   alone. The full-block testbench tests the access path on chosen words.
 * The weaknesses of release 1.0 stand: thin hold at FF, one set of

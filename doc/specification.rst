@@ -1009,15 +1009,12 @@ ECO netlist must be proved equivalent to the patched RTL. The outline does
 not grow, so if the change cannot be placed and routed in the strip at the
 1.0 outline, the ECO is not signed off and the README says why.
 
-The figures below come from layout run 27, built in ``build/rne_top_eco``
-from commit b5508a8, judged by the change's sign-off run on that layout (1)
-and by the own checks of ``make own-checks-eco`` (2). The sign-off run left
-out bench, coverage, mutants, drc, rebuilt, levels and faults. The RTL and
-the testbench are those of layout run 21, whose whole run passed the bench,
-coverage and mutants, and DRC and levels are judged in the release run.
-Both runs are recorded in "Sign-off of the memory test change" and "Own
-checks of the memory test change" (section Layout run 27). Figures on paths
-through the SRAMs rest on their typical-only view and are estimates.
+The figures below come from layout run 27 (commit b5508a8), as the release
+run on commit feaac20 rebuilt it from a fresh clone and judged it with the
+sign-off command under the release bars (1) and with the own checks of
+``make own-checks-eco`` (2). That run is recorded in "First release run with
+release 1.1" (section Second release run). Figures on paths through the
+SRAMs rest on their typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1028,8 +1025,8 @@ through the SRAMs rest on their typical-only view and are estimates.
      - Layout run 27
    * - Sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL, 24 checks pass. ``goals`` gives ERROR for the bench's
-       throughput, which that run did not measure, and is open on nets
+     - SIGNOFF FAIL under the release bars: 31 checks pass, DRC, LVS and
+       levels among them, and ``goals`` fails on the open goal on nets
        rerouted (1)
    * - Cells added
      - at most 6,500
@@ -1065,8 +1062,8 @@ through the SRAMs rest on their typical-only view and are estimates.
      - within one flip-flop
      - 256 to 257 flip-flops; all 21 chains shift through (2)
 
-The flat check's hold lost in assembly at the top, against run 27's
-sign-off, is 2.2 ps at SS and none at FF, and the tile's none at SS and
+The flat check's hold lost in assembly at the top, against the sign-off of
+run 27, is 2.2 ps at SS and none at FF, and the tile's none at SS and
 -0.5 ps at FF, within the 5 ps margin.
 
 Verification
