@@ -92,6 +92,7 @@ Side by side, with release 1.1     9fb243d  release 1.0 and 1.1              18 
 Side by side, with release 1.1     ae57d71  release 1.0 and 1.1              19 min 53 s
 Side by side, with release 1.1     79e0acc  release 1.0 and 1.1              17 min 11 s
 Side by side, with release 1.1     c6add5d  release 1.0 and 1.1              18 min 54 s
+Side by side, with release 1.1     e5e9823  release 1.0 and 1.1              17 min 44 s
 =================================  =======  ===============================  ==========
 
 The first run with release 1.1 used the CI files of ae57d71 on 9fb243d, and
@@ -117,6 +118,9 @@ release run of release 1.1 (which was then signing off release 1.0's top
 with eight jobs), and passed in 18 min 54 s. The commits since 79e0acc
 change the memory test change's layout scripts and the records, which CI
 does not run.
+
+The run on e5e9823, the documents of the second release run of 1.1, ran
+alone on the machine and passed in 17 min 44 s.
 
 Open
 ====
