@@ -81,7 +81,7 @@ figure = "bench_symbols_per_cycle"
 min = 6.4
 
 # Die outline at the specified 62% tile and 56% strip utilization, fixed at
-# RTL freeze
+# RTL freeze and widened for the memory test unit of release 2.0
 [[goal]]
 figure = "die_area_um2"
-max = 158400
+max = 159100
