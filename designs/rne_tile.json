@@ -50,6 +50,7 @@
       "rtl/top/rne_chain_end.sv",
       "rtl/top/rne_reorder_check.sv",
       "rtl/top/rne_result_reorder.sv",
+      "rtl/top/rne_memory_test.sv",
       "rtl/top/rne_top.sv",
       "tb/rne_ref_pkg.sv",
       "tb/rne_tb.sv"

@@ -33,6 +33,7 @@
     "rtl/top/rne_chain_end.sv",
     "rtl/top/rne_reorder_check.sv",
     "rtl/top/rne_result_reorder.sv",
+    "rtl/top/rne_memory_test.sv",
     "rtl/top/rne_top.sv"
   ],
   "inc": [],
@@ -77,7 +78,9 @@
       "+test=workload",
       "+test=traffic +seed=1 +reg_period_ns=3.97 +reg_phase_ns=2.113",
       "+test=weights +seed=3 +reg_period_ns=4.03 +reg_phase_ns=0.731",
-      "+test=hold +seed=5"
+      "+test=hold +seed=5",
+      "+test=memory +seed=7 +reg_period_ns=4.03 +reg_phase_ns=1.906 +watchdog_us=60",
+      "+test=memory_resets +seed=8 +reg_period_ns=3.97 +reg_phase_ns=0.377 +watchdog_us=30"
     ],
     "timescale": "1ns/1ps"
   },

@@ -21,7 +21,17 @@ module rne_control_registers (
   output logic        weight_write,
   output logic [5:0]  weight_address,
   output logic [27:0] weight_write_data,
-  input  logic [27:0] weight_read_data
+  input  logic [27:0] weight_read_data,
+  output logic [1:0]  state,
+  output logic        request_synced,
+  output logic [2:0]  unsent_rounds,
+  output logic        overflow_next,
+  output logic [31:0] drop_count,
+  output logic [31:0] drop_count_next,
+  input  logic        overflow_eco,
+  input  logic [31:0] drop_count_eco,
+  output logic [31:0] read_data_next,
+  input  logic [31:0] read_data_eco
 );
 
   localparam logic [31:0] ID_VALUE = 32'h524E_0001;
@@ -126,6 +136,20 @@ module rne_control_registers (
   assign overflow_clear = register_write && is_status && held_write_data[8];
   assign active = staged || unsent_q != 3'd0;
 
+  // Pass the drop flag and count through the memory test unit
+  always_comb begin
+    overflow_next = overflow_q;
+    if (drop) begin
+      overflow_next = 1'b1;
+    end else if (overflow_clear) begin
+      overflow_next = 1'b0;
+    end
+    drop_count_next = drop_count_q;
+    if (drop && drop_count_q != 32'hFFFF_FFFF) begin
+      drop_count_next = drop_count_q + 32'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       overflow_q <= 1'b0;
@@ -133,17 +157,11 @@ module rne_control_registers (
       drop_count_q <= 32'd0;
       unsent_q <= 3'd0;
     end else begin
-      if (drop) begin
-        overflow_q <= 1'b1;
-      end else if (overflow_clear) begin
-        overflow_q <= 1'b0;
-      end
+      overflow_q <= overflow_eco;
       if (round_sent) begin
         round_count_q <= round_count_q + 32'd1;
       end
-      if (drop && drop_count_q != 32'hFFFF_FFFF) begin
-        drop_count_q <= drop_count_q + 32'd1;
-      end
+      drop_count_q <= drop_count_eco;
       if (round_start && !round_sent) begin
         unsent_q <= unsent_q + 3'd1;
       end else if (round_sent && !round_start) begin
@@ -178,12 +196,17 @@ module rne_control_registers (
 
   rne_clock_gate u_read_gate (.clk(clk), .enable(read_load), .test_enable(scan_en), .gated_clk(read_clk));
 
+  // Pass the next read data through the memory test unit
+  assign read_data_next = weight_done ? (held_write ? 32'd0 : {4'd0, weight_read_data}) : register_data;
+
   always_ff @(posedge read_clk) begin
-    if (weight_done) begin
-      core_read_data <= held_write ? 32'd0 : {4'd0, weight_read_data};
-    end else begin
-      core_read_data <= register_data;
-    end
+    core_read_data <= read_data_eco;
   end
+
+  // Show the state to the memory test unit
+  assign state = state_q;
+  assign request_synced = request_seen;
+  assign unsent_rounds = unsent_q;
+  assign drop_count = drop_count_q;
 
 endmodule

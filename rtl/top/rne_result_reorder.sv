@@ -16,7 +16,13 @@ module rne_result_reorder #(
   output logic        round_written,
   output logic        round_sent,
   output logic        llr_valid,
-  output logic [95:0] llr_data
+  output logic [95:0] llr_data,
+  input  logic         test_select,
+  input  logic [1:0]   test_enable,
+  input  logic         test_write,
+  input  logic [7:0]   test_address,
+  input  logic [127:0] test_write_data,
+  output logic [127:0] read_word [2]
 );
 
   localparam int ROUND_BEATS = 16 * N_TILES;
@@ -94,12 +100,18 @@ module rne_result_reorder #(
     end
 
     rne_reorder_ram u_ram (
-      .clk        (clk),
-      .enable     (write_here || read_here),
-      .write      (write_here),
-      .address    (write_here ? write_address : read_address_q),
-      .write_data (write_data),
-      .read_data  (read_data[p])
+      .clk             (clk),
+      .enable          (write_here || read_here),
+      .write           (write_here),
+      .address         (write_here ? write_address : read_address_q),
+      .write_data      (write_data),
+      .read_data       (read_data[p]),
+      .test_select     (test_select),
+      .test_enable     (test_enable[p]),
+      .test_write      (test_write),
+      .test_address    (test_address),
+      .test_write_data (test_write_data),
+      .read_word       (read_word[p])
     );
 
     reorder_port_free: assert property (@(posedge clk) disable iff (!rst_n) !(write_here && read_here));

@@ -22,12 +22,19 @@ module rne_sample_staging #(
   output logic [1:0]  ended,
   output logic [8:0]  fill [2],
   output logic [47:0] first_beat [2],
-  output logic        drop
+  output logic        drop,
+  input  logic        in_valid_eco,
+  input  logic        test_select,
+  input  logic [1:0]  test_enable,
+  input  logic        test_write,
+  input  logic [7:0]  test_address,
+  input  logic [63:0] test_write_data,
+  output logic [63:0] read_word [2]
 );
 
   localparam int LAST_POSITION = ROUND_BEATS - 1;
 
-  // Register the input
+  // Register the input, as the memory test unit passes it
   logic        in_valid_q;
   logic [47:0] in_data_q;
   logic        in_clk;
@@ -36,7 +43,7 @@ module rne_sample_staging #(
     if (!rst_n) begin
       in_valid_q <= 1'b0;
     end else begin
-      in_valid_q <= smp_valid;
+      in_valid_q <= in_valid_eco;
     end
   end
 
@@ -177,12 +184,18 @@ module rne_sample_staging #(
 
     // Share the port between input writes and feed reads
     rne_staging_ram u_ram (
-      .clk        (clk),
-      .enable     (write_here[p] || read_here[p]),
-      .write      (write_here[p]),
-      .address    (write_here[p] ? gather_position_q[7:0] : read_address),
-      .write_data (in_data_q),
-      .read_data  (read_data[p])
+      .clk             (clk),
+      .enable          (write_here[p] || read_here[p]),
+      .write           (write_here[p]),
+      .address         (write_here[p] ? gather_position_q[7:0] : read_address),
+      .write_data      (in_data_q),
+      .read_data       (read_data[p]),
+      .test_select     (test_select),
+      .test_enable     (test_enable[p]),
+      .test_write      (test_write),
+      .test_address    (test_address),
+      .test_write_data (test_write_data),
+      .read_word       (read_word[p])
     );
 
     assign startable[p] = holds_q[p] && !started_q[p] && (ended_q[p] || (full_q[p] && next_staged_q[p]));

@@ -5,18 +5,23 @@ module rne_staging_ram (
   input  logic        write,
   input  logic [7:0]  address,
   input  logic [47:0] write_data,
-  output logic [47:0] read_data
+  output logic [47:0] read_data,
+  input  logic        test_select,
+  input  logic        test_enable,
+  input  logic        test_write,
+  input  logic [7:0]  test_address,
+  input  logic [63:0] test_write_data,
+  output logic [63:0] read_word
 );
 
-  logic [63:0] read_word;
-
+  // Give the memory test the SRAM port while it is selected
   fakeram_256x64 u_macro (
     .rd_out  (read_word),
-    .addr_in (address),
-    .we_in   (write),
-    .wd_in   ({16'd0, write_data}),
+    .addr_in (test_select ? test_address : address),
+    .we_in   (test_select ? test_write : write),
+    .wd_in   (test_select ? test_write_data : {16'd0, write_data}),
     .clk     (clk),
-    .ce_in   (enable)
+    .ce_in   (test_select ? test_enable : enable)
   );
 
   assign read_data = read_word[47:0];

@@ -75,14 +75,36 @@ module rne_top #(
   logic [27:0] weight_write_data;
   logic [27:0] weight_read_data;
 
+  // Held fields as the core register logic sees them
+  logic        core_held_write;
+  logic [7:0]  core_address_page;
+  logic        core_address_bit4;
+  logic [1:0]  core_command;
+  logic [15:0] core_held_address;
+  logic [31:0] core_held_write_data;
+
+  assign core_held_address = {core_address_page, held_address[7:5], core_address_bit4, held_address[3:0]};
+  assign core_held_write_data = {held_write_data[31:2], core_command};
+
+  logic [1:0]  register_state;
+  logic        request_synced;
+  logic [2:0]  unsent_rounds;
+  logic        overflow_next;
+  logic        overflow_eco;
+  logic [31:0] drop_count;
+  logic [31:0] drop_count_next;
+  logic [31:0] drop_count_eco;
+  logic [31:0] read_data_next;
+  logic [31:0] read_data_eco;
+
   rne_control_registers u_registers (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .request           (request),
-    .held_write        (held_write),
-    .held_address      (held_address),
-    .held_write_data   (held_write_data),
+    .held_write        (core_held_write),
+    .held_address      (core_held_address),
+    .held_write_data   (core_held_write_data),
     .core_ack          (core_ack),
     .core_read_data    (core_read_data),
     .load_busy         (load_busy),
@@ -97,7 +119,17 @@ module rne_top #(
     .weight_write      (weight_write),
     .weight_address    (weight_address),
     .weight_write_data (weight_write_data),
-    .weight_read_data  (weight_read_data)
+    .weight_read_data  (weight_read_data),
+    .state             (register_state),
+    .request_synced    (request_synced),
+    .unsent_rounds     (unsent_rounds),
+    .overflow_next     (overflow_next),
+    .drop_count        (drop_count),
+    .drop_count_next   (drop_count_next),
+    .overflow_eco      (overflow_eco),
+    .drop_count_eco    (drop_count_eco),
+    .read_data_next    (read_data_next),
+    .read_data_eco     (read_data_eco)
   );
 
   // Sample staging
@@ -112,6 +144,14 @@ module rne_top #(
   logic [1:0]  ended;
   logic [8:0]  fill [2];
   logic [47:0] first_beat [2];
+  logic        in_valid_eco;
+  logic        test_select;
+  logic [3:0]  test_enable;
+  logic        test_write;
+  logic [7:0]  test_address;
+  logic [127:0] test_write_data;
+  logic [63:0] staging_word [2];
+  logic [127:0] reorder_word [2];
 
   rne_sample_staging #(
     .ROUND_BEATS (ROUND_BEATS)
@@ -136,13 +176,23 @@ module rne_top #(
     .ended        (ended),
     .fill         (fill),
     .first_beat   (first_beat),
-    .drop         (drop)
+    .drop         (drop),
+    .in_valid_eco    (in_valid_eco),
+    .test_select     (test_select),
+    .test_enable     (test_enable[1:0]),
+    .test_write      (test_write),
+    .test_address    (test_address),
+    .test_write_data (test_write_data[63:0]),
+    .read_word       (staging_word)
   );
 
   // Weight loader
   logic        weight_valid;
   logic [4:0]  weight_index;
   logic [27:0] weight_data;
+  logic        load_pending;
+  logic        load_running;
+  logic [2:0]  load_tail;
 
   rne_weight_loader u_loader (
     .clk            (clk),
@@ -159,7 +209,10 @@ module rne_top #(
     .loaded         (loaded),
     .weight_valid   (weight_valid),
     .weight_index   (weight_index),
-    .weight_data    (weight_data)
+    .weight_data    (weight_data),
+    .load_pending   (load_pending),
+    .load_running   (load_running),
+    .load_tail      (load_tail)
   );
 
   // Round scheduler
@@ -326,7 +379,52 @@ module rne_top #(
     .round_written      (round_written),
     .round_sent         (round_sent),
     .llr_valid          (llr_valid),
-    .llr_data           (llr_data)
+    .llr_data           (llr_data),
+    .test_select        (test_select),
+    .test_enable        (test_enable[3:2]),
+    .test_write         (test_write),
+    .test_address       (test_address),
+    .test_write_data    (test_write_data),
+    .read_word          (reorder_word)
+  );
+
+  // Memory test access to the staging and reorder SRAMs
+  rne_memory_test u_memory_test (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .state             (register_state),
+    .request_seen      (request_synced),
+    .held_write        (held_write),
+    .held_address      (held_address),
+    .held_write_data   (held_write_data),
+    .core_held_write   (core_held_write),
+    .core_address_page (core_address_page),
+    .core_address_bit4 (core_address_bit4),
+    .core_command      (core_command),
+    .load_pending      (load_pending),
+    .load_running      (load_running),
+    .load_tail         (load_tail),
+    .staged_rounds     (holds),
+    .unsent_rounds     (unsent_rounds),
+    .in_valid_next     (smp_valid),
+    .in_valid_eco      (in_valid_eco),
+    .overflow_next     (overflow_next),
+    .overflow_eco      (overflow_eco),
+    .drop_count        (drop_count),
+    .drop_count_next   (drop_count_next),
+    .drop_count_eco    (drop_count_eco),
+    .read_data_next    (read_data_next),
+    .read_data_eco     (read_data_eco),
+    .test_select       (test_select),
+    .test_enable       (test_enable),
+    .test_write        (test_write),
+    .test_address      (test_address),
+    .test_write_data   (test_write_data),
+    .staging_word_0    (staging_word[0]),
+    .staging_word_1    (staging_word[1]),
+    .reorder_word_0    (reorder_word[0]),
+    .reorder_word_1    (reorder_word[1])
   );
 
 endmodule

@@ -14,7 +14,10 @@ module rne_weight_loader (
   output logic        loaded,
   output logic        weight_valid,
   output logic [4:0]  weight_index,
-  output logic [27:0] weight_data
+  output logic [27:0] weight_data,
+  output logic        load_pending,
+  output logic        load_running,
+  output logic [2:0]  load_tail
 );
 
   localparam int LAST_WORD = 29;
@@ -74,6 +77,11 @@ module rne_weight_loader (
 
   // Stay busy until the last beat has left the chain end
   assign load_busy = pending_q || running_q || tail_q != 3'd0;
+
+  // Show the load state to the memory test unit
+  assign load_pending = pending_q;
+  assign load_running = running_q;
+  assign load_tail = tail_q;
 
   // Share the SRAM port with the register port
   rne_weight_ram u_ram (
