@@ -33,8 +33,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/views.mk
 include scripts/checks/checks.mk
-include eco/eco.mk
-include tools/eco.mk
+include tests/unit/unit.mk
 
 .PHONY: synth-tile synth-top equiv-tile equiv-top early-tile early-top design design-tile design-top ci
 
@@ -88,15 +87,13 @@ include .ci/ci.mk
 # of them failed.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
-.PHONY: signoff signoff-tile signoff-top signoff-eco release
+.PHONY: signoff signoff-tile signoff-top release
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: a level, the change or an own check failed"; fi; exit $$status
+	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; fi; exit $$status
 
 signoff-tile: tile-final tile-views
 	$(SIGNOFF) run signoff/rne_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
@@ -104,14 +101,10 @@ signoff-tile: tile-final tile-views
 signoff-top: tile-final tile-views top-final top-gds top-bumps
 	$(SIGNOFF) run signoff/rne_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
-# Release 1.1: the memory test change on the routed top of release 1.0
-signoff-eco: tile-final tile-views top-final top-gds top-bumps synth-eco-top eco-route eco-gds
-	$(SIGNOFF) run signoff/rne_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
-
-# Release: the sign-off with the release bars, then the views of release
-# 1.1 for chip integration
+# Release: the sign-off with the release bars, then the views for chip
+# integration
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) --no-print-directory handoff-eco || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "release: sign-off or the views failed"; fi; exit $$status

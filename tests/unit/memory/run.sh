@@ -7,8 +7,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
 mode=${1:-march}
-build=build/eco/memory/$mode
-src=build/eco/src
+build=build/unit/memory/$mode
 mkdir -p "$build"
 
 if [ -z "${FLOW_HOME:-}" ]; then
@@ -24,22 +23,19 @@ for cell in $cells; do
   fi
 done
 
-# Apply the change's patches to a copy of the frozen sources
-echo "memory: patched sources in $src"
-make -s eco-src
 
 # Plant the stuck bit in a copy of the model when asked
-models="$src/rtl/models/fakeram_256x64.sv $src/rtl/models/fakeram_256x128.sv $src/rtl/models/fakeram7_64x28.sv"
+models="rtl/models/fakeram_256x64.sv rtl/models/fakeram_256x128.sv rtl/models/fakeram7_64x28.sv"
 case "$mode" in
   march) ;;
   stuck)
     sed 's/mem\[addr_in\] <= wd_in;/mem[addr_in] <= wd_in | ((addr_in == 8'"'"'d133) ? (128'"'"'d1 << 77) : 128'"'"'d0);/' \
-      "$src/rtl/models/fakeram_256x128.sv" > "$build/fakeram_256x128.sv"
-    if cmp -s "$build/fakeram_256x128.sv" "$src/rtl/models/fakeram_256x128.sv"; then
+      "rtl/models/fakeram_256x128.sv" > "$build/fakeram_256x128.sv"
+    if cmp -s "$build/fakeram_256x128.sv" "rtl/models/fakeram_256x128.sv"; then
       echo "memory: the stuck bit could not be planted"
       exit 1
     fi
-    models="$src/rtl/models/fakeram_256x64.sv $build/fakeram_256x128.sv $src/rtl/models/fakeram7_64x28.sv"
+    models="rtl/models/fakeram_256x64.sv $build/fakeram_256x128.sv rtl/models/fakeram7_64x28.sv"
     echo "memory: bit 77 of word 133 of both reorder SRAMs stuck at 1"
     ;;
   *)
@@ -54,11 +50,11 @@ begin=$(date +%s)
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --top-module memory_path_tb -Mdir "$build/obj" -o memory_path_tb \
     $cells $models \
-    $src/rtl/common/rne_clock_gate.sv $src/rtl/common/rne_sync.sv $src/rtl/common/rne_reset_sync.sv \
-    $src/rtl/top/rne_register_bridge.sv $src/rtl/top/rne_control_registers.sv \
-    $src/rtl/top/rne_weight_ram.sv $src/rtl/top/rne_weight_loader.sv $src/rtl/top/rne_memory_test.sv \
-    $src/rtl/top/rne_staging_ram.sv $src/rtl/top/rne_reorder_ram.sv \
-    eco/tests/memory/memory_path_tb.sv > "$build/build.log" 2>&1; then
+    rtl/common/rne_clock_gate.sv rtl/common/rne_sync.sv rtl/common/rne_reset_sync.sv \
+    rtl/top/rne_register_bridge.sv rtl/top/rne_control_registers.sv \
+    rtl/top/rne_weight_ram.sv rtl/top/rne_weight_loader.sv rtl/top/rne_memory_test.sv \
+    rtl/top/rne_staging_ram.sv rtl/top/rne_reorder_ram.sv \
+    tests/unit/memory/memory_path_tb.sv > "$build/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/build.log" || tail -20 "$build/build.log"
   echo "FAIL: memory path march did not build"
   exit 1

@@ -1,0 +1,5 @@
+# Unit benches
+
+.PHONY: unit
+unit:
+	tests/unit/memory/run.sh
