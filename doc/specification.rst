@@ -21,6 +21,12 @@ interfaces, the register port, the five SRAMs, the chain ends and the clock
 distribution. The ports and registers are specified in the interface
 specification (RNE block interface).
 
+This edition describes release 2.0. The memory test mode, added in release
+1.1, is part of the design, and the sections that it added are marked as
+added in 1.1. The tile is that of release 1.0, and the top is laid out
+again from the RTL with the flow of release 1.0 (see `Changes after RTL
+freeze`_).
+
 Number formats
 ==============
 
@@ -402,8 +408,8 @@ Register port
 The register port is a four-phase request and acknowledge on ``reg_clk``.
 Requests cross into the core through two-stage synchronizers with held data,
 and the acknowledge returns the same way. Control, status and the weight SRAM
-window are in the core domain, and so (new in 1.1) are the memory test mode's
-register and windows (see `Memory test unit`_). The port's behaviour,
+window are in the core domain, and so (added in 1.1) are the memory test
+mode's register and windows (see `Memory test unit`_). The port's behaviour,
 including its behaviour around either reset, is specified in the interface
 specification.
 
@@ -424,19 +430,19 @@ weights             ``fakeram7_64x28``     64 x 28       the weight image, words
 ==================  =====================  ============  ==========================
 
 Each macro has one read-write port and reads synchronously. The project's
-simulation models replace the word on a write. New in 1.1: in the memory test
-mode the register port drives the staging and reorder SRAMs in place of
+simulation models replace the word on a write. Added in 1.1: in the memory
+test mode the register port drives the staging and reorder SRAMs in place of
 function (see `Memory test unit`_).
 
 Memory test unit
 ================
 
-New in 1.1. The memory test unit ``rne_memory_test`` (instance
+Added in 1.1. The memory test unit ``rne_memory_test`` (instance
 ``u_memory_test`` in ``rne_top``) gives the register port the two staging
 SRAMs and the two reorder SRAMs in the memory test mode of the interface
 specification (RNE block interface, section Memory test mode). It sits in the
 core domain beside the control registers, and it serves its accesses through
-the 1.0 register logic, which sees them under other addresses. It holds the
+the register logic, which sees them under other addresses. It holds the
 registers in the table below, the decode of ``MEM_TEST``, ``STATUS`` and the
 memory windows, and the test side of the four SRAMs' pins (one 8-bit
 address, one 128-bit write data and one write shared by the four, and an
@@ -454,10 +460,10 @@ Register       Bits    Contents
 write buffer   3 x 32  entries for lanes 0, 1 and 2, behind clock gates
 =============  ======  =====================================================
 
-Every register is reset synchronously by the core reset, like the 1.0
-registers, so the write buffer's entries read as 0 until written. The unit's
-inputs are flip-flop outputs, ports and SRAM read pins of release 1.0 alone,
-so that the layout change can find each of them by name:
+Every register is reset synchronously by the core reset, like the other core
+registers, so the write buffer's entries read as 0 until written. The unit
+reads only flip-flop outputs of the other top units, ports and the SRAMs'
+read pins:
 
 * ``u_registers``: ``state_q``, the output of ``u_request_sync``,
   ``unsent_q`` and ``drop_count_q``
@@ -469,14 +475,17 @@ so that the layout change can find each of them by name:
 * ``core_rst_n``, ``smp_valid``, ``scan_en``, ``clk`` and the full read words
   of the four SRAMs.
 
-The 1.0 modules gain output ports for these flip-flops and no other change.
+These units give the unit their flip-flops through output ports, and their
+logic is otherwise that of release 1.0. The unit was written this way for
+release 1.1, which added it to the routed release 1.0 top (release notes,
+Version 1.1), and release 2.0 takes its RTL unchanged.
 
 Aliasing of the held fields
 ---------------------------
 
 The unit reads the bridge's held fields directly and gives the control
 registers the fields below in their place, which the weight loader then sees
-too. The 1.0 logic serves each access of the mode as an access that it
+too. The register logic serves each access of the mode as an access that it
 already knows.
 
 ========================================  ===================================================
@@ -490,8 +499,8 @@ memory window while ``ready_q`` is 0      unchanged, an unused address
 every other access                        unchanged
 ========================================  ===================================================
 
-A write of ``ENABLE`` = 1 thus makes the 1.0 drain pulse in the cycle in which
-the write is served, and the 1.0 drain logic ends the stream. A memory access
+A write of ``ENABLE`` = 1 thus makes the drain pulse in the cycle in which
+the write is served, and the drain logic ends the stream. A memory access
 takes the weight path of the core's state machine, so it waits while a load is
 pending or running exactly as a ``WEIGHT`` access does. It also reads the
 weight SRAM at the word in address bits 7 to 2, and that data is discarded.
@@ -574,7 +583,7 @@ timed as an ordinary path, without an exception.
 Read and write path
 -------------------
 
-A memory access uses the SRAM in the cycle in which the 1.0 state machine
+A memory access uses the SRAM in the cycle in which the core's state machine
 would access the weight SRAM (``weight_access``). In that cycle the unit
 drives the addressed SRAM's enable, the shared write, the word address
 (address bits 10 to 3 for a staging SRAM and 11 to 4 for a reorder SRAM) and
@@ -600,20 +609,19 @@ Clocking and scan
 
 The unit is in the ``clk`` domain and uses the register port's existing
 crossing, the held fields into ``clk`` and the held read data back to
-``reg_clk``, so release 1.1 adds no crossing. Its 101 flip-flops (the write
+``reg_clk``, so the mode adds no crossing. Its 101 flip-flops (the write
 buffer's 96, ``enable_q``, ``ready_q``, ``refused_q``, ``stopped_q`` and
-``select_q``) are scan flip-flops in the layout. They are stitched into the
-top's ``clk`` chains 16 to 19. Chain 20 (``reg_clk``) gains the four
-flip-flops that the register bridge adds for ``held_write_data[31:28]``,
-which the memory windows read. The write buffer's clock gates are
-``rne_clock_gate`` instances with ``scan_en`` as their test enable.
+``select_q``) are swapped for scan flip-flops and stitched into the top's
+``clk`` chains 16 to 19 by the scan flow, together with the strip's other
+flip-flops. The register bridge's flip-flops for ``held_write_data[31:28]``
+are on chain 20 with the other ``reg_clk`` flip-flops. Only the memory
+windows read those four bits, so synthesis removed them in release 1.0. The
+write buffer's clock gates are ``rne_clock_gate`` instances with
+``scan_en`` as their test enable.
 
-The unit's flip-flops hang from a new branch of the strip's clock tree off
-the chain-end leaf, with delay buffers of their own, so no 1.0 leaf gains a
-sink. This is needed because the top alone meets hold at FF by only 3.9 ps in
-the release 1.0 run, and a shift of a few ps at a 1.0 leaf would fail hold on
-paths that the change never touched. The layout of the branch is described
-in `Release 1.1 ECO`_.
+The unit's flip-flops are sinks of the strip's clock tree like every other
+flip-flop of the strip, and the tree is built and balanced as a whole (see
+`Clock`_).
 
 SRAM contents after the mode
 ----------------------------
@@ -636,8 +644,8 @@ before it has written it in the same round.
   once (see `Result reorder`_). The reorder check's assertion that every word
   read was written since it was last read holds this at run time.
 
-The release 1.1 testbench checks this with a bit-exact stream after a test
-session that left the SRAMs with random contents.
+The testbench checks this with a bit-exact stream after a test session that
+left the SRAMs with random contents.
 
 Clocks, resets, modes and scan
 ==============================
@@ -708,9 +716,9 @@ one on ``reg_clk``. Top chains 0 to 7 are the south row's, 8 to 15 the north
 row's, 16 to 19 the top's ``clk`` chains and 20 the ``reg_clk`` chain.
 Scan flip-flops are swapped in after the floorplan and stitched by location
 after the first global placement; the RTL has the scan ports with the tile's
-outputs tied low. New in 1.1: the memory test unit's flip-flops are stitched
-into chains 16 to 19 by the ECO, and four flip-flops of the register bridge
-into chain 20 (see `Release 1.1 ECO`_).
+outputs tied low. The memory test unit's flip-flops (added in 1.1) are on
+chains 16 to 19 and four flip-flops of the register bridge on chain 20 (see
+`Clocking and scan`_).
 
 Floorplan
 =========
@@ -757,8 +765,8 @@ The placed count includes the clock tree, the hold and repair buffers and the
 scan flip-flops; synthesis counts neither the tree nor the repairs. The top's
 counts leave out its 16 tiles and five SRAMs. The figures come from the final
 layouts of the release 1.0 run on commit 9460481 (the sign-off command's
-``synth_cells`` and ``placed_cells``). The cells that the release 1.1 ECO
-adds are counted in its own run (see `Release 1.1 ECO`_).
+``synth_cells`` and ``placed_cells``). Release 2.0 adds the memory test unit
+to the top, and the release 2.0 run counts the top's cells again.
 
 Tile outline
 ------------
@@ -781,6 +789,26 @@ return-chain ends.
 
 With 16 tiles the die is about 45 + 5 + 8 x 69 + 7 x 5 + 5 = 642 um wide and
 2 x 137 + 10 = 284 um tall plus the core margins.
+
+Die outline
+-----------
+
+The floorplan script makes the die as tall as the two tile rows, the 10 um
+channel between them and the core margins. It sizes the strip so that the
+top's cells, every flip-flop at its scan version's area, and the five SRAMs
+fill 56% of it, and it places the array's west edge on the 0.432 um macro
+grid. It stops if the SRAM column with its 2 um halos is taller than the
+die. The five SRAMs need 266 um in one column, so a tile shorter than about
+125.3 um would leave no room for them (design review, R2-2).
+
+In the release 1.0 run the die is 586.656 x 270.000 um (158,397 um2).
+Release 2.0 keeps the tile, so the die stays 270 um tall and the strip
+grows by the memory test unit alone. The unit's cells take at most
+302.6 um2 (every cell that the release 1.1 layout placed for it), which
+needs 540.4 um2 of strip at 56%, or 2.0 um of width over 270 um. The macro
+grid can add one more step of 0.432 um, or 116.6 um2. The die-area goal of
+the top is therefore at most 159,100 um2 (158,397 + 540.4 + 116.6 =
+159,054 um2, rounded up). The tile's goal stays at most 8,100 um2.
 
 Hop budget
 ----------
@@ -819,13 +847,17 @@ the north and the south tile. The top's chain-end flip-flops are clocked from a
 leaf of this tree next to column 0, so the top-to-tile hops see the same skew
 as the tile-to-tile hops. Every leaf, the chain-end leaf included, lies within
 40 ps of every other at every corner with derates, and skew across the array
-is at most 100 ps. The tile's input hold padding covers the 40 ps at FF. The
-strip's own tree hangs from the chain-end leaf, with delay buffers of its own,
-and is balanced against the array branch plus the tile's internal insertion
-delay, which the tile's timing view gives. Sharing the array's trunk keeps the
-5% derates off most of the path between the strip and the chain ends. New in
-1.1: the memory test unit's flip-flops hang from a branch of their own off
-the chain-end leaf (see `Clocking and scan`_).
+is at most 100 ps. The tile's input hold padding covers the 40 ps at FF.
+
+The strip's own tree is balanced against the array branch plus the tile's
+internal insertion delay, which the tile's timing view gives. The plan drew
+that tree from the clock port. Since release 1.0 it hangs from the
+chain-end leaf instead, with delay buffers of its own, because a separate
+root left the 5% derates on about 600 ps of unshared path between the strip
+and the chain ends, and hold repair ran out of cells. Sharing the array's
+trunk keeps the derates off most of that path. The memory test unit's
+flip-flops (added in 1.1) are sinks of the strip's tree and are balanced
+with the rest of it.
 
 Power
 -----
@@ -845,226 +877,19 @@ offset the same way, which leaves 2 um between pads; 16 um pads at that pitch
 would overlap. The top's IR analysis is fed over each pad's footprint, and the
 strip is reported as a case of its own.
 
-Release 1.1 ECO
-===============
+Changes after RTL freeze
+========================
 
-New in 1.1. Release 1.1 is made as a functional ECO on the top's routed
-release 1.0 database. The tile, the chain pins, the top's ports and the
-outline stay as they are.
-
-Frozen release
---------------
-
-The release 1.0 RTL and flow scripts are not changed, so ``make`` still
-rebuilds the release 1.0 databases and the release 1.0 sign-off still passes
-from a clean checkout. The changes to the RTL and the testbench are patches
-in ``eco/``, which ``make`` applies to a copy of the sources.
-
-Method
-------
-
-A fresh synthesis of the whole patched top cannot be compared with the
-routed 1.0 top to find the change. The routed top holds about 1,500 cells
-that no synthesized netlist has (the clock trees, hold and repair buffers,
-lockup latches and scan flip-flops), and the patch touches cones such as the
-staging unit's input valid and the read data register, which synthesis would
-map again as a whole and without their hold and repair cells. The RTL of the
-change is therefore written for few layout edits (see `Memory test unit`_).
-
-1. The memory test unit is synthesized alone and placed as a group in free
-   sites of the strip beside the SRAM pins. Every release 1.0 cell is
-   locked in place from the start to the end of the stage.
-2. The ECO script makes explicit edits to the 1.0 netlist, each found by
-   query: a select cell at each of the 424 SRAM input pins, found by macro
-   pin, and a gate on each of the named nets below. Where a release 1.0
-   repeater on an aliased net also feeds a scan input, the repeater stays
-   for scan and only its functional loads move to the alias.
-3. The unit's clock branch is added off the chain-end leaf (see `ECO clock
-   branch`_), and the unit's flip-flops are stitched into chains 16 to 19
-   (see `ECO scan chains`_).
-4. Setup and hold are repaired over the whole top at SS and FF in both
-   modes, without moving any cell, on the change's new nets and the
-   release 1.0 nets whose pins it changed (see `ECO repair`_). The touched
-   nets are then routed (see `ECO routing`_).
-5. A stage of its own times release 1.0's top on its extracted wires and
-   records the clock arrivals of its strip and chain ends. The balance
-   stage is run again on the change's extracted wires. It balances the
-   unit's branch, and it brings the chain ends' and the strip's branches
-   back to the recorded arrivals by the threshold flavour of their trim
-   buffers (see `ECO clock branch`_). The flat check is then run again with
-   its 5 ps margin (see `Hold margins`_).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Net
-     - Change
-   * - ``held_address``, ``held_write`` and ``held_write_data`` at the inputs
-       of ``u_registers``
-     - the unit's aliased fields in place of the bridge's
-   * - next value of ``u_registers.core_read_data``
-     - the unit's pass-through, with the lane, ``STATUS`` and ``MEM_TEST``
-       read data
-   * - next values of ``u_registers.overflow_q`` and ``drop_count_q``
-     - a drop counted while ``stopped_q`` is 1
-   * - next value of ``u_staging.in_valid_q``
-     - gated off while the input is stopped
-
-ECO repair
-----------
-
-Repair is kept off every release 1.0 net whose pins the change left alone,
-and off the function's nets into the SRAM selects (376 nets that were not
-held already). Each select stands at the SRAM pin where its function net
-ended in release 1.0, so the net's driver still sees about the wire that it
-drove there. Repair places its buffers on the global routes' estimate, and
-the legalizer can put them only in the strip's few free sites, often tens
-of microns off the net's path. In layout run 21 five such buffers on the
-net into a staging SRAM's ``ce_in`` made its enable arrive at 1,322 ps at SS
-against 1,104 ps in release 1.0, and the flat check missed setup there by
-17.7 ps. With those nets held, repair adds 1,513 buffers in 728 nets instead
-of 1,880 in 1,053, and the worst flat SRAM setup at SS is +41.3 ps (layout
-run 27).
-
-ECO clock branch
-----------------
-
-The root of the unit's branch is a BUFx8 placed beside the driver of the
-chain-end leaf (``clk_array_leaf_end``). The leaf's net, which also clocks
-release 1.0's strip and chain ends, thus gains one input of 0.8 fF and a
-short stub. A root placed among the unit's flip-flops added up to 10 fF of
-wire to that net and delayed the 1.0 flip-flops below it by up to 13.7 ps
-at SS, and a separate tap beside the leaf in front of such a root made the
-unit's branch about 50 ps too late. The root drives the branch's own tree
-and the four lockup latches of the scan bands.
-
-The change's new wires pass beside the wires of the strip's tree, which the
-router does not hold (see `ECO routing`_), and load every level of it. In
-layout run 25 this delayed the strip's flip-flops by up to 9.4 ps at SS and
-the chain ends' by 4.8 to 7.4 ps, most of it in common to each branch. The
-stage ``flow/rne_top_eco/start.tcl`` therefore times release 1.0's top on
-its own extracted wires and writes the mean clock arrival at the chain
-ends' 330 flip-flops (551.9 ps) and at the strip's 596 (540.4 ps). The balance
-stage then tries the trim buffer of each of those two branches in the R, L
-and SL threshold flavours, which share one footprint, and keeps the one
-whose mean arrival comes nearest release 1.0's. No cell moves and no wire
-changes, but two release 1.0 cells are resized in place. In layout run 27
-both trims, ``clk_chain_end_trim1520`` and ``clk_strip_trim1289``, changed
-from BUFx6f_ASAP7_75t_R to BUFx6f_ASAP7_75t_L, and the branches came to
-552.2 and 541.6 ps. The branches are aimed at release 1.0's arrivals and
-not at the array's target (546.3 ps), because a larger move of the chain
-ends would use up the top's hold margin at FF.
-
-ECO scan chains
----------------
-
-The unit's 101 flip-flops are shared over chains 16 to 19 (26, 25, 25 and
-25), so that the four chains stay within one flip-flop of each other (256
-to 257). Each band is placed at the head of its chain, right behind the
-scan input port's input buffer, and ends in one lockup latch that hands
-the chain back to release 1.0's flip-flops. The hold buffers that release
-1.0 put between the port and its first flip-flop stay on that path, behind
-the latch. Each latch is clocked from the branch root and placed beside
-it, so that it adds no sink to a 1.0 leaf and the half cycle through the
-latch and the hold buffers keeps its setup margin in the functional mode.
-The bridge's four new flip-flops enter chain 20 right after its first
-flip-flop.
-
-ECO routing
------------
-
-Left to itself, the detailed router moves the wires of routed nets to make
-room, and it moved 615 release 1.0 nets with unchanged pins in an early
-run. The routing stage therefore holds every routed signal net of release
-1.0 as fixed special wiring while it routes the nets that have no wires.
-Where a pin has no access point, the held nets within 0.1 um of it are
-given up to the router. Where the router leaves violations, the held nets
-that a violation names are given up, or those within 0.5 um where it names
-none, and the router runs again.
-
-Clock nets (those of use CLOCK or with a non-default rule) are never held
-and stay with the router. As special wiring a clock net loses its rule's
-double spacing, so new wires are routed right beside it. In a trial the
-strip's root net grew from 40.5 to 54.7 fF with its route unchanged, and
-the clock arrival at 1.0 flip-flops moved by about 30 ps. Holding them with
-wiring widened by the rule's spacing shut pins in, and keep-outs of that
-spacing beside held clock wires left a larger shift than the router alone.
-The shift that the router's new wires leave is taken back at the branches'
-trim buffers (see `ECO clock branch`_).
-
-Sign-off
---------
-
-The ECO has its own sign-off configuration, with the same locked limits, a
-``[frozen]`` table (the ports, pin shapes, pin order, outline and placement
-of release 1.0 unchanged) and targets of its own for cells added, cells
-moved and nets rerouted. ``nets_rerouted`` counts every net whose routing
-differs from release 1.0's, the change's new nets included. The target of
-at most 1,000 was set before that was known, and with about 2,800 new nets
-no layout of this change can meet it, so it stays missed and listed. The
-largest clock arrival shift at a release 1.0 clock sink is judged by an own
-check (``clock_shift``), at most 5 ps at each corner and mode. The routed
-ECO netlist must be proved equivalent to the patched RTL. The outline does
-not grow, so if the change cannot be placed and routed in the strip at the
-1.0 outline, the ECO is not signed off and the README says why.
-
-The figures below come from layout run 27 (commit b5508a8), as the release
-run on commit feaac20 rebuilt it from a fresh clone and judged it with the
-sign-off command under the release bars (1) and with the own checks of
-``make own-checks-eco`` (2). That run is recorded in "First release run with
-release 1.1" (section Second release run). Figures on paths through the
-SRAMs rest on their typical-only view and are estimates.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 44
-
-   * - Figure
-     - Target
-     - Layout run 27
-   * - Sign-off verdict
-     - SIGNOFF PASS
-     - SIGNOFF FAIL under the release bars: 31 checks pass, DRC, LVS and
-       levels among them, and ``goals`` fails on the open goal on nets
-       rerouted (1)
-   * - Cells added
-     - at most 6,500
-     - 2,799 (1)
-   * - Cells moved
-     - none
-     - none, and two release 1.0 trim buffers resized in place (1)
-   * - Nets rerouted
-     - at most 1,000
-     - 3,904, missed: 2,799 new nets, 929 1.0 nets whose pins changed and
-       176 1.0 nets given up to the router (1)
-   * - Largest clock arrival shift at a 1.0 sink
-     - at most 5 ps
-     - 4.76 ps at SS and 3.63 ps at FF (2)
-   * - Setup at SS
-     - slack >= 0 at 889 ps
-     - +25.2 ps, from ``scan_in[9]`` to a tile's scan input (1)
-   * - Hold at SS and FF
-     - slack >= 0
-     - +23.5 ps at SS, +7.9 ps at FF (1)
-   * - Flat timing, worst setup and hold
-     - slack >= 0
-     - setup +16.5 ps at SS in a tile and +41.3 ps on the SRAM paths,
-       hold +6.5 ps at FF in a tile (2)
-   * - Equivalence, routed netlist and patched RTL
-     - proved
-     - proved with ``scan_en`` = 0, the final netlist against the patched
-       RTL and against the patched top's synthesized netlist (1)
-   * - Outline
-     - 586.656 x 270.000 um
-     - unchanged (1)
-   * - Chains 16 to 19
-     - within one flip-flop
-     - 256 to 257 flip-flops; all 21 chains shift through (2)
-
-The flat check's hold lost in assembly at the top, against the sign-off of
-run 27, is 2.2 ps at SS and none at FF, and the tile's none at SS and
--0.5 ps at FF, within the 5 ps margin.
+The RTL was frozen for release 1.0 at commit 78687b7. It has been changed
+once since, for release 2.0, and the reason is the memory test change
+request of release 1.1: a chip's memory test must write and read every bit
+of every word of the staging and reorder SRAMs, which release 1.0 reaches
+through function alone. Release 1.1 made the change on the routed release
+1.0 top and was not signed off (release notes, Version 1.1). Release 2.0
+applies the RTL change of release 1.1 as it stands, with the testbench runs
+that verified it, and lays the top out again from the RTL. No other RTL
+change is made. A later change needs a
+reason from a report, a review or a failing test, named in its commit.
 
 Verification
 ============
@@ -1073,8 +898,8 @@ The top-level testbench runs the workload, traffic with register accesses
 at two ``reg_clk`` phases, weight changes, and a run on an image that holds
 every GRU unit on a rounding tie (``+test=hold``), so that one code of change
 in any unit's state moves an LLR. The sign-off's mutants check draws from
-that testbench at both levels. These mutants of its draws change nothing
-that a legal sequence at the ports can show:
+that testbench at both levels. In the draws of the release 1.0 run, these
+mutants change nothing that a legal sequence at the ports can show:
 
 * Tile, result buffer tag valid stuck at 1 for slot 0, position 26: the only
   invalid tag there is the forward warm-up step 2, after the sender has sent
@@ -1100,19 +925,20 @@ that a legal sequence at the ports can show:
   can start only after this one's feed has ended, so the flag is never used
   while set.
 
-New in 1.1, the memory test mode is verified in two benches. The top-level
-testbench, patched with the ECO, adds the access path: for each of the four
-SRAMs, words 0, 255 and every power of two with all-0, all-1 and
-address-tagged data in every lane, lanes written out of order and
-interleaved words, refused accesses, entry in mid-stream with input at the
-full rate through entry, test and exit, an exit before ``MEM_READY``, a
-weight load and a drain in the mode, each reset and both in mid-access, a
-bit-exact stream after a session that left random contents, and a core reset
-in mid-test that makes the final ``STATUS`` check fail. Its runs together
-stay within the 30 s of simulation that the bench check allows, because they
-are repeated for every mutant. A march over every bit of every word takes
-about 12,288 register transfers of about 36 cycles for the shortest form and
-over a million cycles for March C-, so it runs in a unit bench of the strip's
-memory path (the bridge, the control registers, the memory test unit and the
-four SRAM wrappers with their models, without tiles), outside the mutant
-draw.
+The memory test mode (added in 1.1) is verified in two benches. The
+top-level testbench's runs ``+test=memory`` and ``+test=memory_resets``
+test the access path: for each of the four SRAMs, words 0, 255 and every
+power of two with all-0, all-1 and address-tagged data in every lane, lanes
+written out of order and interleaved words, refused accesses, entry in
+mid-stream with input at the full rate through entry, test and exit, an exit
+before ``MEM_READY``, a weight load and a drain in the mode, each reset and
+both in mid-access, a bit-exact stream after a session that left random
+contents, and a core reset in mid-test that makes the final ``STATUS`` check
+fail. All the testbench's runs together must stay within the 30 s of
+simulation that the bench check allows, because they are repeated for every
+mutant. A march over every bit of every word takes about 12,288 register
+transfers of about 36 cycles for the shortest form and over a million
+cycles for March C-, so it runs in a unit bench of the strip's memory path
+(the bridge, the control registers, the memory test unit and the four SRAM
+wrappers with their models, without tiles), which ``make unit`` runs in CI,
+outside the mutant draw.
