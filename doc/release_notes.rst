@@ -2,19 +2,128 @@
 RNE block release notes
 ========================
 
+Version 2.0
+===========
+
+Release 2.0 carries the memory test mode of release 1.1 in the RTL and lays
+the top out again from the RTL with the mode designed in, so that the
+function that release 1.1 added can be signed off in one clean-checkout
+build. The tile is that of release 1.0. Release 2.0 is in progress. Its RTL
+and testbench have landed, and the release run, which will name the release
+commit, has not been made yet. Release 1.0 (commit 9460481) remains the
+signed-off hand-off.
+
+Reason for the change
+---------------------
+
+The RTL has been frozen since commit 78687b7, and the memory test change
+request of release 1.1 is the reason to change it. That request asks that a
+chip's memory test write and read every bit of every word of the staging
+and reorder SRAMs, which release 1.0 reaches through function alone. Release
+1.1 made the change as a functional ECO on the routed release 1.0 top, and
+its layout passed every sign-off check but one. The goal on rerouted nets,
+at most 1,000, was set before the first run and counts the change's own
+2,799 new nets, and 3,904 were measured, so no layout of that change can
+meet it and release 1.1 is not signed off. Release 2.0 lays the top out
+from the changed RTL instead. No other RTL change is made, and a later one
+needs a reason from a report, a review or a failing test.
+
+Changes
+-------
+
+* The memory test unit ``rne_memory_test`` and the changes to the top's
+  modules are in ``rtl/``, exactly as the patch of release 1.1 made them
+  (commit 656bbb9), and both design descriptions list the unit.
+* The top-level testbench gains the runs ``+test=memory`` and
+  ``+test=memory_resets``, with their seeds, phases and watchdogs.
+* The memory path march (March C- and an address pass over every bit of
+  every word of the four SRAMs) is one of the unit benches, which
+  ``make unit`` runs in CI.
+* The top is laid out again from the RTL with the flow of release 1.0. The
+  floorplan script sizes the strip at the specified 56%, so the strip grows
+  by the memory test unit and the tiles move east with it. The die stays
+  270 um tall, and the top's die-area goal is at most 159,100 um2
+  (specification, Die outline). The tile's goal is unchanged.
+* The unit's flip-flops are sinks of the strip's clock tree, which is
+  balanced as a whole, and the scan flow stitches them into chains 16 to 19
+  with the strip's other flip-flops. Chain 20 holds the four register-side
+  flip-flops of the held write data bits 31 to 28.
+* ``make release`` signs off the tile and the top under the release bars,
+  runs the project's own checks, and then hands off the views of those
+  layouts (``make handoff``).
+
+Removed from main
+-----------------
+
+The ECO of release 1.1 left main in commits 1414f14 and b0d6360: the
+patches and the ``eco/`` folder, the layout stages of the change
+(``flow/rne_top_eco/``), its sign-off configuration
+(``signoff/rne_top_eco.toml``) and its row in ``signoff/pending``, its own
+checks with the clock arrival shift, the constraints and synthesis of the
+unit alone and of the patched top, and the make targets ``eco-src``,
+``eco-route``, ``eco-gds``, ``signoff-eco``, ``own-checks-eco`` and
+``handoff-eco``. The run records of the ECO stay in ``runs/`` as history.
+Releases 1.0 and 1.1 are rebuilt from their own commits, as the README
+says (Rebuilding earlier releases).
+
+Compatibility
+-------------
+
+The register map, the memory test procedure and its test time are those of
+release 1.1, and the ports, their order on the west edge, the clocks, the
+resets, the constraints and the port budgets are those of release 1.0. The
+tile and its views do not change.
+
+These change for a chip that used release 1.0 or 1.1:
+
+* The block is wider, because its strip grows by the memory test unit, and
+  the tiles sit further east. Place the new outline in your floorplan, and
+  take the bump positions again from the new layout.
+* The abstract, the timing views, the netlist, the parasitics, the GDS and
+  the clock figures of the top are new files.
+* The top's chains 16 to 20 are stitched again, so the scan description and
+  the test patterns change.
+* For a chip that used release 1.0: the registers of the memory test mode
+  are new. In 1.0 their addresses read 0 and ignored writes, and a write of
+  1 to 0x0014 now stops the input until 0 is written there.
+
+Results
+-------
+
+Release 2.0 has no release run yet, so this section gives no figures. The
+figures of release 1.0 are under Version 1.0.
+
+Known limits
+------------
+
+* The tile's area is not recovered in this release. Its outline follows the
+  synthesized cell area at the specified 62%, and a shorter tile would leave
+  no room for the SRAM column (design review, R2-1 to R2-3).
+* An earlier release is signed off only from its own commit, with the
+  limits that its commit holds, because its ``lock`` check fails wherever
+  the lock of release 2.0 is present (design review, R2-4).
+* The march over every bit runs in a testbench of the strip's memory path,
+  without tiles. The full-block testbench tests the access path on chosen
+  words.
+* The kit's SRAMs have typical timing only and are black boxes in the GDS,
+  so every figure through them is an estimate.
+
 Version 1.1
 ===========
 
-Release 1.1 adds a memory test mode to the register port, so that a chip's
+Release 1.1 added a memory test mode to the register port, so that a chip's
 memory test can write and read every bit of the two staging SRAMs and the
-two reorder SRAMs. It is made as a functional ECO on the routed release 1.0
-top, and the release 1.0 sources and flow are unchanged, so ``make`` still
-rebuilds release 1.0. The release commit is feaac20, with the change's
+two reorder SRAMs. It was made as a functional ECO on the routed release 1.0
+top, and the release 1.0 sources and flow were left unchanged, so ``make``
+still rebuilt release 1.0. The release commit is feaac20, with the change's
 layout run 27. Its release run passed every check of the changed top but
 one: the goal on rerouted nets, which no layout of this change can meet as
 the figure is counted, so release 1.1 is not signed off under the release
 bars, and release 1.0 remains the signed-off hand-off. The views of 1.1 are
-delivered for a chip team that accepts that open goal.
+delivered for a chip team that accepts that open goal. Release 2.0 carries
+the mode in the RTL, and the ECO left main with it (see `ECO method`_). To
+rebuild release 1.1, check out commit feaac20 (README, Rebuilding earlier
+releases).
 
 Changes
 -------
@@ -37,7 +146,7 @@ Changes
   on each, with one more lockup latch each, so those chains hold 256 to 257
   flip-flops. Chain 20 holds four more flip-flops (the held write data bits
   31 to 28). Chains 17, 18 and 19 change their inversion.
-* ``make handoff-eco`` writes the views of the changed top to
+* ``make handoff-eco`` wrote the views of the changed top to
   ``build/handoff-eco/``, with the same set of files as release 1.0's
   hand-off.
 
@@ -47,7 +156,7 @@ Compatibility
 The ports, the pins and the outline are unchanged. The sign-off of layout
 run 27 found no change in them, and the abstract that the release run wrote
 equals release 1.0's in its outline, all 279 pins and its 15 blockages, in
-the check that ``make handoff-eco`` makes. The tile and its views are those
+the check that ``make handoff-eco`` made. The tile and its views are those
 of release 1.0, and so are the constraints and the port budgets.
 
 These change for a chip that used release 1.0:
@@ -102,12 +211,190 @@ Known limits
   fails the ``goals`` check on its open target for rerouted nets.
 * The rerouted nets miss the change's target (3,904 against 1,000). The
   figure counts the change's 2,799 new nets, so no layout of this change can
-  meet the target as written. It stands in ``signoff/pending``.
+  meet the target as written. It stood in ``signoff/pending`` at commit
+  feaac20.
 * The march over every bit runs in a testbench of the strip's memory path
   alone. The full-block testbench tests the access path on chosen words.
 * The weaknesses of release 1.0 stand: thin hold at FF, one set of
   extraction rules, SRAMs with typical timing only and black boxes in the
   GDS, and the top's sampled DRC windows.
+
+ECO method
+----------
+
+This section keeps, as history, how the ECO of release 1.1 was made. Its
+scripts are at commit feaac20, and its runs are recorded in "Memory test
+change, ECO routes", "Own checks of the memory test change" and "First
+release run with release 1.1".
+
+Frozen release
+~~~~~~~~~~~~~~
+
+The release 1.0 RTL and flow scripts were not changed, so ``make`` still
+rebuilt the release 1.0 databases and the release 1.0 sign-off still passed
+from a clean checkout. The changes to the RTL and the testbench were
+patches in ``eco/`` (``eco/rtl.patch``, ``eco/tb.patch``), which
+``make eco-src`` applied to a copy of the sources.
+
+Layout edits
+~~~~~~~~~~~~
+
+A fresh synthesis of the whole patched top could not be compared with the
+routed 1.0 top to find the change. The routed top holds about 1,500 cells
+that no synthesized netlist has (the clock trees, hold and repair buffers,
+lockup latches and scan flip-flops), and the patch touches cones such as the
+staging unit's input valid and the read data register, which synthesis would
+map again as a whole and without their hold and repair cells. The RTL of the
+change was therefore written for few layout edits (specification, Memory
+test unit).
+
+1. The memory test unit was synthesized alone and placed as a group in free
+   sites of the strip beside the SRAM pins. Every release 1.0 cell was
+   locked in place from the start to the end of the stage.
+2. The ECO script made explicit edits to the 1.0 netlist, each found by
+   query: a select cell at each of the 424 SRAM input pins, found by macro
+   pin, and a gate on each of the named nets below. Where a release 1.0
+   repeater on an aliased net also fed a scan input, the repeater stayed
+   for scan and only its functional loads moved to the alias.
+3. The unit's clock branch was added off the chain-end leaf (see `ECO clock
+   branch`_), and the unit's flip-flops were stitched into chains 16 to 19
+   (see `ECO scan chains`_).
+4. Setup and hold were repaired over the whole top at SS and FF in both
+   modes, without moving any cell, on the change's new nets and the
+   release 1.0 nets whose pins it changed (see `ECO repair`_). The touched
+   nets were then routed (see `ECO routing`_).
+5. A stage of its own timed release 1.0's top on its extracted wires and
+   recorded the clock arrivals of its strip and chain ends. The balance
+   stage was run again on the change's extracted wires. It balanced the
+   unit's branch, and it brought the chain ends' and the strip's branches
+   back to the recorded arrivals by the threshold flavour of their trim
+   buffers (see `ECO clock branch`_). The flat check was then run again
+   with its 5 ps margin.
+
+=================================================  ==================================================
+Net                                                Change
+=================================================  ==================================================
+``held_address``, ``held_write`` and               the unit's aliased fields in place of the bridge's
+``held_write_data`` at the inputs of
+``u_registers``
+next value of ``u_registers.core_read_data``       the unit's pass-through, with the lane, ``STATUS``
+                                                   and ``MEM_TEST`` read data
+next values of ``u_registers.overflow_q`` and      a drop counted while ``stopped_q`` is 1
+``drop_count_q``
+next value of ``u_staging.in_valid_q``             gated off while the input is stopped
+=================================================  ==================================================
+
+ECO repair
+~~~~~~~~~~
+
+Repair was kept off every release 1.0 net whose pins the change left alone,
+and off the function's nets into the SRAM selects (376 nets that were not
+held already). Each select stood at the SRAM pin where its function net
+ended in release 1.0, so the net's driver still saw about the wire that it
+drove there. Repair places its buffers on the global routes' estimate, and
+the legalizer could put them only in the strip's few free sites, often tens
+of microns off the net's path. In layout run 21 five such buffers on the
+net into a staging SRAM's ``ce_in`` made its enable arrive at 1,322 ps at SS
+against 1,104 ps in release 1.0, and the flat check missed setup there by
+17.7 ps. With those nets held, repair added 1,513 buffers in 728 nets
+instead of 1,880 in 1,053, and the worst flat SRAM setup at SS was +41.3 ps
+(layout run 27).
+
+ECO clock branch
+~~~~~~~~~~~~~~~~
+
+The unit's flip-flops hung from a new branch of the strip's tree off the
+chain-end leaf, with delay buffers of their own, so that no 1.0 leaf gained
+a sink. The top alone met hold at FF by only 3.9 ps in the release 1.0 run,
+and a shift of a few ps at a 1.0 leaf would have failed hold on paths that
+the change never touched.
+
+The root of the unit's branch was a BUFx8 placed beside the driver of the
+chain-end leaf (``clk_array_leaf_end``). The leaf's net, which also clocks
+release 1.0's strip and chain ends, thus gained one input of 0.8 fF and a
+short stub. A root placed among the unit's flip-flops added up to 10 fF of
+wire to that net and delayed the 1.0 flip-flops below it by up to 13.7 ps
+at SS, and a separate tap beside the leaf in front of such a root made the
+unit's branch about 50 ps too late. The root drove the branch's own tree
+and the four lockup latches of the scan bands.
+
+The change's new wires passed beside the wires of the strip's tree, which
+the router did not hold (see `ECO routing`_), and loaded every level of it.
+In layout run 25 this delayed the strip's flip-flops by up to 9.4 ps at SS
+and the chain ends' by 4.8 to 7.4 ps, most of it in common to each branch.
+The ECO's first stage therefore timed release 1.0's top on its own
+extracted wires and wrote the mean clock arrival at the chain ends' 330
+flip-flops (551.9 ps) and at the strip's 596 (540.4 ps). The balance stage
+then tried the trim buffer of each of those two branches in the R, L and SL
+threshold flavours, which share one footprint, and kept the one whose mean
+arrival came nearest release 1.0's. No cell moved and no wire changed, but
+two release 1.0 cells were resized in place. In layout run 27 both trims,
+``clk_chain_end_trim1520`` and ``clk_strip_trim1289``, changed from
+BUFx6f_ASAP7_75t_R to BUFx6f_ASAP7_75t_L, and the branches came to 552.2
+and 541.6 ps. The branches were aimed at release 1.0's arrivals and not at
+the array's target (546.3 ps), because a larger move of the chain ends
+would have used up the top's hold margin at FF. The unit's own branch
+arrived 17.6 ps after that target (563.9 ps at SS), and every path through
+it met setup and hold.
+
+ECO scan chains
+~~~~~~~~~~~~~~~
+
+The unit's 101 flip-flops were shared over chains 16 to 19 (26, 25, 25 and
+25), so that the four chains stayed within one flip-flop of each other (256
+to 257). Each band was placed at the head of its chain, right behind the
+scan input port's input buffer, and ended in one lockup latch that handed
+the chain back to release 1.0's flip-flops. The hold buffers that release
+1.0 put between the port and its first flip-flop stayed on that path,
+behind the latch. Each latch was clocked from the branch root and placed
+beside it, so that it added no sink to a 1.0 leaf and the half cycle
+through the latch and the hold buffers kept its setup margin in the
+functional mode. The bridge's four new flip-flops entered chain 20 right
+after its first flip-flop.
+
+ECO routing
+~~~~~~~~~~~
+
+Left to itself, the detailed router moves the wires of routed nets to make
+room, and it moved 615 release 1.0 nets with unchanged pins in an early
+run. The routing stage therefore held every routed signal net of release
+1.0 as fixed special wiring while it routed the nets that had no wires.
+Where a pin had no access point, the held nets within 0.1 um of it were
+given up to the router. Where the router left violations, the held nets
+that a violation named were given up, or those within 0.5 um where it named
+none, and the router ran again.
+
+Clock nets (those of use CLOCK or with a non-default rule) were never held
+and stayed with the router. As special wiring a clock net loses its rule's
+double spacing, so new wires are routed right beside it. In a trial the
+strip's root net grew from 40.5 to 54.7 fF with its route unchanged, and
+the clock arrival at 1.0 flip-flops moved by about 30 ps. Holding them with
+wiring widened by the rule's spacing shut pins in, and keep-outs of that
+spacing beside held clock wires left a larger shift than the router alone.
+The shift that the router's new wires left was taken back at the branches'
+trim buffers (see `ECO clock branch`_).
+
+ECO sign-off
+~~~~~~~~~~~~
+
+The ECO had its own sign-off configuration (``signoff/rne_top_eco.toml``),
+with the same locked limits, a ``[frozen]`` table (the ports, pin shapes,
+pin order, outline and placement of release 1.0 unchanged) and targets of
+its own for cells added, cells moved and nets rerouted. ``nets_rerouted``
+counts every net whose routing differs from release 1.0's, the change's new
+nets included. The target of at most 1,000 was set before that was known,
+and with about 2,800 new nets no layout of this change can meet it. In the
+release run the 3,904 rerouted nets were the 2,799 new nets, 929 release
+1.0 nets whose pins changed and 176 release 1.0 nets given up to the
+router, so the target is missed on release 1.0's nets alone too (1,105).
+The largest clock arrival shift at a release 1.0 clock sink was judged by
+an own check (``make own-checks-eco``), at most 5 ps at each corner and
+mode. The routed ECO netlist was proved equivalent, with ``scan_en`` = 0, to
+the patched RTL and to the patched top's synthesized netlist. The worst
+setup at SS, +25.2 ps, was on a path from ``scan_in[9]`` to a tile's scan
+input. The flat check's hold lost in assembly at the top, against the
+sign-off of run 27, was 2.2 ps at SS and none at FF, and the tile's none at
+SS and -0.5 ps at FF, within the 5 ps margin.
 
 Version 1.0
 ===========
