@@ -5,8 +5,10 @@ RNE block interface
 This is what the RNE block shows at its ports and registers. You can verify
 the block from it alone, together with the arithmetic of the RNE block
 specification. Times are in ``clk`` cycles unless a unit is given.
-This edition covers release 1.1, which adds the memory test mode. Every
-part that release 1.1 adds or changes is marked as new in 1.1.
+This edition covers release 2.0. The memory test mode, added in release
+1.1, is part of the design, and every part that it added or changed is
+marked as added in 1.1. Release 2.0 changes nothing at the ports and
+registers against release 1.1.
 
 Ports of ``rne_top``
 ====================
@@ -46,7 +48,7 @@ a cycle, but the sustained rate must stay at or below four beats in five cycles
 `Overflow`_). Input beats are ignored, and not counted as dropped, while the
 core is in reset and in the first two cycles after ``rst_n`` rises. The first
 beat that can be taken is the one at the third rising edge of ``clk`` after
-``rst_n`` rises. New in 1.1: beats are also dropped, and counted, while the
+``rst_n`` rises. Added in 1.1: beats are also dropped, and counted, while the
 block is in the memory test mode (see `Memory test mode`_).
 
 Soft output
@@ -92,24 +94,24 @@ Address     Name                  Access  Contents
                                           bit 1 ``ACTIVE`` (R): beats are staged or a round is started
                                           but not yet fully sent on ``llr_*``.
                                           bit 2 ``LOADED`` (R): a load has completed since the core
-                                          reset. bit 3 ``MEM_READY`` (R, new in 1.1): the register
+                                          reset. bit 3 ``MEM_READY`` (R, added in 1.1): the register
                                           port holds the staging and reorder SRAMs.
                                           bit 8 ``OVERFLOW`` (R/W1C): an input beat was dropped.
-                                          bit 9 ``MEM_REFUSED`` (R/W1C, new in 1.1): a memory window
+                                          bit 9 ``MEM_REFUSED`` (R/W1C, added in 1.1): a memory window
                                           access was refused.
                                           Other bits read as 0.
 0x000C      ``ROUND_COUNT``       R       rounds fully sent on ``llr_*`` since the core reset,
                                           wrapping at 2**32
 0x0010      ``DROP_COUNT``        R       input beats dropped since the core reset, saturating
                                           at 2**32 - 1
-0x0014      ``MEM_TEST``          R/W     New in 1.1. bit 0 ``ENABLE``: 1 enters the memory test
+0x0014      ``MEM_TEST``          R/W     Added in 1.1. bit 0 ``ENABLE``: 1 enters the memory test
                                           mode and 0 leaves it. Other bits read as 0. Cleared by
                                           the core reset.
 0x0100 to   ``WEIGHT[a]``         R/W     word ``a`` (0 to 63) of the weight SRAM in bits 27 to 0,
 0x01FC                                    at address 0x0100 + 4a; bits 31 to 28 read as 0
-0x1000 to   ``STAGE[s][w][l]``    R/W     New in 1.1. Lane ``l`` of word ``w`` of staging SRAM ``s``
+0x1000 to   ``STAGE[s][w][l]``    R/W     Added in 1.1. Lane ``l`` of word ``w`` of staging SRAM ``s``
 0x1FFF                                    (see `Memory windows`_)
-0x2000 to   ``REORDER[s][w][l]``  R/W     New in 1.1. Lane ``l`` of word ``w`` of reorder SRAM ``s``
+0x2000 to   ``REORDER[s][w][l]``  R/W     Added in 1.1. Lane ``l`` of word ``w`` of reorder SRAM ``s``
 0x3FFF                                    (see `Memory windows`_)
 ==========  ====================  ======  ===========================================================
 
@@ -155,13 +157,13 @@ the stream: the next accepted beat takes its place. Each drop sets
 input runs about 32 beats ahead of the rounds, for example during a long burst
 at eight samples a cycle or while a weight load holds the rounds back.
 
-New in 1.1: while the block is in the memory test mode, every beat offered is
+Added in 1.1: while the block is in the memory test mode, every beat offered is
 dropped and counted in the same way (see `Entry`_).
 
 Memory test mode
 ================
 
-New in 1.1. The memory test mode hands the two staging SRAMs and the two
+Added in 1.1. The memory test mode hands the two staging SRAMs and the two
 reorder SRAMs, which function alone uses otherwise, to the register port, so
 that a chip's memory test can write and read every bit of every word. While
 the register port holds them, the block takes no input and starts no round.
@@ -380,7 +382,7 @@ Reset           Minimum low time                           Effect of this reset 
 ``rst_n``       32 ``clk`` cycles and 4 ``reg_clk``        Clears the core: staged beats, rounds in
                 cycles                                     flight, the stream position, ``STATUS``,
                                                            ``ROUND_COUNT`` and ``DROP_COUNT``, and
-                                                           (new in 1.1) ``MEM_TEST`` and the write
+                                                           (added in 1.1) ``MEM_TEST`` and the write
                                                            buffer. The tiles' weights and the SRAM
                                                            contents are kept. ``llr_valid`` is 0 from
                                                            the second rising ``clk`` edge after
@@ -418,7 +420,7 @@ releases the register side and is then served.
 Resets in the memory test mode
 ------------------------------
 
-New in 1.1. The core reset alone clears ``ENABLE``, ``MEM_READY``,
+Added in 1.1. The core reset alone clears ``ENABLE``, ``MEM_READY``,
 ``MEM_REFUSED`` and the write buffer, so the block leaves the mode, and it
 keeps the SRAM contents. After the reset the block takes input as after any
 core reset. A transfer held over the reset is made again after it (see
@@ -444,6 +446,7 @@ In function, tie ``scan_en`` and ``test_mode`` to 0. In scan shift, set
 run through the south row of tiles, 8 to 15 through the north row, 16 to 19
 through the top's ``clk`` flip-flops and 20 through its ``reg_clk``
 flip-flops. Every chain is inverting or not as the layout gives it, which the
-scan chain report states. New in 1.1: the flip-flops of the memory test mode
-are on chains 16 to 19, which are longer than in 1.0, and chain 20 is
-unchanged.
+scan chain report states. The flip-flops of the memory test mode (added in
+1.1) are on chains 16 to 19, and four register-side flip-flops that only
+the memory windows read are on chain 20, so chains 16 to 20 are longer than
+in release 1.0. The scan chain report of each release gives their lengths.
