@@ -5,16 +5,25 @@ Design review
 The plan of the RNE block was reviewed before design work by reviewers who
 had no part in it and were given only the requirements and the plan. Each
 fault below was shown with a failing case. A second review of the plan added
-the cases marked R2. The last column names the test or run that covers each
-case. Every test named there for the DR and R2 cases is in the bench or the
-checks and passes, and the figures come from the runs recorded in ``runs/``.
+DR-12 and DR-13. The last column names the test or run that covers each
+case. Every test named there for the DR cases is in the bench or the checks
+and passes, and the figures come from the runs recorded in ``runs/``.
 
 The change plan of release 1.1, the memory test mode made as an ECO on the
 routed release 1.0 top, was reviewed in the same way, from the requirements,
 the change plan and the release 1.0 interface and specification alone. Its
-cases are marked MT, and each one changed the plan. Their tests and runs
-belong to the ECO. MT-4 gives the figures of the ECO's layout run 27, and
-the others name their tests.
+cases are marked MT, and each one changed the plan. MT-1, MT-2 and MT-5 are
+covered by tests that release 2.0 keeps. MT-3 and MT-4 concern the ECO
+method, and their runs are those of release 1.1.
+
+The plan of release 2.0 was reviewed in the same way, from the requirements,
+a first draft of the plan (the memory test mode in the RTL, a tile 10%
+smaller, and the top planned again around it) and the release 1.0
+specification, flow settings and run figures. Its cases are marked R2. The
+first three took the area recovery out of release 2.0, whose plan now
+carries the memory test mode in the RTL and lays the top out again at the
+specified utilizations. A row that names the release 2.0 run is covered
+once that run has been made.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +73,7 @@ the others name their tests.
      - The five SRAMs draw 21 mW over the strip. One source point a bump at
        50 um gives 2.9 to 3.9% drop.
      - 16 um pads on a 40 um pitch over the array and the strip's pattern of
-       R2-1, analysis fed over each pad's footprint, the strip reported on its
+       DR-12, analysis fed over each pad's footprint, the strip reported on its
        own, and the 3% split as 0.5% tile and 2.5% top.
      - Sign-off ``ir`` at both levels: tile 0.31% (VDD) and 0.36% (VSS), top
        1.77% and 1.43%.
@@ -72,7 +81,7 @@ the others name their tests.
      - medium
      - The register port can acknowledge while the core is in reset, with
        cleared read data.
-     - Superseded by R2-2. The register side learns of the core reset through
+     - Superseded by DR-13. The register side learns of the core reset through
        two ``reg_clk`` stages, and the read data register is not cleared by
        the core reset.
      - Bench run ``resets``, core reset in each phase of a register transfer.
@@ -107,7 +116,7 @@ the others name their tests.
      - The tile's ``test_mode`` pin would drive nothing.
      - ``test_mode`` stays at the top.
      - Sign-off ``structure`` at the tile.
-   * - R2-1
+   * - DR-12
      - high
      - Over the SRAM column, 16 um VDD and VSS pads on a 20 um pitch a rail,
        offset by half a pitch, overlap by 6 by 6 um.
@@ -115,7 +124,7 @@ the others name their tests.
        half a pitch on both axes, which leaves 2 um between pads.
      - The top's sign-off ``ir`` fed at those pad footprints, and the strip's
        own drop from its node voltages.
-   * - R2-2
+   * - DR-13
      - medium
      - The core reset cleared the register side's synchronizer
        asynchronously, inside the setup window of the ``reg_clk`` logic that
@@ -134,8 +143,9 @@ the others name their tests.
      - The full-block bench tests the access path on chosen words and data.
        A unit bench of the strip's memory path runs the march over every bit
        of every word, outside the mutant draw.
-     - The full-block bench's memory test run, within the 30 s bar for all
-       runs together, and the unit bench's march.
+     - The full-block bench's runs ``+test=memory`` and
+       ``+test=memory_resets``, within the 30 s bar for all runs together,
+       and the memory path march among the unit benches (``make unit``).
    * - MT-2
      - medium
      - The input has no ready, so a host drain followed by a beat one cycle
@@ -160,8 +170,10 @@ the others name their tests.
        group. The 1.0 logic is changed only by scripted edits at the SRAM
        pins and a few named nets (specification, Release 1.1 ECO), and the
        routed ECO netlist is proved equivalent to the patched RTL.
-     - The ECO's equivalence check, and its cells moved and cells added
-       figures against the ECO's targets.
+     - Release 1.1: the ECO's equivalence check, and its cells moved and
+       cells added figures against the ECO's targets. In release 2.0 the
+       top is synthesized and laid out whole from the RTL, so the case no
+       longer arises.
    * - MT-4
      - medium
      - About 100 new flip-flops and their clock gates on existing leaves
@@ -185,7 +197,9 @@ the others name their tests.
        at FF and setup +16.5 ps at SS. Neither level loses more than 2.2 ps
        of hold in assembly. The release run on commit feaac20 rebuilt the
        same layout and gave the same sign-off timing, and its own checks
-       passed.
+       passed. In release 2.0 the unit's flip-flops are sinks of the
+       strip's tree, which is balanced as a whole, and the top's timing and
+       flat check are to be covered by the release 2.0 run.
    * - MT-5
      - low
      - A refused access lets a memory test pass without touching an SRAM.
@@ -197,3 +211,61 @@ the others name their tests.
        Memory test mode).
      - The bench case in which a core reset in mid-test makes the final
        ``STATUS`` check fail the test.
+   * - R2-1
+     - high
+     - The floorplan script sizes the tile from its synthesized cell area,
+       every flip-flop at its scan area, at 62%. A 7,290 um2 tile (1,098
+       sites by 443 rows, 7,092 um2 of core) allows about 4,397 um2 from
+       synthesis against release 1.0's 4,895 um2, so synthesis alone would
+       have to shed 10%. Removing hold or repair buffers moves nothing, the
+       2,840 hold buffers are needed (without them the flat check gave
+       -47.8 ps at FF on a port path), and a starting utilization of 69%
+       departs from the specified 62%.
+     - No area recovery in release 2.0. An area job keeps 62% and recovers
+       synthesized area, with hold and repair judged as closure only.
+     - The floorplan target check at 62% in CI. The tile's layout in the
+       release 2.0 run equal to release 1.0's: to be covered by the release
+       2.0 run.
+   * - R2-2
+     - high
+     - The five SRAMs need 266 um in one column with their 2 um halos. A
+       die built from a 120.7 um tile is about 257 um tall, so one SRAM must
+       stand beside another, which takes 36.4 to 38.5 um of strip width
+       before any logic, against about 35.7 um for the strip at 56%. The
+       draft also counted release 1.0's top cells twice (962.5 um2 is the
+       whole changed top of 1.1, of which the unit is at most 302.6 um2).
+     - A tile under about 125.3 um tall (7,850 um2) needs an SRAM
+       arrangement shown to fit the 56% strip before any outline goal is
+       written. In release 2.0 the die stays 270 um tall and the strip grows
+       by the unit alone.
+     - The floorplan script's check that the SRAM column fits the die, which
+       stops the top's floorplan otherwise, and the locked top goal of at
+       most 159,100 um2 (release 1.0's die, the unit's upper bound at 56%
+       and one macro-grid step; specification, Die outline). The goal is to
+       be covered by the release 2.0 run.
+   * - R2-3
+     - medium
+     - The two outline goals were coupled. With the draft's strip, a tile
+       1.2% over its goal (7,380 um2) widens the column pitch to 66.1 um and
+       the die to about 148,300 um2, over the top's 147,300, so no attempt
+       at the top can make up for a tile miss. A goal left open fails
+       ``goals`` under the release bars, as the goal on rerouted nets of
+       release 1.1 did.
+     - A top goal is written from the tile's final outline, before the
+       top's first run. A missed goal leaves the release not signed off,
+       with the previous release named as the signed-off hand-off.
+     - No run in release 2.0, whose outline goals follow the specified
+       utilizations. Carried to the area job.
+   * - R2-4
+     - medium
+     - The ``lock`` check requires each locked file to equal the project's
+       copy. Commits 9460481 and feaac20 hold release 1.0's limits, so after
+       any change of a locked file their sign-off fails ``lock`` wherever
+       the changed lock is present.
+     - An earlier release is rebuilt and signed off from its own commit, as
+       a chip team does, with the limits that its commit holds, and the
+       README says how. Release 2.0 changes one locked figure, the top's
+       die-area goal.
+     - The README's rebuild steps for releases 1.0 and 1.1 (Rebuilding
+       earlier releases). They repeat the release runs of those two commits
+       and have not been run again since the lock changed.
