@@ -6,11 +6,11 @@ The RNE block is delivered as one hard macro, ``rne_top``, which holds 16
 placements of the tile ``rne_tile``, five SRAMs and the top's own logic.
 Four of these blocks serve one 26.5625 GBd lane. This note tells you what you
 need to place the block in the DSP, connect it, close timing and power around
-it and test it. Figures come from the release 1.0 run (commit 9460481) and
-its hand-off views unless another run is named; runs are recorded in
-``runs/``. Release 1.1 adds a memory test mode and changes nothing at the
-block's boundary. What it changes for you is in `Release 1.1`_, and every
-other part of this note that it changes is marked new in 1.1.
+it and test it. This edition covers release 2.0, in which the memory test
+mode of release 1.1 is part of the RTL and the top is laid out again. What
+release 2.0 changes for you is in `Release 2.0`_. Figures come from the
+release 1.0 run (commit 9460481) and its hand-off views unless another run
+is named, and runs are recorded in ``runs/``.
 
 Views
 =====
@@ -44,16 +44,6 @@ port slacks within 25 ps of the sign-off run's at that corner; and the GDS has
 the LEF's top cell and outline. The tile's views are judged by the top's
 sign-off, where the tile is a macro.
 
-New in 1.1: ``make handoff-eco`` writes the same set of files to
-``build/handoff-eco/``, with the top's views taken from the changed top
-(``build/rne_top_eco/``) and the tile's views and the constraints as in 1.0.
-It checks the views in the same way against the changed top's own sign-off
-run (``build/signoff/rne_top_eco/report.json``), which its manifest names,
-and it fails while that report is missing. It also checks that the changed
-top's abstract equals release 1.0's in outline, pins and blockages, and it
-stops if the GDS or the parasitics of the changed top are older than the
-database that they were written from.
-
 Caveats of the views
 --------------------
 
@@ -66,273 +56,78 @@ Caveats of the views
   clock insertion in their arcs; the port budgets below count from the mean
   register arrival, which ``rne_top_clocks.txt`` gives per corner.
 
-Release 1.1
+Release 2.0
 ===========
 
-New in 1.1. Release 1.1 adds a memory test mode to the register port, which
-gives a chip's memory test every bit of the two staging SRAMs (256 x 64)
-and the two reorder SRAMs (256 x 128). It was made as a functional ECO on
-the routed release 1.0 top. The memory test unit, its 101 flip-flops and the
-selects in front of the 424 input pins of those SRAMs were placed in free
-sites of the strip, and no cell of release 1.0 was moved. The tile is
-release 1.0's, with the same views.
+Release 2.0 carries the memory test mode of release 1.1 in the RTL, and its
+top is laid out again from the RTL with the flow of release 1.0. The tile's
+RTL, constraints, settings and outline are those of release 1.0. The
+floorplan script sizes the top's strip at 56%, so the strip grows by the
+memory test unit and both rows of tiles move east with it, while the die
+stays 270 um tall. The top's die-area goal is at most 159,100 um2, against
+158,397 um2 in release 1.0 (RNE block specification, section Die outline).
 
-Release 1.1 is not signed off (see `Status of release 1.1`_). The figures
-in this section come from the release run on commit feaac20, which holds
-the change's layout run 27, and from its views and own checks (run record
-"First release run with release 1.1", section Second release run), unless
-they name another run.
+Release 2.0 is in progress, and its release run has not been made yet.
+Until then release 1.0 remains the signed-off hand-off, and the figures in
+the other sections of this note are release 1.0's.
 
-What changes for you
---------------------
-
-======================  ==================================================================
-Item                    Release 1.1 against 1.0
-======================  ==================================================================
-Ports, pins, outline    Unchanged. The sign-off of run 27 found no change in the ports,
-                        pins, pin order, outline or placement of release 1.0. The
-                        abstract of run 27 equals release 1.0's in its outline
-                        (586.656 x 270.000 um), in every one of its 279 pins (the supply
-                        pins included) and in its blockages.
-Tile                    Unchanged
-Registers               New: ``MEM_TEST`` and two ``STATUS`` bits, and the memory windows
-                        at 0x1000 to 0x3FFF (see `Registers of the memory test mode`_)
-Sample input            Every beat offered while ``MEM_TEST.ENABLE`` is 1 is dropped and
-                        counted in ``DROP_COUNT``
-Scan chains             Chains 16 to 20 are longer, and chains 17, 18 and 19 change
-                        their inversion (see `Scan chains in 1.1`_)
-Clock insertion         The top's registers are reached up to 4.8 ps later at SS, the
-                        ``clk`` port registers 0.6 ps later on average (see
-                        `Clocks in 1.1`_)
-Views                   New GDS, netlist, timing views, parasitics, scan description and
-                        clock figures of the top, from ``make handoff-eco``
-======================  ==================================================================
-
-In release 1.0 the new addresses (0x0014 and 0x1000 to 0x3FFF) read 0 and
-ignored writes, and ``STATUS`` bits 3 and 9 read 0. A write of 1 to 0x0014
-now enters the memory test mode and stops the input, so make sure that your
-software writes there only to run a memory test. Software that never used
-these addresses sees no change.
-
-Registers of the memory test mode
----------------------------------
-
-==========  ====================  ======  ========================================================
-Address     Name                  Access  Contents
-==========  ====================  ======  ========================================================
-0x0008      ``STATUS``            R/W1C   adds bit 3 ``MEM_READY`` (R), the register port holds
-                                          the four SRAMs, and bit 9 ``MEM_REFUSED`` (R/W1C), a
-                                          memory window access was refused
-0x0014      ``MEM_TEST``          R/W     bit 0 ``ENABLE``: 1 enters the mode and 0 leaves it.
-                                          Cleared by the core reset.
-0x1000 to   ``STAGE[s][w][l]``    R/W     lane ``l`` (0, 1) of word ``w`` of staging SRAM ``s``,
-0x1FFF                                    at 0x1000 + 0x800 s + 8 w + 4 l
-0x2000 to   ``REORDER[s][w][l]``  R/W     lane ``l`` (0 to 3) of word ``w`` of reorder SRAM ``s``,
-0x3FFF                                    at 0x2000 + 0x1000 s + 16 w + 4 l
-==========  ====================  ======  ========================================================
-
-Lane ``l`` holds bits ``32l + 31`` to ``32l`` of the SRAM word, the bits that
-function leaves unused included. The interface specification (Memory test
-mode) defines the mode in full, with every case where two requests meet.
-
-Memory test
------------
-
-Run a memory test through the register port in these steps:
-
-1. Write ``STATUS`` with bit 9 set (0x0000_0200), to clear a refusal left
-   from earlier accesses.
-2. Write ``MEM_TEST`` with ``ENABLE`` = 1. The block ends the stream after
-   the last beat that it accepted, as a drain does, and sends the rounds
-   that it holds. You do not need to stop the input: from this write on,
-   every beat is dropped and counted in ``DROP_COUNT``, and
-   ``STATUS.OVERFLOW`` is set.
-3. Read ``STATUS`` until ``MEM_READY`` is 1. It rises within 1,700 ``clk``
-   cycles (1.5 us) of the write, plus up to 760 cycles for each weight load
-   that is pending or requested meanwhile.
-4. Write and read the memory windows. A read returns one lane of the word.
-   Write the lanes of a word lowest first and its last lane (staging lane 1,
-   reorder lane 3) last, with no other window write between them. The lower
-   lanes wait in a write buffer, and the write to the last lane writes the
-   whole word at once. Reads can come between them.
-5. Read ``STATUS``. The test passes only if this read shows ``MEM_READY`` = 1
-   and ``MEM_REFUSED`` = 0. Make this read before you leave the mode,
-   because clearing ``ENABLE`` also clears ``MEM_READY``.
-6. Write ``MEM_TEST`` with ``ENABLE`` = 0. The SRAMs return to function at
-   once, and the next beat that the block accepts starts a new stream.
-   Nothing that the test left in the SRAMs reaches ``llr_data``.
-
-The check in step 5 is what makes a pass mean something. An access made
-before ``MEM_READY`` rose is refused: it reads 0, writes nothing and sets
-``MEM_REFUSED``. A core reset during the test leaves the mode, and the
-transfer held over it is refused after it. Either way a test that reads back
-zeros would otherwise pass without reaching an SRAM. Test the weight SRAM
-through ``WEIGHT[a]`` as in 1.0, in either mode. A weight load can run in the
-mode, and window accesses wait until it has ended.
-
-Test time
----------
-
-The memory path testbench (``eco/tests/memory``) runs March C- (up w0, up r0
-w1, up r1 w0, down r0 w1, down r1 w0, up r0) and then an address pass over
-the four SRAMs through the register port, with the procedure above. Every
-read transfers one lane. Every word is written by one transfer to its last
-lane, after the write buffer has been filled with that element's value once
-for each SRAM and element (three transfers). Per SRAM, March C- thus takes
-256 words x (5 writes + 5 reads of each lane) + 5 x 3 transfers, and the
-address pass writes and reads every lane once.
-
-In the bench's march run (commit 700a6ee, its record in
-``eco/tests/memory/README.rst``) each read-and-write element took 147,704
-``clk`` cycles for 4,108 transfers, and the bench's ``clk`` period is
-890 ps, because its time step is 1 ps. That is 32.0 ns a transfer, exactly
-8 cycles of the 250 MHz ``reg_clk``, and every element and the whole run
-(26,693 transfers in 959,740 cycles, 854 us) give the same rate. The table
-gives the transfer counts at 32 ns each:
-
-==================  =====  ======================  =====================  =========
-SRAM                Lanes  March C-                Address pass           Together
-==================  =====  ======================  =====================  =========
-staging, each       2      3,855 (123.4 us)        1,024 (32.8 us)        156.1 us
-reorder, each       4      6,415 (205.3 us)        2,048 (65.5 us)        270.8 us
-all four            \-     20,540 (657.3 us)       6,144 (196.6 us)       853.9 us
-==================  =====  ======================  =====================  =========
-
-The bench's host raises each request 100 ps after a ``reg_clk`` edge and
-sees the acknowledge at the next edges, so a host that answers more slowly
-adds its own cycles to every transfer. The wait for ``MEM_READY`` comes on
-top (one poll in the bench, which ran no stream).
-
-Scan chains in 1.1
+What you must redo
 ------------------
 
-The memory test unit's 101 flip-flops are placed at the heads of chains 16
-to 19, 26 on chain 16 and 25 on each of the others, right behind the scan
-input's buffer. Each band ends in one lockup latch, clocked from the root of
-the unit's clock branch, before the chain's release 1.0 flip-flops. Four
-flip-flops of the register side (held write data bits 31 to 28, which the
-memory windows read) are on chain 20, after its first flip-flop. The
-longest chain is unchanged, so the shift time of a pattern is as in 1.0.
+* Place the new outline in your floorplan. The block is wider by the
+  strip's growth and as tall as before.
+* Place the bumps again. They follow the M9 mesh of the new layout, and
+  ``signoff/rne_top.bumps.toml`` gives their positions as the release run
+  writes them from the final layout.
+* Read the new abstract (``rne_top.lef``) and the new timing views
+  (``rne_top_{slow,typical,fast}.lib``), with the new netlist, parasitics,
+  GDS and clock figures (``rne_top_clocks.txt``), and balance your clock
+  tree to the new insertion delays.
+* Generate your scan patterns again from the new scan description
+  (``rne_top.scan``). The scan flow stitches the memory test unit's
+  flip-flops into chains 16 to 19 with the strip's other flip-flops, and
+  chain 20 holds four more flip-flops (see `Test`_).
 
-The lengths and inversions below are those that the own checks traced
-through the netlist of layout run 27, and every chain shifted a pattern
-through after exactly its length in the scan shift simulation. The scan
-description (``rne_top.scan``) that the release run wrote gives the same
-lengths, inversions and lockup latches.
+What stays
+----------
 
-=====  ===========  ==========  ==========  ================  ===============
-Chain  Clock        1.0 flops   1.1 flops   1.1 inverts       1.1 lockups
-=====  ===========  ==========  ==========  ================  ===============
-0-15   ``clk``      8,376 to    unchanged   no                none
-                    8,384
-16     ``clk``      231         257         yes               10 (9 in 1.0)
-17     ``clk``      232         257         yes (no in 1.0)   8 (7 in 1.0)
-18     ``clk``      231         256         no (yes in 1.0)   10 (9 in 1.0)
-19     ``clk``      232         257         yes (no in 1.0)   12 (11 in 1.0)
-20     ``reg_clk``  83          87          yes               none
-=====  ===========  ==========  ==========  ================  ===============
+* The signal pins are on the west edge, in the same order and with the same
+  names, widths and directions. The abstract of release 2.0 gives their
+  positions.
+* The register map of release 1.1, with ``MEM_TEST``, ``STATUS`` bits 3
+  and 9, and the memory windows (see `Memory test`_).
+* The memory test procedure and its test time (see `Memory test`_).
+* The clocks, the resets, the constraints and the port budgets of release
+  1.0 (see `Clocks`_ and `Resets`_).
+* The tile, which is built from the same sources as in release 1.0.
 
-Clocks in 1.1
--------------
+Figures of the release 2.0 layout
+---------------------------------
 
-The memory test unit's flip-flops hang from a clock branch of their own. Its
-root buffer sits beside the array tree's chain-end leaf, which also drives
-the strip's tree, and adds one input and a short stub to the leaf's net.
-The change's new wires beside the strip's tree load it too, and the two
-trim buffers of the strip's and the chain ends' branches were changed to
-a faster threshold flavour on their own sites to take that delay back. The
-own check of the clock arrival shift on layout run 27 found these largest
-shifts at release 1.0's clock sinks, against a target of 5 ps:
+The release 2.0 run gives the die size, the strip's width, the clock
+insertion at each corner, the worst setup and hold and the power at the
+workload. They are given here, beside release 1.0's, once that run has been
+made.
 
-======  ================  ==========  ================  ===========
-Corner  Strip registers   Chain ends  SRAM clock pins   Tile pins
-======  ================  ==========  ================  ===========
-SS      4.76 ps           2.32 ps     2.15 ps           1.83 ps
-FF      3.63 ps           2.72 ps     1.76 ps           0.88 ps
-======  ================  ==========  ================  ===========
+From release 1.1
+----------------
 
-The largest shift at SS is at ``reg_clk`` registers of the bridge, on the
-leaf that gained the four new write data flip-flops. The largest at a
-``clk`` register is 4.07 ps at SS.
-
-The mean clock arrival at the port registers and their skew, from the
-sign-off runs of release 1.0's top and of run 27 (with 5% derates):
-
-======  =====================  ================  =====================  ================
-Corner  ``clk`` mean, 1.0/1.1  Skew, 1.0/1.1     ``reg_clk`` mean       Skew, 1.0/1.1
-======  =====================  ================  =====================  ================
-SS      505.0 / 505.6 ps       18.5 / 19.6 ps    109.9 / 111.8 ps       2.7 / 3.4 ps
-TT      375.6 / 376.6 ps       15.5 / 16.2 ps    78.7 / 80.0 ps         2.4 / 2.9 ps
-FF      299.4 / 300.6 ps       13.5 / 13.9 ps    60.6 / 61.7 ps         2.1 / 2.5 ps
-======  =====================  ================  =====================  ================
-
-Release 1.1 has 154 ``clk`` port registers against 152. A chip tree that
-balances the block should aim at the 1.1 means. The port budgets are those
-of release 1.0 and count from the mean register arrival as before. The
-sign-off's figures differ slightly from those of ``rne_top_clocks.txt``,
-which reads the flow's parasitics: there the 154 ``clk`` port registers
-arrive at 504.6 ps on average at SS (493.0 to 535.4 ps). The timing views
-that the release run wrote, each timed in its wrapper, gave port slacks
-within 25 ps of the sign-off command's at every corner (at most 21.8 ps
-apart, at SS).
-
-Power in 1.1
-------------
-
-At the workload the block draws 215.04 mW at TT on layout run 27 in the
-release run, with each tile counted at the 10.91 mW of its own sign-off
-run. The SRAMs count only as
-far as their Liberty views and the sign-off configuration state, so the
-figure is an estimate. The first sign-off run of run 27 left the tiles out,
-because the tile's report in the working build was older than its GDS, and
-gave 40.55 mW for the top alone (40.07 mW in release 1.0). The static IR
-drop of the top is 1.77% on VDD and 1.44% on VSS in the release run (1.77%
-and 1.43% in 1.0). The power by part (``rne_top_power.txt``) that the
-release run wrote gives 196.2 mW for the block at TT on the flow's
-parasitics, of which 176.3 mW in the tiles, 16.0 mW in the SRAMs and 3.6 mW
-in the strip's logic and the array clock tree; the figures in `Power`_ are
-release 1.0's.
-
-Status of release 1.1
----------------------
-
-The release run on commit feaac20 gave SIGNOFF PASS for the tile and for
-release 1.0's top under the release bars, and SIGNOFF FAIL for the changed
-top: 31 checks passed, equivalence of the final netlist with the patched
-RTL, DRC, LVS, frozen, slack, power, IR drop, levels and record among them,
-and ``goals`` failed. Setup is +25.2 ps at SS, on a path from ``scan_in[9]``
-into a tile, and hold +7.9 ps at FF (release 1.0's top alone: +31.9 ps and
-+3.9 ps). The goal on rerouted nets is open at 3,904 against at most 1,000,
-and the release bars allow nothing open. The figure counts the change's
-2,799 new nets, so no layout of this change can meet the target as written.
-It stands in ``signoff/pending``. Release 1.0 remains the signed-off
-hand-off, and the views of 1.1 are for a chip that accepts this open goal.
-
-The own checks of the same run gave 79 passes and no miss. The clock
-arrival shift is within its target, every flat path class passes at SS and
-FF, scan shift passed through all 21 chains, and chains 16 to 19 are within
-one flip-flop. The hops between the top and the tiles pass flat, with hold
-at FF of +39.9 ps at worst and leaf skew of 29.7 ps at SS against 40 ps.
-The tile loses no hold in assembly at SS and gains 0.5 ps at FF. The views
-passed their checks.
-
-Known faults and weaknesses of release 1.1:
-
-* The march over every bit runs in the memory path testbench, which has no
-  tiles. The full-block testbench tests the access path on chosen words
-  only, because a march takes about a million cycles.
-* The test times rest on the bench's host timing, and the SRAM timing
-  through the new selects rests on the SRAMs' typical-only views, so both
-  are estimates.
+If your chip used the views of release 1.1, its register map, its memory
+test procedure and its software stay as they are. Release 1.1 kept release
+1.0's outline, so the outline, the bumps, the abstract and the timing views
+change for you as well. The scan chains change too, because release 1.1 put
+the memory test unit's flip-flops in bands at the heads of chains 16 to 19
+(see `Release 1.1`_).
 
 Placement and pins
 ==================
 
-The die is 586.656 by 270.000 um (158,397 um2). Place the block in R0
-with its west edge toward the sample front end, which abuts it. Every signal
-pin is on the west edge on M6, and the block routes M1 to M7. M8 and M9 carry
-power only, and the supply pins are on M9. The SRAM column lies along the
-west edge, so keep chip routing above M7 over the block to the power mesh.
+In release 1.0 the die is 586.656 by 270.000 um (158,397 um2), and release
+2.0 is wider (see `Release 2.0`_). Place the block in R0 with its west edge
+toward the sample front end, which abuts it. Every signal pin is on the west
+edge on M6, and the block routes M1 to M7. M8 and M9 carry power only, and
+the supply pins are on M9. The SRAM column lies along the west edge, so keep
+chip routing above M7 over the block to the power mesh.
 
 Power
 =====
@@ -342,9 +137,10 @@ The block is fed through bumps on its M9 mesh. Over the array each rail has
 pitch, with VDD and VSS offset by half a pitch on both axes. The bump
 positions are in ``signoff/rne_top.bumps.toml``.
 
-At the workload, at TT and 0.7 V, the block draws about 215 mW, which is
-about 0.31 A on each rail. The parts are these (from ``rne_top_power.txt``,
-with the activity of the sign-off bench's workload run):
+In release 1.0, at the workload, at TT and 0.7 V, the block draws about
+215 mW, which is about 0.31 A on each rail. The parts are these (from
+``rne_top_power.txt``, with the activity of the sign-off bench's workload
+run):
 
 ==================================  ===========  ==========================
 Part                                Power (mW)   Note
@@ -388,7 +184,7 @@ uncertainty. ``reg_clk`` has no phase relation to ``clk``, and every
 crossing between them is synchronized inside the block.
 
 Insertion delay from each clock pin to the registers on the port paths, with
-5% derates, on the routed layout (``rne_top_clocks.txt``):
+5% derates, on the routed layout of release 1.0 (``rne_top_clocks.txt``):
 
 ======  ======================  =========  ======================  =========
 Corner  ``clk`` mean (range)    Skew       ``reg_clk`` mean        Skew
@@ -462,7 +258,11 @@ falling edge of the launching branch. With the longest chain at 8,384 flops,
 one pattern's load and unload take 8,384 shift cycles, 83.8 us at 100 MHz,
 plus its capture cycles; loads and unloads overlap from pattern to pattern.
 
-New in 1.1: chains 16 to 20 are longer (see `Scan chains in 1.1`_).
+Release 2.0 has the same 21 chains through the same ports. Chains 16 to
+19 also hold the memory test unit's 101 flip-flops, and chain 20 the four
+flip-flops of the held write data bits 31 to 28, which only the memory
+windows read. The scan description of the release 2.0 layout gives their
+lengths, inversions and lockup latches.
 
 ``rne_top.scan`` describes every chain in tab-separated records. Lines that
 begin with ``#`` are comments. Each ``chain`` record is followed by its
@@ -486,20 +286,123 @@ Memories in test
 
 The weight SRAM can be written and read through the register port
 (``WEIGHT[0]`` to ``WEIGHT[63]``). None of the SRAMs is on a scan chain and
-the block has no memory built-in self-test. In release 1.0 the staging and
-reorder SRAMs are reached through function only: the staging SRAMs by the
-sample input and the reorder SRAMs by the results that reach ``llr_data``.
-New in 1.1: the memory test mode gives the register port every bit of the
-staging and reorder SRAMs (see `Memory test`_).
+the block has no memory built-in self-test. The memory test mode (added in
+1.1) gives the register port every bit of the staging and reorder SRAMs
+(see `Memory test`_). In release 1.0 they are reached through function
+only.
+
+Memory test
+===========
+
+Added in 1.1. The memory test mode hands the two staging SRAMs (256 x 64)
+and the two reorder SRAMs (256 x 128) to the register port, so that a
+chip's memory test can write and read every bit of every word. The
+interface specification (Memory test mode) defines the mode in full, with
+every case where two requests meet. Software that never writes these
+addresses sees the block as in release 1.0. A write of 1 to 0x0014 enters
+the mode and stops the input, so make sure that your software writes there
+only to run a memory test.
+
+Registers
+---------
+
+==========  ====================  ======  ========================================================
+Address     Name                  Access  Contents
+==========  ====================  ======  ========================================================
+0x0008      ``STATUS``            R/W1C   adds bit 3 ``MEM_READY`` (R), the register port holds
+                                          the four SRAMs, and bit 9 ``MEM_REFUSED`` (R/W1C), a
+                                          memory window access was refused
+0x0014      ``MEM_TEST``          R/W     bit 0 ``ENABLE``: 1 enters the mode and 0 leaves it.
+                                          Cleared by the core reset.
+0x1000 to   ``STAGE[s][w][l]``    R/W     lane ``l`` (0, 1) of word ``w`` of staging SRAM ``s``,
+0x1FFF                                    at 0x1000 + 0x800 s + 8 w + 4 l
+0x2000 to   ``REORDER[s][w][l]``  R/W     lane ``l`` (0 to 3) of word ``w`` of reorder SRAM ``s``,
+0x3FFF                                    at 0x2000 + 0x1000 s + 16 w + 4 l
+==========  ====================  ======  ========================================================
+
+Lane ``l`` holds bits ``32l + 31`` to ``32l`` of the SRAM word, the bits that
+function leaves unused included. In release 1.0 these addresses read 0 and
+ignored writes, and ``STATUS`` bits 3 and 9 read 0.
+
+Test procedure
+--------------
+
+Run a memory test through the register port in these steps:
+
+1. Write ``STATUS`` with bit 9 set (0x0000_0200), to clear a refusal left
+   from earlier accesses.
+2. Write ``MEM_TEST`` with ``ENABLE`` = 1. The block ends the stream after
+   the last beat that it accepted, as a drain does, and sends the rounds
+   that it holds. You do not need to stop the input: from this write on,
+   every beat is dropped and counted in ``DROP_COUNT``, and
+   ``STATUS.OVERFLOW`` is set.
+3. Read ``STATUS`` until ``MEM_READY`` is 1. It rises within 1,700 ``clk``
+   cycles (1.5 us) of the write, plus up to 760 cycles for each weight load
+   that is pending or requested meanwhile.
+4. Write and read the memory windows. A read returns one lane of the word.
+   Write the lanes of a word lowest first and its last lane (staging lane 1,
+   reorder lane 3) last, with no other window write between them. The lower
+   lanes wait in a write buffer, and the write to the last lane writes the
+   whole word at once. Reads can come between them.
+5. Read ``STATUS``. The test passes only if this read shows ``MEM_READY`` = 1
+   and ``MEM_REFUSED`` = 0. Make this read before you leave the mode,
+   because clearing ``ENABLE`` also clears ``MEM_READY``.
+6. Write ``MEM_TEST`` with ``ENABLE`` = 0. The SRAMs return to function at
+   once, and the next beat that the block accepts starts a new stream.
+   Nothing that the test left in the SRAMs reaches ``llr_data``.
+
+The check in step 5 is what makes a pass mean something. An access made
+before ``MEM_READY`` rose is refused: it reads 0, writes nothing and sets
+``MEM_REFUSED``. A core reset during the test leaves the mode, and the
+transfer held over it is refused after it. Either way a test that reads back
+zeros would otherwise pass without reaching an SRAM. Test the weight SRAM
+through ``WEIGHT[a]`` as in 1.0, in either mode. A weight load can run in the
+mode, and window accesses wait until it has ended.
+
+Test time
+---------
+
+The memory path testbench (``tests/unit/memory``, run by ``make unit``)
+runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0)
+and then an address pass over the four SRAMs through the register port,
+with the procedure above. Every
+read transfers one lane. Every word is written by one transfer to its last
+lane, after the write buffer has been filled with that element's value once
+for each SRAM and element (three transfers). Per SRAM, March C- thus takes
+256 words x (5 writes + 5 reads of each lane) + 5 x 3 transfers, and the
+address pass writes and reads every lane once.
+
+In the bench's march run on commit 700a6ee (the bench's notes, Memory path
+march, section Results), on the RTL of release 1.1, which release 2.0
+carries unchanged, each read-and-write element took 147,704 ``clk`` cycles
+for 4,108 transfers, and the bench's ``clk`` period is 890 ps, because its
+time step is 1 ps. That is 32.0 ns a transfer, exactly
+8 cycles of the 250 MHz ``reg_clk``, and every element and the whole run
+(26,693 transfers in 959,740 cycles, 854 us) give the same rate. The table
+gives the transfer counts at 32 ns each:
+
+==================  =====  ======================  =====================  =========
+SRAM                Lanes  March C-                Address pass           Together
+==================  =====  ======================  =====================  =========
+staging, each       2      3,855 (123.4 us)        1,024 (32.8 us)        156.1 us
+reorder, each       4      6,415 (205.3 us)        2,048 (65.5 us)        270.8 us
+all four            \-     20,540 (657.3 us)       6,144 (196.6 us)       853.9 us
+==================  =====  ======================  =====================  =========
+
+The bench's host raises each request 100 ps after a ``reg_clk`` edge and
+sees the acknowledge at the next edges, so a host that answers more slowly
+adds its own cycles to every transfer. The wait for ``MEM_READY`` comes on
+top (one poll in the bench, which ran no stream). The test times rest on
+the bench's host timing, so they are estimates.
 
 Verification status
 ===================
 
-Both levels gave SIGNOFF PASS under the release bars in the release run.
-DRC runs on samples of 10 um windows, as the sign-off command draws them.
-Over ten runs with different seeds the tile's 91 windows were all checked,
-and over three runs about 745 of the top's 1,652 (45%), with no marker in
-any run. The tiles inside the top are the tile's own layout.
+In the release 1.0 run both levels gave SIGNOFF PASS under the release bars,
+and release 2.0 has no release run yet. DRC runs on samples of 10 um
+windows, as the sign-off command draws them. Over ten runs with different
+seeds the tile's 91 windows were all checked, and over three runs about 745
+of the top's 1,652 (45%), with no marker in any run. The tiles inside the top are the tile's own layout.
 
 Known weaknesses:
 
@@ -513,6 +416,27 @@ Known weaknesses:
   are estimates, and DRC and LVS see only their pins.
 * The power of each tile (11.0 mW) is computed with the activity of tile 0
   of the south row.
-* The staging and reorder SRAMs are tested through function only.
-* Eight mutants of the RTL change nothing that a legal port sequence can
-  show; the specification (Verification) gives the reason for each.
+* The march over every bit runs in the memory path testbench, which has
+  no tiles. The full-block testbench tests the memory access path on chosen
+  words only, because a march takes about a million cycles.
+* In the release 1.0 draws, eight mutants of the RTL change nothing that a
+  legal port sequence can show. The specification (Verification) gives the
+  reason for each.
+
+Release 1.1
+===========
+
+Release 1.1 (commit feaac20) added the memory test mode as a functional ECO
+on the routed release 1.0 top. The unit and the selects in front of the
+SRAMs' input pins were placed in free sites of the strip and no cell of
+release 1.0 moved, so the outline, the pins and the abstract stayed those of
+release 1.0. Its release run gave SIGNOFF FAIL for the changed top on one
+check, ``goals``, whose goal on rerouted nets (at most 1,000) counts the
+change's 2,799 new nets and read 3,904, so release 1.1 is not signed off.
+Its views were written by ``make handoff-eco`` at that commit, for a chip
+that accepts that open goal. In them the unit's flip-flops stand in bands at
+the heads of chains 16 to 19 with one lockup latch each, two clock trim
+buffers of release 1.0 are resized in place, and the clock reaches the top's
+registers up to 4.76 ps later at SS than in release 1.0. The integration
+notes at commit feaac20 give that layout's chain lengths, clock arrivals and
+power, and the release notes (Version 1.1) give its results.
