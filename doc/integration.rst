@@ -60,7 +60,7 @@ Release 2.0
 ===========
 
 Release 2.0 carries the memory test mode of release 1.1 in the RTL, and its
-top is laid out again from the RTL with the flow of release 1.0. The tile's
+top is laid out again from the RTL, with the mode designed in. The tile's
 RTL, constraints, settings and outline are those of release 1.0. The
 floorplan script sizes the top's strip at 56%, so the strip grows by the
 memory test unit and both rows of tiles move east with it, while the die

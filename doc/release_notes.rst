@@ -39,7 +39,7 @@ Changes
 * The memory path march (March C- and an address pass over every bit of
   every word of the four SRAMs) is one of the unit benches, which
   ``make unit`` runs in CI.
-* The top is laid out again from the RTL with the flow of release 1.0. The
+* The top is laid out again from the RTL, with the mode designed in. The
   floorplan script sizes the strip at the specified 56%, so the strip grows
   by the memory test unit and the tiles move east with it. The die stays
   270 um tall, and the top's die-area goal is at most 159,100 um2

@@ -24,8 +24,7 @@ specification (RNE block interface).
 This edition describes release 2.0. The memory test mode, added in release
 1.1, is part of the design, and the sections that it added are marked as
 added in 1.1. The tile is that of release 1.0, and the top is laid out
-again from the RTL with the flow of release 1.0 (see `Changes after RTL
-freeze`_).
+again from the RTL (see `Changes after RTL freeze`_).
 
 Number formats
 ==============
