@@ -46,11 +46,14 @@ sources=(
   tests/unit/tile/tb_rne_tile.sv
 )
 
-# Build
+# Build without C++ optimization. The bench's stimulus and reference code
+# become about 118 MB of C++, which took 106 s to compile at the default
+# level and 50 s at -O0, while the run grows from 0.2 s to 2 s.
 mkdir -p "$build"
 echo "building the testbench in $build"
 cd "$root"
 verilator --binary --timing --assert -j 4 --unroll-count 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-lint -Wno-style \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --timescale 1ns/1ps --top-module tb_rne_tile -Mdir "$build/obj" \
   "${sources[@]}" "$cells" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; echo "build failed"; exit 1; }
 

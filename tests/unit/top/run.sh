@@ -19,7 +19,7 @@ package=$(ls "$tile_dir"/*_pkg.sv 2>/dev/null || true)
 tile_files=$(ls "$tile_dir"/*.sv | grep -v '_pkg.sv$')
 
 # Build the testbench
-out=${OUT_DIR:-$root/build/top_rtl/tb_n${n_tiles}_echo${echo_tile}}
+out=${OUT_DIR:-$root/build/unit/top}
 echo "building in $out with tiles from $tile_dir"
 mkdir -p "$out"
 verilator --binary --timing --assert -j 4 \
