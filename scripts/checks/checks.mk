@@ -221,7 +221,8 @@ $(SCAN_DIR)/rne_top.txt: $(CHECKS_DIR)/stamps/scan_rne_top.sha256 $(CHECK_CELL_M
 $(CHECKS_DIR)/scan_shift.txt: $(SCAN_DIR)/rne_tile.txt $(SCAN_DIR)/rne_top.txt
 	@cat $^ > $@
 
-# Four-state run after both resets, on the RTL and on the synthesized netlists
+# Four-state run after both resets and through the memory test mode, on the
+# RTL and on the synthesized netlists
 XPROP_DIR := $(CHECKS_DIR)/xprop
 XPROP_RTL_DIR ?= rtl
 XPROP_RTL := $(shell find $(XPROP_RTL_DIR) -name '*_pkg.sv' | sort) $(shell find $(XPROP_RTL_DIR) -name '*.sv' ! -name '*_pkg.sv' | sort)
