@@ -93,8 +93,8 @@ reason = "lockup latches where a top scan chain steps between the chain ends' cl
 committed = "signoff/rne_top.bumps.toml"
 built = "build/rne_top/bumps.toml"
 
-# Register port bits that the interface gives no meaning
+# Register port address bits that the interface gives no meaning
 [[allow]]
 what = "unread_input"
-names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the register port ignores address bits 1 and 0, and no register holds write data bits 31 to 28 (RNE block interface, Register port and register map)"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port ignores address bits 1 and 0 (RNE block interface, Register port)"

@@ -45,6 +45,30 @@ global_connect
 set_dont_touch [get_cells scan_en_array_*]
 set_dont_touch [get_nets scan_en_array_*]
 
+# Keep the memory test unit's flip-flops in a band just east of the SRAM
+# inputs' selects, between the SRAM pins and the register logic. Its logic
+# follows them.
+set memory_edge 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $settings(memory_masters) [[$inst getMaster] getName]] >= 0} {
+    set memory_edge [expr {max($memory_edge, [[$inst getBBox] xMax])}]
+  }
+}
+set band_low [expr {$memory_edge + round(($settings(memory_halo) + $settings(memory_select_column)) * $units)}]
+set band_high [expr {$band_low + round($settings(memory_test_band) * $units)}]
+set band [odb::dbRegion_create $block memory_test_band]
+$band setRegionType INCLUSIVE
+odb::dbBox_create $band $band_low 0 $band_high [[$block getDieArea] yMax]
+set band_group [odb::dbGroup_create $band memory_test_band]
+set band_cells 0
+foreach inst [$block getInsts] {
+  if {[string match $settings(memory_test_cells) [$inst getName]]} {
+    $band_group addInst $inst
+    incr band_cells
+  }
+}
+puts "place: $band_cells cells of the memory test unit in the band beside the SRAM pins"
+
 # Place once for the scan order
 global_placement -density $settings(place_density)
 
@@ -73,14 +97,56 @@ if {[dict size $by_clock] > 0} {
 # Place again with timing and routes in view
 global_placement -timing_driven -routability_driven -density $settings(place_density)
 
-# Put a buffer on every port that switches, then repair slew, load and fanout
+# Put each SRAM input's select beside its pin, where legalizing keeps it on
+# the path. Only a single-load combinational driver moves.
+set selects {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $settings(memory_masters) [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set edge [expr {[[$inst getBBox] xMax] + round($settings(memory_halo) * $units)}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] isBlock] || [[[$driver getInst] getMaster] isSequential]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set select [$driver getInst]
+    $select setLocation $edge [expr {([$box yMin] + [$box yMax] - [[$select getMaster] getHeight]) / 2}]
+    lappend selects $select
+  }
+}
+puts "place: [llength $selects] SRAM input selects beside their pins"
+
+# Put a buffer on every port that switches, then repair slew, load and fanout.
+# The resets drive only the synchronizers' asynchronous pins and the bypass,
+# which buffer_ports can pass over.
 buffer_ports
+foreach port {rst_n reg_rst_n} {
+  set net [[$block findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  if {[llength $loads] > 1 || ([llength $loads] == 1 && ![string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]])} {
+    insert_buffer -buffer_cell $settings(reset_buffer) -load_pins $loads -buffer_name ${port}_buffer -net_name ${port}_buffered
+    puts "place: $port buffered"
+  }
+}
 estimate_parasitics -placement
 repair_design
 
-# Legalize
+# Legalize. The selects stay put while the rest is improved, since shorter
+# wires alone would draw them back towards their inputs.
 detailed_placement
+foreach select $selects {
+  $select setPlacementStatus FIRM
+}
 improve_placement
+foreach select $selects {
+  $select setPlacementStatus PLACED
+}
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -102,6 +102,10 @@ set settings(top_chains) {
 
 # Placement
 set settings(place_density) 0.65
+set settings(memory_test_cells) {u_memory_test.*}
+set settings(memory_select_column) 2.16
+set settings(memory_test_band) 3.24
+set settings(reset_buffer) BUFx4_ASAP7_75t_R
 
 # Clock tree
 set settings(clock_wire_layer) M5
