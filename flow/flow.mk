@@ -98,6 +98,7 @@ tile-check: $(TILE_DIR)/floorplan.def $(TILE_DIR)/placed.def scripts/checks/floo
 define layout_image
 	@mkdir -p $(dir $(2))
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(3)" PICTURE_FILE=$(2) PICTURE_WIDTH=$(4) \
+	  PICTURE_AREA="$(5)" PICTURE_CELLS_ONLY=$(if $(6),1,0) \
 	  $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(1).image.log 2>&1 || { tail -n 20 $(1).image.log; exit 1; }
 endef
 
@@ -140,7 +141,7 @@ top-image: $(TOP_DIR)/placed.def flow/lib/picture.tcl
 	$(call layout_image,$(TOP_DIR)/placed.def,doc/images/rne_top_placed.png,$(TOP_LEFS),1000)
 
 # Top clock trees, routing, fill and GDS
-.PHONY: top-cts top-route top-final top-gds top-bumps top-clock top-ir top-routed-image
+.PHONY: top-cts top-route top-final top-gds top-bumps top-clock top-ir top-routed-image top-strip-image
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/routed.odb
 top-final: $(TOP_DIR)/final.odb
@@ -204,5 +205,10 @@ $(TOP_DIR)/reports/ir.rpt: $(TOP_DIR)/final.odb $(TOP_DIR)/routed.spef $(TOP_DIR
 
 top-routed-image: $(TOP_DIR)/final.def flow/lib/picture.tcl
 	$(call layout_image,$(TOP_DIR)/final.def,doc/images/rne_top_routed.png,$(TOP_LEFS),1000)
+
+# The strip's west 60 um as placed: the SRAM column, the selects beside its
+# pins, the memory test unit's band and the register logic
+top-strip-image: $(TOP_DIR)/placed.def flow/lib/picture.tcl
+	$(call layout_image,$(TOP_DIR)/placed.def,doc/images/rne_top_strip_placed.png,$(TOP_LEFS),300,0 0 60 270,1)
 
 CI_TARGETS += tile-check top-check

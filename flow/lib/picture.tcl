@@ -17,4 +17,13 @@ set options {}
 foreach control {{Nets/Power} {Nets/Ground}} {
   lappend options -display_option [list $control false]
 }
+# Draw a window of the die where one is given, cells only for a placed design
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+  lappend options -area $::env(PICTURE_AREA)
+}
+if {[info exists ::env(PICTURE_CELLS_ONLY)] && $::env(PICTURE_CELLS_ONLY)} {
+  foreach control {{Nets/Signal} {Nets/Clock}} {
+    lappend options -display_option [list $control false]
+  }
+}
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_FILE)
