@@ -10,6 +10,10 @@ left five survivors in each draw, and the project's Verilator script took
 worked on in the testbench alone. The RTL is unchanged, so both draws are
 the same as before.
 
+The sections from Survivors to Not checked are release 1.0's record and
+stay as its history. The draw on the RTL of release 2.0 is recorded under
+Release 2.0 at the end.
+
 Survivors
 =========
 
@@ -200,3 +204,148 @@ with the new run, which the tile's netlists now also take. The tile's
 mutants check now lists three mutants as hung in the new run (1, 21 and
 95, all caught before by the workload), which count as caught but wait for
 the check's time-out.
+
+Release 2.0
+===========
+
+Release 2.0 carries the memory test mode in ``rtl/`` and ``tb/``, with the
+two memory runs in the top's bench. The draw and the bench were run on
+the RTL and testbench of commit b0d6360, which are unchanged up to commit
+8510fac, where the runs were made. The draw is the same as that of the
+memory test change's sign-off configuration in release 1.1 (run record
+"Survivors of the memory test change's draw"), with the same 50 mutants,
+verdicts and survivors, because the RTL is that change's patched RTL.
+
+Draw and coverage
+-----------------
+
+``make mutants THREADS=4`` (out folder ``build/signoff-rne_top/mutants``)
+took 16 min 12 s of wall time on the shared machine at a load average of 5
+to 7:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 285 s
+   PASS  mutants      2 of 2 items passed, 972 s
+   all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 change, commit bd8ca32
+     - Release 2.0, commit 8510fac
+   * - Mutants caught, all
+     - 27 of 30 (90.0 %)
+     - 27 of 30 (90.0 %): 16 of 17 in the tile, 9 of 10 in the top, 2 of 3
+       in the common cells
+   * - Mutants caught, control
+     - 19 of 20 (95 %)
+     - 19 of 20 (95 %): 11 of 11 in the tile, 8 of 9 in the top
+   * - Line coverage
+     - 99.32 % (727 of 732)
+     - 99.32 % (727 of 732)
+   * - Branch coverage
+     - 98.74 % (314 of 318)
+     - 98.74 % (314 of 318)
+
+Four of the caught mutants are in the memory test mode's logic. The
+memory run catches a pad bit of a staging word (14) and the memory resets
+run catches ``ACTIVE`` stuck at 1 (90), while ``test=hold``, the first run
+to fail, catches ``!stop`` inverted (10) and ``stopped_q`` stuck at 1 (97).
+
+Survivors
+---------
+
+The four survivors are release 1.0's top survivors 2, 19, 27 and 97 at the
+same pins. No test was added, because no port sequence shows any of them,
+for the reasons below, which rest on reading the RTL and the round schedule
+and were worked out in detail in the two earlier records. No proof was
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Number
+     - Change
+     - Why no port sequence shows it
+   * - 2
+     - ``rne_clock_gate.sv:3``, the gate of weight word 22 in tile 1 on the
+       inverted clock
+     - The word loads half a cycle early with the same data, and weights
+       load only while no round is in flight in any tile.
+   * - 21
+     - ``rne_result_reorder.sv:96``, ``read_begin`` stuck at 1 in the clear
+       of ``complete_q``
+     - The clear differs only during that parity's read, and the round
+       schedule sets the flag again only after the read has ended.
+   * - 29
+     - ``rne_tile.sv:183``, ``result_valid`` stuck at 1 in the dense valid of
+       tile 12
+     - The result buffer takes the dense partial only two cycles after an
+       output step, which loads the stage in either case.
+   * - 99
+     - ``rne_sample_staging.sv:201``, ``!started_q[1]`` stuck at 1 in
+       ``startable[1]``
+     - ``started_q[1]`` and ``holds_q[1]`` are both 1 only from a start of
+       parity 1 until its feed ends, while the scheduler is feeding and
+       reads no ``startable``.
+
+The memory test mode does not change these reasons. It changes none of the
+reorder flags or function writes, a weight load in the mode runs only while
+``ACTIVE`` is 0, and no round starts while ``MEM_READY`` is 1.
+
+Coverage misses
+---------------
+
+The five lines and four branches not reached are listed in
+``coverage/uncovered.txt``. Two of them can be reached from the ports and
+are not tested:
+
+* ``rne_control_registers.sv:97`` and 98, ``WEIGHT_WAIT`` back to ``IDLE``
+  when the request falls. A register reset while a ``WEIGHT`` or memory
+  window access waits for a weight load reaches it.
+* ``rne_register_bridge.sv:63``, a cycle in ``WAIT_REQ_LOW`` with
+  ``reg_req`` still high. A host that holds ``reg_req`` for more than one
+  ``reg_clk`` cycle after ``reg_ack`` reaches it. The bench's requester
+  always lowers ``reg_req`` at the first falling edge after ``reg_ack``.
+
+The others cannot be reached in a short run. ``rne_memory_test.sv:154``
+and 155 keep ``DROP_COUNT`` saturated while the input is stopped, which
+needs 2**32 - 1 drops. The ``default`` arm at ``rne_memory_test.sv:215``
+needs a staging lane above 1, which no address decodes to.
+
+Bench time
+----------
+
+``make design-top THREADS=4`` (lock, design and bench, out folder
+``build/signoff-rne_top/design``) passed twice on commit 8510fac. The
+workload measured 6.4 symbols a cycle over 6,472 cycles (2,595 to
+5,439.8 ns), bit-exact, in both.
+
+==================================  ===========  ===========
+Run                                 First (s)    Second (s)
+==================================  ===========  ===========
+``test=workload``                   2.48         2.08
+``test=traffic``                    6.49         4.95
+``test=weights``                    3.23         3.33
+``test=hold``                       1.00         0.93
+``test=memory``                     9.84         7.53
+``test=memory_resets``              5.00         3.99
+All runs (``rtl_simulation_s``)     28.0         22.8
+Load average                        5 to 7       8 to 10
+==================================  ===========  ===========
+
+Both are within the bar of 30 s, but the first leaves 2 s. The memory run
+takes 31,163 cycles, as in release 1.1. The bench's time follows the load
+of the shared machine more than its cycle count, so a bench that grows, or
+a busier machine, can take it past 30 s.
+
+Not checked
+-----------
+
+The tile's own configuration (``signoff/rne_tile.toml``) was not drawn
+again here, because its RTL is unchanged. The two reachable coverage misses
+above are not tested, and the survivors' reasons are not proved.

@@ -29,3 +29,4 @@ eco_own_checks,2026-12-24,69c2ffe,rne_top_eco,check,11.8,0,6.5,,,7546,,"own chec
 clock_shift_bad_input,2026-12-24,69c2ffe,rne_top,check,,,,,,,,"release 1.0 top against itself 0.00 ps; one strip leaf resized BUFx12 to BUFx8 gives 4.01 ps and passes, to BUFx4 gives 19.14 ps at SS and 8.20 ps at FF and fails"
 eco_mutants,2026-12-24,bd8ca32,rne_top_eco,bench,,,,,,,,"memory run reads words that function wrote through the windows, pad bits 0: catches survivor 14 (all 27 of 30, control 19 of 20); survivors 2, 21, 29 and 99 are 1.0's, shown by no port sequence; bench 23.2 s of 30 s, 6.4 symbols a cycle; coverage unchanged"
 xprop_memory_test,2026-12-25,e9023d4,rne_top,check,,,,,,,,"four-state run through the memory test mode by the interface procedure with input offered: RTL and synthesized netlists pass (9,259 clk, 2,060 reg_clk and 46,295 SRAM pin edges known, 36 register and 16 window reads known); fails on an RTL copy with test_enable undriven (SRAM ce_in unknown at 4,532 edges in the mode) and on one with refused_q unreset (STATUS bit 9 unknown)"
+bench_mutants_2_0,2026-12-25,8510fac,rne_top,bench,,,,,,,,"release 2.0 RTL: mutants 27 of 30 all and 19 of 20 control, survivors 2, 21, 29 and 99 (release 1.0 top survivors, no port sequence shows them), lines 99.32% (727 of 732), branches 98.74% (314 of 318); bench 28.0 s and 22.8 s of 30 s in two runs, 6.4 symbols a cycle bit-exact"
