@@ -141,7 +141,7 @@ top-image: $(TOP_DIR)/placed.def flow/lib/picture.tcl
 	$(call layout_image,$(TOP_DIR)/placed.def,doc/images/rne_top_placed.png,$(TOP_LEFS),1000)
 
 # Top clock trees, routing, fill and GDS
-.PHONY: top-cts top-route top-final top-gds top-bumps top-clock top-ir top-routed-image top-strip-image
+.PHONY: top-cts top-route top-final top-gds top-bumps top-clock top-ir top-routed-image top-strip-image top-sram-inputs
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/routed.odb
 top-final: $(TOP_DIR)/final.odb
@@ -205,6 +205,15 @@ $(TOP_DIR)/reports/ir.rpt: $(TOP_DIR)/final.odb $(TOP_DIR)/routed.spef $(TOP_DIR
 
 top-routed-image: $(TOP_DIR)/final.def flow/lib/picture.tcl
 	$(call layout_image,$(TOP_DIR)/final.def,doc/images/rne_top_routed.png,$(TOP_LEFS),1000)
+
+# How far each SRAM input's driver stands from its pin in the final layout
+top-sram-inputs: $(TOP_DIR)/reports/sram_inputs.rpt
+$(TOP_DIR)/reports/sram_inputs.rpt: $(TOP_DIR)/final.odb scripts/reports/sram_selects.tcl
+	@REPORT_ODB=$(TOP_DIR)/final.odb REPORT_BESIDE_UM=5 REPORT_FILE=$@ \
+	  REPORT_MEMORIES="fakeram_256x64 fakeram_256x128 fakeram7_64x28" \
+	  $(LAYOUT_RUN) scripts/reports/sram_selects.tcl > $(TOP_DIR)/logs/sram_inputs.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/sram_inputs.log; exit 1; }
+	@cat $@
 
 # The strip's west 60 um as placed: the SRAM column, the selects beside its
 # pins, the memory test unit's band and the register logic
