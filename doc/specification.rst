@@ -741,6 +741,19 @@ East margin                 5 um      rows for the ties of the last tiles' ``res
                                       pins
 ==========================  ========  ==================================================
 
+The selects in front of the SRAM inputs and the memory test unit are placed
+by the flow, since the unit is part of the RTL from 2.0 on. After the
+timing-driven placement, every SRAM input whose driver has that pin as its
+only load gets the driver moved beside the pin, at the SRAM's halo, and held
+there while the rest of the strip is improved. Synthesis merges the
+identical selects of the two staging wrappers and of the two reorder
+wrappers, so most selects serve the same pin of both SRAMs of a pair, and
+the placer puts them on the path between the two. The memory test unit's
+flip-flops are kept to a band 3.24 um wide just east of the moved drivers,
+between the SRAM pins and the register logic, and the unit's logic follows
+them. ``make top-sram-inputs`` reports how far each SRAM input's driver
+stands from its pin in the final layout.
+
 Size
 ----
 
