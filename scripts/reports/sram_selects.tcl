@@ -22,6 +22,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       continue
     }
     set driver [$net getFirstOutput]
+    if {$driver eq "NULL" && [llength [$net getBTerms]] > 0} {
+      continue
+    }
     if {$driver eq "NULL"} {
       error "sram selects: [$inst getName]/[[$iterm getMTerm] getName] has no driver"
     }
