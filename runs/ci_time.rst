@@ -122,9 +122,18 @@ does not run.
 The run on e5e9823, the documents of the second release run of 1.1, ran
 alone on the machine and passed in 17 min 44 s.
 
+Release 2.0 run on 1f87f09
+==========================
+
+With the ECO's bench, draw and march gone and the unit benches added, a
+clean clone of 1f87f09 with an empty HOME passed in 16 min 30 s, beside the
+whole sign-off run of the 2.0 top at eight jobs (load average 8 to 13). The
+unit benches took 44 s (datapath), 16 s (memory march), 14 s (march on a
+stuck bit, which must fail), 189 s (tile) and 139 s (top) beside the draw.
+
 Open
 ====
 
-The margin was 7 s to 77 s in the earlier runs, 169 s on 79e0acc and 66 s on c6add5d. The draws' proofs set the length of CI, so a
+The margin was 7 s to 77 s in the earlier runs, 169 s on 79e0acc, 66 s on c6add5d and 210 s on 1f87f09. The draws' proofs set the length of CI, so a
 third draw, a bench that makes every mutant run longer, or more load on the
 machine would take CI past 20 minutes on eight cores.

@@ -30,3 +30,5 @@ clock_shift_bad_input,2026-12-24,69c2ffe,rne_top,check,,,,,,,,"release 1.0 top a
 eco_mutants,2026-12-24,bd8ca32,rne_top_eco,bench,,,,,,,,"memory run reads words that function wrote through the windows, pad bits 0: catches survivor 14 (all 27 of 30, control 19 of 20); survivors 2, 21, 29 and 99 are 1.0's, shown by no port sequence; bench 23.2 s of 30 s, 6.4 symbols a cycle; coverage unchanged"
 xprop_memory_test,2026-12-25,e9023d4,rne_top,check,,,,,,,,"four-state run through the memory test mode by the interface procedure with input offered: RTL and synthesized netlists pass (9,259 clk, 2,060 reg_clk and 46,295 SRAM pin edges known, 36 register and 16 window reads known); fails on an RTL copy with test_enable undriven (SRAM ce_in unknown at 4,532 edges in the mode) and on one with refused_q unreset (STATUS bit 9 unknown)"
 bench_mutants_2_0,2026-12-25,8510fac,rne_top,bench,,,,,,,,"release 2.0 RTL: mutants 27 of 30 all and 19 of 20 control, survivors 2, 21, 29 and 99 (release 1.0 top survivors, no port sequence shows them), lines 99.32% (727 of 732), branches 98.74% (314 of 318); bench 28.0 s and 22.8 s of 30 s in two runs, 6.4 symbols a cycle bit-exact"
+top_2_0_layout,2026-12-25,835b8ec,rne_top,signoff,55.0,0,5.7,0,0,3581,158630,"release 2.0 top from the merged RTL, layout run C: 587.520 x 270.000 um, strip 32.616 um at 56.00%; selects beside SRAM pins where single-load, unit flops in a 3.24 um band; whole sign-off in the working build SIGNOFF PASS 30 checks; 214.8 mW at TT (estimate); own checks 66 of 66"
+ci_time_2_0,2026-12-25,1f87f09,rne_top,ci,,,,,,,,"clean clone, empty HOME, beside the top's whole sign-off at eight jobs: 16 min 30 s; unit benches 44 s, 16 s, 14 s, 189 s, 139 s"

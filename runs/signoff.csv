@@ -19,33 +19,16 @@ rne_top,bench_cycles,6472
 rne_top,bench_symbols_per_cycle,6.4
 rne_top,bench_workload_from_ns,2594.99
 rne_top,bench_workload_to_ns,5439.79
-rne_top,cell_area_um2,659.891
-rne_top,core_area_um2,153615
-rne_top,die_area_um2,158397
-rne_top,excepted_endpoints,498
+rne_top,cell_area_um2,791.694
+rne_top,core_area_um2,153848
+rne_top,die_area_um2,158630
+rne_top,excepted_endpoints,1846
 rne_top,exceptions,15
-rne_top,hold_slack_ns,0.003943
+rne_top,hold_slack_ns,0.005684
 rne_top,max_delays_ns,0.889
 rne_top,period_ns,0.889
-rne_top,power_mw,214.572
-rne_top,setup_slack_ns,0.031914
-rne_top,synth_cells,2874
-rne_top,timed_endpoints,10562
-rne_top,wire_length_um,118301
-rne_top_eco,bench_cycles,6472
-rne_top_eco,bench_symbols_per_cycle,6.4
-rne_top_eco,bench_workload_from_ns,2594.99
-rne_top_eco,bench_workload_to_ns,5439.79
-rne_top_eco,cell_area_um2,962.484
-rne_top_eco,core_area_um2,153615
-rne_top_eco,die_area_um2,158397
-rne_top_eco,excepted_endpoints,1846
-rne_top_eco,exceptions,15
-rne_top_eco,hold_slack_ns,0.007889
-rne_top_eco,max_delays_ns,0.889
-rne_top_eco,period_ns,0.889
-rne_top_eco,power_mw,215.045
-rne_top_eco,setup_slack_ns,0.025247
-rne_top_eco,synth_cells,3572
-rne_top_eco,timed_endpoints,11188
-rne_top_eco,wire_length_um,189580
+rne_top,power_mw,214.772
+rne_top,setup_slack_ns,0.055002
+rne_top,synth_cells,3581
+rne_top,timed_endpoints,11232
+rne_top,wire_length_um,153426
