@@ -769,16 +769,17 @@ planned size is corrected to 4,400 cells, and the block's to about 465,000.
 Level       Synthesized   Placed           Placed, block total
 ==========  ============  ===============  ==============================
 Tile        23,869        28,806           16 x 28,806 = 460,896
-Top         2,874         4,390            4,390
-Block       384,778       \-               465,286
+Top, 1.0    2,874         4,390            4,390
+Top, 2.0    3,581         5,251            5,251
+Block, 2.0  385,485       \-               466,147
 ==========  ============  ===============  ==============================
 
 The placed count includes the clock tree, the hold and repair buffers and the
 scan flip-flops; synthesis counts neither the tree nor the repairs. The top's
-counts leave out its 16 tiles and five SRAMs. The figures come from the final
-layouts of the release 1.0 run on commit 9460481 (the sign-off command's
-``synth_cells`` and ``placed_cells``). Release 2.0 adds the memory test unit
-to the top, and the release 2.0 run counts the top's cells again.
+counts leave out its 16 tiles and five SRAMs. The figures are the sign-off
+command's ``synth_cells`` and ``placed_cells`` of the final layouts, from the
+release 1.0 run on commit 9460481 and the release 2.0 run on commit 7e438f5.
+The memory test unit adds 707 synthesized and 861 placed cells to the top.
 
 Tile outline
 ------------
@@ -814,7 +815,9 @@ die. The five SRAMs need 266 um in one column, so a tile shorter than about
 125.3 um would leave no room for them (design review, R2-2).
 
 In the release 1.0 run the die is 586.656 x 270.000 um (158,397 um2).
-Release 2.0 keeps the tile, so the die stays 270 um tall and the strip
+In the release 2.0 run it is 587.520 x 270.000 um (158,630 um2), with the
+strip 32.616 um wide at 56.00% against 31.968 um at 55.99% in 1.0. Release
+2.0 keeps the tile, so the die stays 270 um tall and the strip
 grows by the memory test unit alone. The unit's cells take at most
 302.6 um2 (every cell that the release 1.1 layout placed for it), which
 needs 540.4 um2 of strip at 56%, or 2.0 um of width over 270 um. The macro
@@ -936,6 +939,10 @@ mutants change nothing that a legal sequence at the ports can show:
 * Top, a round's start allowed again while it has started: the other parity
   can start only after this one's feed has ended, so the flag is never used
   while set.
+
+The draw on the release 2.0 RTL left four survivors of 30, all among those
+above: the weight word's clock gate, ``read_begin``, the dense stage and the
+round start. The reorder SRAM mutant was not drawn there.
 
 The memory test mode (added in 1.1) is verified in two benches. The
 top-level testbench's runs ``+test=memory`` and ``+test=memory_resets``

@@ -97,6 +97,59 @@ The port registers' insertion from ``clk`` is 503.8 ps at SS, 374.5 ps at TT
 and 298.6 ps at FF, with 25.0, 20.1 and 16.6 ps of skew among them. From
 ``reg_clk`` it is 111.1, 79.5 and 61.3 ps, with about 4 ps of skew.
 
+Release 2.0 layout
+==================
+
+``make handoff`` on the 2.0 layouts of the working build (layout run C,
+``runs/top_2_0_layout.rst``) wrote every view, the scan description (21
+chains, 16 to 19 of 256 to 257 flops, chain 20 of 87), the clock figures
+and the power table (195.9 mW at TT, an estimate), and its check passed 9
+of 10 figures. The slow view missed on one port, so the manifest was not
+written:
+
+.. code-block:: text
+
+   views: FAIL views_slack_slow: 1 of 538 port slacks beyond 25 ps, first reg_rdata[29] hold 359.1 ps against 332.4 ps
+   views: PASS views_slack_typical: 538 port slacks within 25 ps of the sign-off run, worst +17.6 ps at reg_rdata[29] hold
+   views: PASS views_slack_fast: 538 port slacks within 25 ps of the sign-off run, worst +11.9 ps at reg_rdata[29] hold
+
+The view is 26.7 ps optimistic there, on a hold slack of 332.4 ps. Every
+``reg_rdata`` hold reads 12.0 to 26.7 ps better in the view, and the same
+port's setup agrees within 3.1 ps. Traced at SS, the path is:
+
+==========================  =====================  =====================
+Part of the hold check      Sign-off               View in its wrapper
+==========================  =====================  =====================
+Clock port                  10.8 ps (early)        12.2 ps
+Pin to ``reg_rdata[29]``    462.8 ps (early)       487.5 ps (one arc)
+Capture                     141.2 ps               140.6 ps
+Slack                       +332.4 ps              +359.1 ps
+==========================  =====================  =====================
+
+The view's arcs are nominal: 487.5 ps is the sign-off's early path over
+0.95, and the max arc (526.3 ps) is its late path over 1.05. The wrapper
+drops the derates and captures at the middle of the mean arrival, which
+stands in for the derates that the timer takes back on the tree that the
+launching and the reference register share. The data part of the arc keeps
+no derate, so the error grows with it, and ``reg_rdata[29]`` has the longest
+read path of the register port in this layout (349.8 ps from the flip-flop's
+clock pin at SS, early).
+
+Two changes of the wrapper were tried and not kept:
+
+=========================================================  =================================================
+Wrapper                                                    Slow view
+=========================================================  =================================================
+Block-wide derates kept on the view's arcs                 233 of 538 beyond 25 ps, ``llr_data[0]`` setup
+                                                           124.5 ps against 168.0 ps
+Derates kept, outputs captured at the late mean for hold   262 of 538 beyond 25 ps, ``llr_data[0]`` hold
+and the early mean for setup                               126.6 ps against 193.7 ps
+=========================================================  =================================================
+
+Both derate the clock tree inside the arcs as well, which the sign-off
+takes back on the common path of about 500 ps of ``clk`` insertion. The
+check was left as it stands, with its tolerance, and the miss is listed.
+
 Not checked
 ===========
 
