@@ -22,8 +22,7 @@ smaller, and the top planned again around it) and the release 1.0
 specification, flow settings and run figures. Its cases are marked R2. The
 first three took the area recovery out of release 2.0, whose plan now
 carries the memory test mode in the RTL and lays the top out again at the
-specified utilizations. A row that names the release 2.0 run is covered
-once that run has been made.
+specified utilizations.
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +223,9 @@ once that run has been made.
      - No area recovery in release 2.0. An area job keeps 62% and recovers
        synthesized area, with hold and repair judged as closure only.
      - The floorplan target check at 62% in CI. The tile's layout in the
-       release 2.0 run equal to release 1.0's: to be covered by the release
-       2.0 run.
+       release 2.0 run (commit 7e438f5) equals release 1.0's: ``final.def``
+       SHA-256 61856090 in both, release 1.0's taken from a clone of commit
+       9460481 laid out again.
    * - R2-2
      - high
      - The five SRAMs need 266 um in one column with their 2 um halos. A
@@ -241,8 +241,8 @@ once that run has been made.
      - The floorplan script's check that the SRAM column fits the die, which
        stops the top's floorplan otherwise, and the locked top goal of at
        most 159,100 um2 (release 1.0's die, the unit's upper bound at 56%
-       and one macro-grid step; specification, Die outline). The goal is to
-       be covered by the release 2.0 run.
+       and one macro-grid step; specification, Die outline). The release
+       2.0 run measured 158,630 um2, and ``goals`` passed.
    * - R2-3
      - medium
      - The two outline goals were coupled. With the draft's strip, a tile
@@ -267,5 +267,7 @@ once that run has been made.
        README says how. Release 2.0 changes one locked figure, the top's
        die-area goal.
      - The README's rebuild steps for releases 1.0 and 1.1 (Rebuilding
-       earlier releases). They repeat the release runs of those two commits
-       and have not been run again since the lock changed.
+       earlier releases). A clone of commit 9460481 laid out both levels
+       again with the DEFs of release 1.0 (tile 61856090, top 03cf7628) and
+       the same slack at the top. Its whole sign-off and the rebuild of
+       commit feaac20 have not been run since the lock changed.

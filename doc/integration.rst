@@ -67,18 +67,19 @@ memory test unit and both rows of tiles move east with it, while the die
 stays 270 um tall. The top's die-area goal is at most 159,100 um2, against
 158,397 um2 in release 1.0 (RNE block specification, section Die outline).
 
-Release 2.0 is in progress, and its release run has not been made yet.
-Until then release 1.0 remains the signed-off hand-off, and the figures in
-the other sections of this note are release 1.0's.
+Release 2.0 is commit 7e438f5. Its release run signed off both levels, and
+its figures are in `Figures of the release 2.0 layout`_. The figures in the
+other sections of this note are release 1.0's where they say so.
 
 What you must redo
 ------------------
 
 * Place the new outline in your floorplan. The block is wider by the
   strip's growth and as tall as before.
-* Place the bumps again. They follow the M9 mesh of the new layout, and
-  ``signoff/rne_top.bumps.toml`` gives their positions as the release run
-  writes them from the final layout.
+* Check the bumps against the new outline. They follow the M9 mesh from
+  the die's origin, and the 0.864 um of extra width adds no bump column,
+  so ``signoff/rne_top.bumps.toml``, which the release run writes again
+  from the final layout, is the same as in release 1.0.
 * Read the new abstract (``rne_top.lef``) and the new timing views
   (``rne_top_{slow,typical,fast}.lib``), with the new netlist, parasitics,
   GDS and clock figures (``rne_top_clocks.txt``), and balance your clock
@@ -104,10 +105,39 @@ What stays
 Figures of the release 2.0 layout
 ---------------------------------
 
-The release 2.0 run gives the die size, the strip's width, the clock
-insertion at each corner, the worst setup and hold and the power at the
-workload. They are given here, beside release 1.0's, once that run has been
-made.
+From the release 2.0 run on commit 7e438f5 and its hand-off views,
+beside release 1.0's run on commit 9460481. Power and the figures through
+the SRAMs are estimates, because the SRAMs have typical views only.
+
+=====================================  ======================  ======================
+Figure                                 Release 1.0             Release 2.0
+=====================================  ======================  ======================
+Die                                    586.656 x 270.000 um    587.520 x 270.000 um
+Die area                               158,397 um2             158,630 um2
+Strip width, utilization               31.968 um, 55.99%       32.616 um, 56.00%
+Setup at SS (tile, top)                +9.7 ps, +31.9 ps       +9.7 ps, +55.0 ps
+Setup at FF (tile, top)                +142.6 ps, +222.5 ps    +142.6 ps, +232.0 ps
+Hold at SS (tile, top)                 +19.7 ps, +19.5 ps      +19.7 ps, +16.6 ps
+Hold at FF (tile, top)                 +6.0 ps, +3.9 ps        +6.0 ps, +5.7 ps
+``clk`` insertion, port registers      504 ps SS, 375 TT,      520 ps SS, 387 TT,
+                                       299 FF                  310 FF
+``reg_clk`` insertion                  111 ps SS, 80 TT,       133 ps SS, 94 TT,
+                                       61 FF                   72 FF
+Block power at TT, views' table        195.7 mW                195.9 mW
+Static IR drop, top (VDD, VSS)         1.77%, 1.43%            1.77%, 1.43%
+=====================================  ======================  ======================
+
+The insertion delays are the means over the port registers with 5%
+derates, from ``rne_top_clocks.txt``. Balance your tree to the 2.0 figures:
+``clk`` arrives about 16 ps and ``reg_clk`` about 22 ps later at SS than in
+release 1.0, because the strip's logic is spread over a larger area.
+
+The views' check passed 9 of its 10 figures. On ``reg_rdata[29]`` the slow
+view's hold slack reads 359.1 ps against the sign-off's 332.4 ps, 1.7 ps
+over its 25 ps bar, because the view's arcs are nominal and the check's
+wrapper cannot derate the data part of an arc alone. Treat the slow view's
+output hold slacks on the register port as up to 27 ps optimistic. In the
+sign-off they are all 229 ps or more.
 
 From release 1.1
 ----------------
