@@ -8,10 +8,10 @@ Version 2.0
 Release 2.0 carries the memory test mode of release 1.1 in the RTL and lays
 the top out again from the RTL with the mode designed in, so that the
 function that release 1.1 added can be signed off in one clean-checkout
-build. The tile is that of release 1.0. Release 2.0 is in progress. Its RTL
-and testbench have landed, and the release run, which will name the release
-commit, has not been made yet. Release 1.0 (commit 9460481) remains the
-signed-off hand-off.
+build. The tile is that of release 1.0. The release commit is 7e438f5, and
+its release run (``make release`` from a fresh clone with an empty
+``build/``) gave SIGNOFF PASS for the tile and for the top under the release
+bars. Its record is ``runs/release_2_0_run.rst``.
 
 Reason for the change
 ---------------------
@@ -90,8 +90,43 @@ These change for a chip that used release 1.0 or 1.1:
 Results
 -------
 
-Release 2.0 has no release run yet, so this section gives no figures. The
-figures of release 1.0 are under Version 1.0.
+From the release run on commit 7e438f5, beside release 1.0's. Figures
+through the SRAMs, power and IR drop are estimates, because the SRAMs have
+typical views only.
+
+=====================================  ======================  ======================
+Figure                                 Release 1.0             Release 2.0
+=====================================  ======================  ======================
+Sign-off, tile and top                 PASS, PASS              PASS, PASS
+Tile ``final.def`` SHA-256             61856090                61856090
+Die                                    586.656 x 270.000 um    587.520 x 270.000 um
+Die area (goal)                        158,397 um2 (158,400)   158,630 um2 (159,100)
+Strip width, utilization               31.968 um, 55.99%       32.616 um, 56.00%
+Top cells, synthesized and placed      2,874, 4,390            3,581, 5,251
+Setup at SS (tile, top)                +9.7 ps, +31.9 ps       +9.7 ps, +55.0 ps
+Setup at FF (tile, top)                +142.6 ps, +222.5 ps    +142.6 ps, +232.0 ps
+Hold at SS (tile, top)                 +19.7 ps, +19.5 ps      +19.7 ps, +16.6 ps
+Hold at FF (tile, top)                 +6.0 ps, +3.9 ps        +6.0 ps, +5.7 ps
+Flat setup, worst class (SS)           +16.5 ps (tile)         +16.5 ps (tile)
+Flat hold, worst class (SS, FF)        +18.1 ps, +4.9 ps       +17.0 ps, +4.9 ps
+Power at TT (sign-off)                 214.6 mW                214.8 mW
+Static IR drop, top (VDD, VSS)         1.77%, 1.43%            1.77%, 1.43%
+Scan chains 16 to 19, 20               231 to 232, 83          256 to 257, 87
+Mutants, top (all, control)            26 of 30, 19 of 20      27 of 30, 19 of 20
+Coverage, lines and branches (top)     99.70%, 99.26%          99.32%, 98.74%
+Own checks                             66 of 66                66 of 66
+Hand-off views' check                  10 of 10                9 of 10
+=====================================  ======================  ======================
+
+Release 1.0's setup at FF comes from the slack check alone on a clone of
+commit 9460481, whose layouts equal the release's. The memory path march
+passes on every bit of the four SRAMs, and the march on a planted stuck bit
+fails at that bit alone (``make unit``).
+
+The views' check missed on one port: the slow view's hold slack on
+``reg_rdata[29]`` reads 359.1 ps against the sign-off's 332.4 ps, 1.7 ps
+over the 25 ps bar, so ``make handoff`` writes every view but not the
+manifest (``runs/handoff_views.rst``, Release 2.0 layout).
 
 Known limits
 ------------
@@ -107,6 +142,13 @@ Known limits
   words.
 * The kit's SRAMs have typical timing only and are black boxes in the GDS,
   so every figure through them is an estimate.
+* The views' check misses its 25 ps bar by 1.7 ps on one output hold at
+  SS, and the hand-off manifest is not written until that is settled.
+* Most SRAM input selects serve both SRAMs of a pair, because synthesis
+  merges the two wrappers' identical selects, so they stand between the two
+  SRAMs rather than beside each pin (``runs/top_2_0_layout.rst``).
+* The four-state run enters the memory test mode once, from idle. It does
+  not leave before ``MEM_READY``, reset in the mode or load weights there.
 
 Version 1.1
 ===========
