@@ -32,3 +32,4 @@ xprop_memory_test,2026-12-25,e9023d4,rne_top,check,,,,,,,,"four-state run throug
 bench_mutants_2_0,2026-12-25,8510fac,rne_top,bench,,,,,,,,"release 2.0 RTL: mutants 27 of 30 all and 19 of 20 control, survivors 2, 21, 29 and 99 (release 1.0 top survivors, no port sequence shows them), lines 99.32% (727 of 732), branches 98.74% (314 of 318); bench 28.0 s and 22.8 s of 30 s in two runs, 6.4 symbols a cycle bit-exact"
 top_2_0_layout,2026-12-25,835b8ec,rne_top,signoff,55.0,0,5.7,0,0,3581,158630,"release 2.0 top from the merged RTL, layout run C: 587.520 x 270.000 um, strip 32.616 um at 56.00%; selects beside SRAM pins where single-load, unit flops in a 3.24 um band; whole sign-off in the working build SIGNOFF PASS 30 checks; 214.8 mW at TT (estimate); own checks 66 of 66"
 ci_time_2_0,2026-12-25,1f87f09,rne_top,ci,,,,,,,,"clean clone, empty HOME, beside the top's whole sign-off at eight jobs: 16 min 30 s; unit benches 44 s, 16 s, 14 s, 189 s, 139 s"
+xprop_mode_cases,2026-12-25,16cb5f4,rne_top,check,,,,,,,,"four-state run through the memory test mode's special cases (exit before MEM_READY, core reset, weight loads with MEM_READY set and before it, register reset): RTL and synthesized netlists pass (18,882 clk, 4,201 reg_clk and 94,410 SRAM pin edges known, 122 register and 39 window reads, 34 reset edges judged), RTL 3.5 to 4.1 s, netlists 3.0 to 3.3 s; 6 of 8 faulty RTL copies fail it, survivors MEM_READY cleared during a load and the bridge capturing while the acknowledge is seen"
