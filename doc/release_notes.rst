@@ -147,8 +147,10 @@ Known limits
 * Most SRAM input selects serve both SRAMs of a pair, because synthesis
   merges the two wrappers' identical selects, so they stand between the two
   SRAMs rather than beside each pin (``runs/top_2_0_layout.rst``).
-* The four-state run enters the memory test mode once, from idle. It does
-  not leave before ``MEM_READY``, reset in the mode or load weights there.
+* The four-state run of the release run entered the memory test mode once,
+  from idle. It was widened after the release commit to an early exit, each
+  reset in the mode and weight loads in the mode, and two faulty copies
+  still pass it (``runs/xprop_memory_test.rst``).
 
 Version 1.1
 ===========
