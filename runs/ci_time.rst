@@ -131,9 +131,13 @@ whole sign-off run of the 2.0 top at eight jobs (load average 8 to 13). The
 unit benches took 44 s (datapath), 16 s (memory march), 14 s (march on a
 stuck bit, which must fail), 189 s (tile) and 139 s (top) beside the draw.
 
+A clean clone of 3437fb3 (the widened four-state run and the documents of
+the release run) passed in 15 min 46 s, beside the last half hour of the
+release 2.0 run.
+
 Open
 ====
 
-The margin was 7 s to 77 s in the earlier runs, 169 s on 79e0acc, 66 s on c6add5d and 210 s on 1f87f09. The draws' proofs set the length of CI, so a
+The margin was 7 s to 77 s in the earlier runs, 169 s on 79e0acc, 66 s on c6add5d, 210 s on 1f87f09 and 254 s on 3437fb3. The draws' proofs set the length of CI, so a
 third draw, a bench that makes every mutant run longer, or more load on the
 machine would take CI past 20 minutes on eight cores.
