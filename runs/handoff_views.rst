@@ -135,7 +135,7 @@ no derate, so the error grows with it, and ``reg_rdata[29]`` has the longest
 read path of the register port in this layout (349.8 ps from the flip-flop's
 clock pin at SS, early).
 
-Two changes of the wrapper were tried and not kept:
+Three changes of the wrapper were tried and not kept:
 
 =========================================================  =================================================
 Wrapper                                                    Slow view
@@ -144,10 +144,18 @@ Block-wide derates kept on the view's arcs                 233 of 538 beyond 25 
                                                            124.5 ps against 168.0 ps
 Derates kept, outputs captured at the late mean for hold   262 of 538 beyond 25 ps, ``llr_data[0]`` hold
 and the early mean for setup                               126.6 ps against 193.7 ps
+Derates kept, outputs captured at the early and late mean  output holds -71.5 to -7.8 ps and setups -86.5
+as the inputs launch                                       to -18.4 ps from the sign-off (SS), against
+                                                           +2.2 to +26.8 and -11.9 to +15.4 as it stands
 =========================================================  =================================================
 
-Both derate the clock tree inside the arcs as well, which the sign-off
-takes back on the common path of about 500 ps of ``clk`` insertion. The
+All three derate the clock tree inside the arcs as well, which the sign-off
+takes back on the common path of about 500 ps of ``clk`` insertion. As it
+stands, the output holds at SS read the view minus the sign-off as +2.2 to
++26.8 ps; less 5% of each path's data part (its arrival less the mean
+insertion) they read -9.4 to +8.4 ps, which is what the missing early
+derate on the data alone would give. The setups do not follow that
+correction, and it was not put into the check. The
 check was left as it stands, with its tolerance, and the miss is listed.
 
 Not checked
