@@ -114,16 +114,22 @@ $(HANDOFF_DIR)/rne_top_clocks.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF
 # Check of the top's views against each other and the sign-off run
 HANDOFF_CHECK := $(HANDOFF_WORK)/check
 
-$(HANDOFF_CHECK)/passed: $(TOP_VIEWS) $(HANDOFF_WORK)/copied $(HANDOFF_DIR)/rne_top_clocks.txt \
+# The check's exit status is kept beside its figures, so that the manifest
+# can list a failed check before the target fails on it
+$(HANDOFF_CHECK)/status: $(TOP_VIEWS) $(HANDOFF_WORK)/copied $(HANDOFF_DIR)/rne_top_clocks.txt \
   scripts/handoff/check_views.py scripts/handoff/port_timing.tcl $(TOP_FLOW_SDC)
 	@mkdir -p $(HANDOFF_CHECK)
-	@rm -f $@
+	@rm -f $@ $(HANDOFF_CHECK)/figures.txt
 	$(PYTHON) scripts/handoff/check_views.py --lef $(HANDOFF_DIR)/rne_top.lef --netlist $(HANDOFF_DIR)/rne_top.v \
 	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(HANDOFF_DIR)/rne_top_$(corner).lib) \
 	  --gds $(HANDOFF_DIR)/rne_top.gds --merged rne_tile --clocks $(HANDOFF_DIR)/rne_top_clocks.txt \
 	  --sdc $(TOP_FLOW_SDC) --signoff-timing $(HANDOFF_TOP_TIMING) --tolerance $(HANDOFF_TOLERANCE) \
 	  --timer "$(LAYOUT_RUN)" --port-script scripts/handoff/port_timing.tcl --work $(HANDOFF_CHECK) \
-	  --figures $(HANDOFF_CHECK)/figures.txt
+	  --figures $(HANDOFF_CHECK)/figures.txt; echo $$? > $@
+
+$(HANDOFF_CHECK)/passed: $(HANDOFF_CHECK)/status
+	@rm -f $@
+	@if [ "$$(cat $<)" != 0 ]; then echo "handoff: the views' check failed (status $$(cat $<)), see $(HANDOFF_CHECK)/figures.txt"; exit 1; fi
 	@touch $@
 
 handoff-check: $(HANDOFF_CHECK)/passed
@@ -137,8 +143,13 @@ HANDOFF_MANIFEST := rne_tile.gds=rne_tile=$(TILE_DIR)/final.gds rne_tile.v=rne_t
   $(foreach file,$(HANDOFF_SDC),$(file)=$(firstword $(subst _, ,$(file)))_$(word 2,$(subst _, ,$(file)))=constraints/$(file)) \
   rne_top.scan=rne_top rne_top_power.txt=rne_top rne_top_clocks.txt=rne_top
 
-# Collect everything, check the top's views, and list each file
-handoff: $(HANDOFF_CHECK)/passed $(HANDOFF_DIR)/rne_top.scan $(HANDOFF_DIR)/rne_top_power.txt
+# Collect everything, list each file with the run that judged it and the
+# views' check, and fail last if that check failed
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_CHECK)/status $(HANDOFF_DIR)/rne_top.scan $(HANDOFF_DIR)/rne_top_power.txt FORCE
 	$(PYTHON) scripts/handoff/manifest.py --dir $(HANDOFF_DIR) $(addprefix --file ,$(HANDOFF_MANIFEST)) \
-	  --report rne_tile=$(HANDOFF_TILE_REPORT) --report rne_top=$(HANDOFF_TOP_REPORT) --out $(HANDOFF_DIR)/manifest.txt
-	@echo "handoff: $(HANDOFF_DIR)/manifest.txt"
+	  --report rne_tile=$(HANDOFF_TILE_REPORT) --report rne_top=$(HANDOFF_TOP_REPORT) \
+	  --check $(HANDOFF_CHECK)/figures.txt --out $@
+	@echo "handoff: $@"
+
+handoff: $(HANDOFF_DIR)/manifest.txt
+	@$(MAKE) --no-print-directory $(HANDOFF_CHECK)/passed

@@ -158,6 +158,22 @@ derate on the data alone would give. The setups do not follow that
 correction, and it was not put into the check. The
 check was left as it stands, with its tolerance, and the miss is listed.
 
+The hand-off was then changed so that a failed check no longer stops the
+rest: ``make handoff`` writes every view, the scan description, the power
+table and the manifest, which now states the views' check verdict and each
+failed figure, and only then fails on the check. Run on the 2.0 layouts, the
+manifest begins:
+
+.. code-block:: text
+
+   # views check FAIL, 9 of 10 figures passed (build/handoff/work/check/figures.txt)
+   # views check FAIL views_slack_slow: 1 of 538 port slacks beyond 25 ps, first reg_rdata[29] hold 359.1 ps against 332.4 ps
+
+The manifest step was seen to pass on a copy of the figures with every line
+PASS (``views check PASS, 10 of 10``), and to fail on a figure that is
+neither PASS nor FAIL and on a missing figures file. The target was seen to
+pass on a kept exit status of 0 and to fail on 1.
+
 Not checked
 ===========
 

@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--dir", required=True)
     parser.add_argument("--file", action="append", required=True, help="NAME=LEVEL[=SOURCE], SOURCE being the path the run judged")
     parser.add_argument("--report", action="append", required=True, help="LEVEL=report.json")
+    parser.add_argument("--check", help="figures of the views' check, one line each: NAME, PASS or FAIL, text")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -48,6 +49,20 @@ def main():
     for level, (path, verdict, stamp, _) in sorted(reports.items()):
         modified = time.strftime("%Y-%m-%d %H:%M:%S UTC", time.gmtime(os.path.getmtime(path)))
         lines.append(f"# run {level} {path} verdict {verdict}, run time stamp {stamp}, report written {modified}")
+    if args.check:
+        try:
+            figures = [line.rstrip("\n").split("\t") for line in open(args.check) if line.strip()]
+        except OSError as error:
+            print(f"manifest: FAIL cannot read the views' check {args.check}: {error}")
+            return 1
+        if not figures or any(len(fields) < 3 or fields[1] not in ("PASS", "FAIL") for fields in figures):
+            print(f"manifest: FAIL cannot parse the views' check {args.check}")
+            return 1
+        failed = [fields for fields in figures if fields[1] == "FAIL"]
+        verdict = "FAIL" if failed else "PASS"
+        lines.append(f"# views check {verdict}, {len(figures) - len(failed)} of {len(figures)} figures passed ({args.check})")
+        for name, _, text in failed:
+            lines.append(f"# views check FAIL {name}: {text}")
     lines.append("\t".join(["file", "bytes", "sha256", "commit", "run", "verdict", "judged"]))
     faults = []
     for item in args.file:
