@@ -223,7 +223,7 @@ specified utilizations.
      - No area recovery in release 2.0. An area job keeps 62% and recovers
        synthesized area, with hold and repair judged as closure only.
      - The floorplan target check at 62% in CI. The tile's layout in the
-       release 2.0 run (commit 7e438f5) equals release 1.0's: ``final.def``
+       release 2.0 run (commit c749122) equals release 1.0's: ``final.def``
        SHA-256 61856090 in both, release 1.0's taken from a clone of commit
        9460481 laid out again.
    * - R2-2

@@ -67,7 +67,7 @@ memory test unit and both rows of tiles move east with it, while the die
 stays 270 um tall. The top's die-area goal is at most 159,100 um2, against
 158,397 um2 in release 1.0 (RNE block specification, section Die outline).
 
-Release 2.0 is commit 7e438f5. Its release run signed off both levels, and
+Release 2.0 is commit c749122. Its release run signed off both levels, and
 its figures are in `Figures of the release 2.0 layout`_. The figures in the
 other sections of this note are release 1.0's where they say so.
 
@@ -105,7 +105,7 @@ What stays
 Figures of the release 2.0 layout
 ---------------------------------
 
-From the release 2.0 run on commit 7e438f5 and its hand-off views,
+From the release 2.0 run on commit c749122 and its hand-off views,
 beside release 1.0's run on commit 9460481. Power and the figures through
 the SRAMs are estimates, because the SRAMs have typical views only.
 

@@ -8,7 +8,7 @@ Version 2.0
 Release 2.0 carries the memory test mode of release 1.1 in the RTL and lays
 the top out again from the RTL with the mode designed in, so that the
 function that release 1.1 added can be signed off in one clean-checkout
-build. The tile is that of release 1.0. The release commit is 7e438f5, and
+build. The tile is that of release 1.0. The release commit is c749122, and
 its release run (``make release`` from a fresh clone with an empty
 ``build/``) gave SIGNOFF PASS for the tile and for the top under the release
 bars. Its record is ``runs/release_2_0_run.rst``.
@@ -90,7 +90,7 @@ These change for a chip that used release 1.0 or 1.1:
 Results
 -------
 
-From the release run on commit 7e438f5, beside release 1.0's. Figures
+From the release run on commit c749122, beside release 1.0's. Figures
 through the SRAMs, power and IR drop are estimates, because the SRAMs have
 typical views only.
 
@@ -125,8 +125,9 @@ fails at that bit alone (``make unit``).
 
 The views' check missed on one port: the slow view's hold slack on
 ``reg_rdata[29]`` reads 359.1 ps against the sign-off's 332.4 ps, 1.7 ps
-over the 25 ps bar, so ``make handoff`` writes every view but not the
-manifest (``runs/handoff_views.rst``, Release 2.0 layout).
+over the 25 ps bar. ``make handoff`` writes every view, the scan
+description, the power table and the manifest, which states that verdict,
+and then fails on it (``runs/handoff_views.rst``, Release 2.0 layout).
 
 Known limits
 ------------
@@ -143,14 +144,14 @@ Known limits
 * The kit's SRAMs have typical timing only and are black boxes in the GDS,
   so every figure through them is an estimate.
 * The views' check misses its 25 ps bar by 1.7 ps on one output hold at
-  SS, and the hand-off manifest is not written until that is settled.
+  SS, so ``make handoff`` and ``make release`` end with a failure status.
 * Most SRAM input selects serve both SRAMs of a pair, because synthesis
   merges the two wrappers' identical selects, so they stand between the two
   SRAMs rather than beside each pin (``runs/top_2_0_layout.rst``).
-* The four-state run of the release run entered the memory test mode once,
-  from idle. It was widened after the release commit to an early exit, each
-  reset in the mode and weight loads in the mode, and two faulty copies
-  still pass it (``runs/xprop_memory_test.rst``).
+* Two faulty copies still pass the four-state run through the memory test
+  mode: ``MEM_READY`` cleared while a load runs, and the register bridge
+  taking a new request while the core's acknowledge still shows
+  (``runs/xprop_memory_test.rst``).
 
 Version 1.1
 ===========

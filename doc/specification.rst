@@ -778,7 +778,7 @@ The placed count includes the clock tree, the hold and repair buffers and the
 scan flip-flops; synthesis counts neither the tree nor the repairs. The top's
 counts leave out its 16 tiles and five SRAMs. The figures are the sign-off
 command's ``synth_cells`` and ``placed_cells`` of the final layouts, from the
-release 1.0 run on commit 9460481 and the release 2.0 run on commit 7e438f5.
+release 1.0 run on commit 9460481 and the release 2.0 run on commit c749122.
 The memory test unit adds 707 synthesized and 861 placed cells to the top.
 
 Tile outline

@@ -2,6 +2,13 @@
 Release 2.0 release run
 =======================
 
+Release 2.0 is commit c749122, from the second run below. The first run, on
+commit 7e438f5, stopped the hand-off at the views' check, before the scan
+description, the power table and the manifest.
+
+First release run
+=================
+
 ``make release THREADS=4 SIGNOFF_JOBS=8`` ran from a fresh clone of commit
 7e438f5 with an empty ``build/``, from 05:33 to 06:32 (3,544 s), alone on
 the machine for its first 35 minutes and then beside a CI run. It
@@ -72,11 +79,57 @@ The top's DRC took 1,906 s at eight jobs and the tile's 632 s. Every
 figure equals the working build's whole runs, whose rows are in
 ``runs/signoff.csv``.
 
-Not done
-========
+Not done in the first run
+-------------------------
 
 The views' manifest was not written, because its check missed on one port
 (``runs/handoff_views.rst``, Release 2.0 layout). The four-state run in this
 release run is the version of commit 7e438f5; the wider run of commit
 16cb5f4 was run on the same RTL and netlists in the working build, not in
 this clone.
+
+Second release run
+==================
+
+Commit c749122 lets the hand-off write every file and the manifest before it
+fails on the views' check (``runs/handoff_views.rst``), and holds the wider
+four-state run (16cb5f4). ``make release THREADS=4 SIGNOFF_JOBS=8`` ran from a
+fresh clone of it with an empty ``build/``, from 06:34 to 07:34 (3,605 s),
+alone on the machine.
+
+=================================  ==============================================
+Step                               Result
+=================================  ==============================================
+Tile, layout                       ``final.def`` SHA-256 61856090, equal to
+                                   release 1.0's
+Tile, sign-off                     SIGNOFF PASS rne_tile: 28 passed (release bars)
+Top, layout                        ``final.def`` SHA-256 01aca979, as in the first
+                                   run
+Top, sign-off                      SIGNOFF PASS rne_top: 31 passed (release bars)
+Own checks of the 2.0 layouts      66 passed, 0 failed, the four-state run
+                                   through the early exit, both resets and a
+                                   weight load in the mode
+Hand-off                           every view, the scan description, the power
+                                   table (195.9 mW at TT, an estimate) and the
+                                   manifest; the views' check 9 of 10, so
+                                   ``make handoff`` and ``make release`` end
+                                   with a failure status
+=================================  ==============================================
+
+.. code-block:: text
+
+   SIGNOFF PASS rne_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rne_top: 31 passed; not applicable: frozen, antenna, faults
+   own: 66 passed, 0 failed
+   views: FAIL 9 of 10 figures, in build/handoff/work/check/figures.txt
+   handoff: build/handoff/manifest.txt
+   handoff: the views' check failed (status 1), see build/handoff/work/check/figures.txt
+
+   # commit c74912276319118b417978bef70d2e2e5d1e1252
+   # run rne_tile build/signoff/rne_tile/report.json verdict PASS, run time stamp none, report written 2026-12-25 06:53:41 UTC
+   # run rne_top build/signoff/rne_top/report.json verdict PASS, run time stamp none, report written 2026-12-25 07:28:27 UTC
+   # views check FAIL, 9 of 10 figures passed (build/handoff/work/check/figures.txt)
+   # views check FAIL views_slack_slow: 1 of 538 port slacks beyond 25 ps, first reg_rdata[29] hold 359.1 ps against 332.4 ps
+
+Every sign-off figure equals the first run's. The bench's runs took 21.9 s
+at the top and 2.8 s in the tile, and the DRC 2,024 s and 695 s.

@@ -35,3 +35,4 @@ ci_time_2_0,2026-12-25,1f87f09,rne_top,ci,,,,,,,,"clean clone, empty HOME, besid
 xprop_mode_cases,2026-12-25,16cb5f4,rne_top,check,,,,,,,,"four-state run through the memory test mode's special cases (exit before MEM_READY, core reset, weight loads with MEM_READY set and before it, register reset): RTL and synthesized netlists pass (18,882 clk, 4,201 reg_clk and 94,410 SRAM pin edges known, 122 register and 39 window reads, 34 reset edges judged), RTL 3.5 to 4.1 s, netlists 3.0 to 3.3 s; 6 of 8 faulty RTL copies fail it, survivors MEM_READY cleared during a load and the bridge capturing while the acknowledge is seen"
 release_2_0,2026-12-25,7e438f5,rne_top,final,55.0,0,5.7,0,0,3581,158630,"make release from a fresh clone in 3544 s: tile and top SIGNOFF PASS under --release, tile final.def equal to 1.0's, top equal to the working build; own checks 66 of 66; views check 9 of 10, reg_rdata[29] hold at SS 26.7 ps from sign-off against 25, no manifest"
 ci_time_2_0_b,2026-12-25,3437fb3,rne_top,ci,,,,,,,,"clean clone, empty HOME, beside the release 2.0 run: 15 min 46 s"
+release_2_0_b,2026-12-25,c749122,rne_top,final,55.0,0,5.7,0,0,3581,158630,"second make release from a fresh clone in 3605 s: tile and top SIGNOFF PASS under --release, same DEFs as the first; own checks 66 of 66 with the wider four-state run; every view, scan description, power table and manifest written, views check 9 of 10 so make ends with a failure status"
