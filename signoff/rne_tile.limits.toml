@@ -23,8 +23,9 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
-# Outline at the specified 62% starting utilization, fixed at RTL freeze:
-# the tile is drawn 256 times on the die, so its area sets die cost
+# Outline at the specified 62% starting utilization with one sample buffer,
+# fixed after the tile area work: the tile is drawn 256 times on the die,
+# so its area sets die cost
 [[goal]]
 figure = "die_area_um2"
-max = 8100
+max = 7480

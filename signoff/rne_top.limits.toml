@@ -80,8 +80,9 @@ load_ff = 5
 figure = "bench_symbols_per_cycle"
 min = 6.4
 
-# Die outline at the specified 62% tile and 56% strip utilization, fixed at
-# RTL freeze and widened for the memory test unit of release 2.0
+# Die outline at the specified 62% tile and 56% strip utilization, with the
+# one-sample-buffer tile and the SRAM column at its minimum gaps; one macro
+# grid step over the measured outline
 [[goal]]
 figure = "die_area_um2"
-max = 159100
+max = 147980
