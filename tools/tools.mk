@@ -106,5 +106,7 @@ endef
 
 TILE_EQCHECK := $(EQCHECK_DIR)/rne_tile
 TOP_EQCHECK := $(EQCHECK_DIR)/rne_top
+TILE_EQUIV := $(TILE_EQCHECK)
+TOP_EQUIV := $(TOP_EQCHECK)
 $(eval $(call eqcheck_level,rne_tile,$(TILE_RTL),clk,$(CELL_LIBS),))
 $(eval $(call eqcheck_level,rne_top,$(TOP_RTL),clk reg_clk,$(CELL_LIBS) $(MACRO_LIBS),rne_tile))
