@@ -39,8 +39,8 @@ include tests/unit/unit.mk
 
 synth-tile: $(TILE_SYNTH)/synth.v
 synth-top: $(TOP_SYNTH)/synth.v
-equiv-tile: $(TILE_EQCHECK)/verdict.txt
-equiv-top: $(TOP_EQCHECK)/verdict.txt
+equiv-tile: $(TILE_EQUIV)/verdict.txt
+equiv-top: $(TOP_EQUIV)/verdict.txt
 
 # Early sign-off on the placed layout where it exists when the check runs,
 # else on the netlist. The layout is not rebuilt here, so that the check
