@@ -104,9 +104,7 @@ $(EQCHECK_DIR)/$(1)/verdict.txt: $(EQCHECK_DIR)/$(1).sha256
 	  grep -h 'Verdict' eqcheck.out > verdict.txt
 endef
 
-TILE_EQCHECK := $(EQCHECK_DIR)/rne_tile
-TOP_EQCHECK := $(EQCHECK_DIR)/rne_top
-TILE_EQUIV := $(TILE_EQCHECK)
-TOP_EQUIV := $(TOP_EQCHECK)
+TILE_EQUIV := $(EQCHECK_DIR)/rne_tile
+TOP_EQUIV := $(EQCHECK_DIR)/rne_top
 $(eval $(call eqcheck_level,rne_tile,$(TILE_RTL),clk,$(CELL_LIBS),))
 $(eval $(call eqcheck_level,rne_top,$(TOP_RTL),clk reg_clk,$(CELL_LIBS) $(MACRO_LIBS),rne_tile))
