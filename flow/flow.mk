@@ -227,4 +227,40 @@ $(TOP_DIR)/reports/sram_inputs.rpt: $(TOP_DIR)/final.odb scripts/reports/sram_se
 top-strip-image: $(TOP_DIR)/placed.def flow/lib/picture.tcl
 	$(call layout_image,$(TOP_DIR)/placed.def,doc/images/rne_top_strip_placed.png,$(TOP_LEFS),300,0 0 60 270,1)
 
+# Wiring in the strip's west 40 um and along each SRAM's pin edge, from a
+# routed database; give REGION_ODB and REGION_REPORT to read another layout
+.PHONY: top-region-wiring top-congestion-image
+REGION_ODB ?= $(TOP_DIR)/final.odb
+REGION_REPORT ?= $(TOP_DIR)/reports/region_wiring.rpt
+REGION_BOX ?=
+top-region-wiring:
+	@mkdir -p $(dir $(REGION_REPORT))
+	@REGION_ODB=$(REGION_ODB) REGION_REPORT=$(REGION_REPORT) REGION_BOX="$(REGION_BOX)" REGION_EDGE_UM="2 10" \
+	  REGION_MEMORIES="fakeram_256x64 fakeram_256x128 fakeram7_64x28" REGION_MIN_HPWL_UM=1 REGION_WORST=15 \
+	  $(LAYOUT_RUN) scripts/reports/region_wiring.tcl > $(REGION_REPORT:.rpt=.log) 2>&1 \
+	  || { tail -n 20 $(REGION_REPORT:.rpt=.log); exit 1; }
+	@cat $(REGION_REPORT)
+
+# Global-route usage of the strip's west 60 um, listed per gcell and drawn as a
+# heat map over the global route's DEF; CONGESTION_AREA crops the picture
+CONGESTION_DIR ?= $(TOP_DIR)
+CONGESTION_LEFS ?= $(TOP_LEFS)
+CONGESTION_IMAGE ?= doc/images/rne_top_global_congestion.png
+CONGESTION_AREA ?=
+CONGESTION_WIDTH ?= 400
+top-congestion-image:
+	@mkdir -p $(CONGESTION_DIR)/reports $(CONGESTION_DIR)/logs $(dir $(CONGESTION_IMAGE))
+	@height=$$(awk '$$1 == "die_height_um" {print $$2}' $(CONGESTION_DIR)/outline.txt); \
+	  test -n "$$height" || { echo "congestion: no die height in $(CONGESTION_DIR)/outline.txt"; exit 1; }; \
+	  GCELL_ODB=$(CONGESTION_DIR)/global.odb GCELL_REPORT=$(CONGESTION_DIR)/reports/gcell_usage.txt \
+	  GCELL_BOX="0 0 60 $$height" $(LAYOUT_RUN) scripts/reports/gcell_usage.tcl \
+	  > $(CONGESTION_DIR)/logs/gcell_usage.log 2>&1 || { tail -n 20 $(CONGESTION_DIR)/logs/gcell_usage.log; exit 1; }; \
+	  grep '^gcell usage' $(CONGESTION_DIR)/logs/gcell_usage.log; \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CONGESTION_DIR)/global.def PICTURE_LEFS="$(CONGESTION_LEFS)" \
+	  PICTURE_GCELLS=$(CONGESTION_DIR)/reports/gcell_usage.txt PICTURE_AREA="$(if $(CONGESTION_AREA),$(CONGESTION_AREA),0 0 60 $$height)" \
+	  PICTURE_WIDTH=$(CONGESTION_WIDTH) PICTURE_FILE=$(CONGESTION_IMAGE) \
+	  $(OPENROAD) -no_init -exit scripts/reports/congestion_picture.tcl > $(CONGESTION_DIR)/logs/congestion_picture.log 2>&1 \
+	  || { tail -n 20 $(CONGESTION_DIR)/logs/congestion_picture.log; exit 1; }
+	@grep '^congestion picture' $(CONGESTION_DIR)/logs/congestion_picture.log
+
 CI_TARGETS += tile-check top-check

@@ -154,3 +154,185 @@ scan target check holds them, with the column's order and its one west edge,
 in ``make top-check``, which CI runs. The own checks' utilization figure comes
 from the same script but takes only its utilization line, so a short gap fails
 ``top-check`` and not that figure.
+
+Wiring at the column, 3.0 trial against 2.0
+===========================================
+
+The routed trial of the top at the smaller tile (61.074 x 122.310 um tile,
+die 568.080 x 260.280 um, SRAM gaps 0.216 to 0.528 um, with the reset port
+buffer kept) was compared with release 2.0's routed top (587.520 x 270.000
+um, gaps 1.920 to 2.112 um) in the strip's west 40 um, over the full die
+height. Both were read from ``final.odb``. The global routes were read from
+the trial's ``global.odb`` and from the global-route stage of release 2.0
+that was run in a worktree of c749122 on the same placement as its routed
+top. Commands, with the databases copied out of the build folders first::
+
+    make top-region-wiring REGION_ODB=<copy>/final.odb REGION_REPORT=<copy>/region_wiring.rpt
+    make top-congestion-image CONGESTION_DIR=<copy> CONGESTION_LEFS="<SRAM LEFs> <tile LEF>" \
+      CONGESTION_IMAGE=doc/images/<name>.png CONGESTION_AREA="0 95 60 150" CONGESTION_WIDTH=600
+
+``scripts/reports/region_wiring.tcl`` decodes every routed signal and clock
+net (``dbWireDecoder``), clips each segment to the box and counts each via at
+its location. The supply nets are left out. Its whole-die totals match the
+router's own summary (148,261 um and 81,005 vias against 148,259 um and
+81,003 in the trial's routing log). The detour ratio is the routed length of
+the whole net over the half-perimeter of its pin centres, summed over the
+nets that have a pin or a wire in the box (nets with pins 1 um or more
+apart). For nets of three pins or fewer the half-perimeter is the shortest
+route, so their ratio measures detours alone. Each pin edge band runs from 2
+um inside an SRAM's east edge to 10 um east of it, over the SRAM's height.
+The script stops with an error on a database that holds no detailed routes
+(tried on the trial's ``global.odb``).
+
+The crowded edges
+-----------------
+
+``scripts/reports/gcell_usage.tcl`` lists the global router's capacity and
+usage of every gcell and layer in the west 60 um. The router books its 25%
+layer adjustment and the SRAM obstructions as usage, so an edge is over the
+adjusted capacity where usage exceeds capacity. The list reproduces the
+router's congestion reports exactly, 14 edges over by 16 tracks in the trial
+(the log's "16 gcell edges" counts tracks) and 5 edges by 5 tracks in
+release 2.0::
+
+    over horizontal   30  191  x  17.100  y 108.870  capacity  36 usage  37  M6 +1
+    over vertical     31  222  x  17.670  y 126.540  capacity  37 usage  39  M3 +1, M5 +1
+    over vertical     36  222  x  20.520  y 126.540  capacity  37 usage  39  M3 +1, M5 +1
+
+=====================================  ==========================  ==========================
+Crowded gcell edges                    Release 2.0                 Trial
+=====================================  ==========================  ==========================
+East rim of staging 0, horizontal M6   2 (y 114.6, 117.4)          6 (y 106.6 to 118.0)
+Staging 1 read pins, horizontal M6     1 (y 144.2)                 none
+Gap below the weight SRAM, vertical    2 (x 16.0, 18.8; y 131.7)   7 (x 17.1 to 23.4;
+                                                                   y 125.4 to 127.1)
+Elsewhere, vertical                    none                        2 (19.9, 104.9 and
+                                                                   29.1, 140.8)
+=====================================  ==========================  ==========================
+
+The six horizontal edges lie in the gcells at x 16.5 to 17.7 um, which cover
+the last 0.7 um of staging SRAM 0, where M2 and M4 are obstructed and M6
+alone carries the wires that cross the SRAM's east edge. They face the write
+data pins (``wd_in``, y 103.9 to 122.1 um). The vertical edges sit at the
+0.384 um gap between staging SRAM 0 and the weight SRAM, east of the weight
+SRAM's corner, between the address and control pins of staging 0 (y 123.0 to
+126.5 um) and the read pins of the weight SRAM (y 127.3 to 128.6 um). Release
+2.0 has the same two places, with fewer edges. Every edge is over by one
+track, two by two. The placed cell density beside the gap (x 19.8 to 24 um
+over 14 um of height) is 51.2% in the trial and 49.6% in release 2.0, so the
+cells are not the cause. The wires crossing the gap line between x 17.7 and
+34 um are the cause, 677 in the trial against 650 (M3 286 against 266, M5
+238 against 227, M7 153 against 157), 4% more in a column that has no cell
+rows in its gaps.
+
+.. image:: ../doc/images/rne_top_trial_global_congestion_middle.png
+
+The pictures ``doc/images/rne_top_trial_global_congestion_middle.png`` (x 0
+to 60 um, y 95 to 150 um), ``doc/images/rne_top_trial_global_congestion.png``
+(the west 60 um) and ``doc/images/rne_top_2_0_global_congestion_middle.png``
+(x 0 to 60 um, y 100 to 155 um) show usage over capacity per gcell, all
+layers, from 95 to 105%. The SRAMs and tiles read 100% because their
+obstructions are booked as usage. The red gcells are the edges above.
+
+Routed wiring
+-------------
+
+==================================  ================  ================
+West 40 um, routed                  Release 2.0       Trial
+==================================  ================  ================
+Box                                 40 x 270.00 um    40 x 260.28 um
+Signal and clock wire               137,476.5 um      132,398.2 um
+M2 / M3                             6,708.8 /         6,764.5 /
+                                    37,414.6          38,259.6
+M4 / M5                             11,490.4 /        10,888.4 /
+                                    43,755.7          40,553.9
+M6 / M7                             11,775.9 /        11,403.4 /
+                                    26,331.1          24,528.5
+Vias                                81,275            80,050
+V1 / V2 / V3                        16,109 / 23,322   16,609 / 23,444
+                                    / 16,056          / 15,965
+V4 / V5 / V6                        10,453 / 8,417    10,206 / 7,964
+                                    / 6,918           / 5,862
+Nets with a pin in the box          5,784             5,847
+Routed over half-perimeter          1.089             1.078
+Nets of 3 pins or fewer             1.071             1.063
+Those over 1.5 times                63                35
+M5 to M7 over the SRAMs (x < 17.5)  20,767.6 um       17,761.7 um
+Router violations after routing     0                 0
+==================================  ================  ================
+
+=====================  ====================  ================  ================  ===============
+Pin edge band          Wire (um), 2.0 /      Vias, 2.0 /       Ratio, 2.0 /      Short nets over
+                       trial                 trial             trial             1.5, 2.0 / trial
+=====================  ====================  ================  ================  ===============
+Reorder 0              17,208.7 / 17,324.5   5,336 / 4,959     1.066 / 1.060     11 / 0
+Staging 0              22,805.7 / 22,595.6   17,090 / 16,740   1.123 / 1.110     44 / 32
+Weights                3,967.9 / 3,834.6     3,794 / 3,191     1.117 / 1.109     15 / 10
+Staging 1              23,013.9 / 23,227.9   17,358 / 17,047   1.126 / 1.114     19 / 27
+Reorder 1              15,851.3 / 15,496.3   5,145 / 4,868     1.088 / 1.075     0 / 0
+=====================  ====================  ================  ================  ===============
+
+The nets on each SRAM's own pins show how well the pins are reached:
+
+=====================  ======  ================  ===================
+SRAM pins              Nets    Ratio, 2.0 /      Short nets over
+                               trial             1.5, 2.0 / trial
+=====================  ======  ================  ===================
+Reorder 0              267     1.048 / 1.041     0 / 0
+Staging 0              139     1.202 / 1.155     4 / 4
+Weights                65      1.146 / 1.117     0 / 0
+Staging 1              139     1.261 / 1.221     6 / 10
+Reorder 1              267     1.106 / 1.100     0 / 0
+=====================  ======  ================  ===================
+
+The worst detours of short nets in the trial run north and south past the
+weight SRAM. The router takes them west over the SRAMs on M5 to M7 in steps:
+
+===============  ====  ========  ========  =====  ============================================
+Net (trial)      Pins  HPWL um   Routed    Ratio  Pins at
+===============  ====  ========  ========  =====  ============================================
+``_04817_``      3     34.0      64.8      1.91   AND2 at y 130.5, buffers at y 117.9 and 151.6
+``_05529_``      2     2.3       4.4       1.89   beside staging 0, y 103.5 to 105.7
+``_04911_``      3     56.4      101.4     1.80   staging 0 ``wd_in[9]`` (y 106.5), drivers at
+                                                  y 135.1 and 155.4
+``_04805_``      3     31.2      53.6      1.72   AND2 at y 129.7, buffers at y 121.4, 152.1
+``_01463_``      3     33.7      55.6      1.65   staging 1 ``rd_out[19]`` (y 139.2) to logic
+                                                  at y 114.4
+``_01464_``      3     43.4      70.9      1.63   staging 1 ``rd_out[20]`` (y 139.5) to logic
+                                                  at y 104.6 and 109.2
+===============  ====  ========  ========  =====  ============================================
+
+In release 2.0 the worst are hold buffers into the staging input registers
+beside the weight SRAM, 2.4 to 3.5 um apart and routed 3 to 4 times that
+(``net1567`` 3.86, ``net1562`` 3.44, ``net1556`` 3.34, ``net1577`` 2.83).
+
+Reading
+-------
+
+The extra crowded edges of the trial do not turn into detours or pin access
+trouble. The detailed router ends with no violation in both layouts (721
+violations at its first pass in the trial, 735 in release 2.0). In the west
+40 um the trial has 3.7% less wire and 1.5% fewer vias in a box 3.6% lower,
+a lower detour ratio overall, in every pin edge band and on every SRAM's pin
+nets, and 35 short-net detours against 63. Fewer wires cross over the
+column on M5 to M7. Only the staging 1 pin nets have more detours (10
+against 6), and these are the read-data nets that are taken past the weight
+SRAM to the logic beside staging 0.
+
+The global route's count rises because the north-south wiring of the strip
+has to pass the weight SRAM in a column with no cell rows in its gaps, and
+because the gcells on the staging SRAMs' east rim have M6 alone for
+horizontal wires. A routing blockage or a wider halo would take more tracks
+away at both places, and the gaps hold no cells to move, so neither is
+proposed. If the count is to be lowered, a partial placement blockage
+(density screen) of about 35% over x 19.8 to 24 um and y 120 to 134 um,
+east of the gap below the weight SRAM, would move part of the 245 cells that
+stand there now (51.2% density) and free M2 and M3 for the wires passing the
+gap. The same at the staging 1 read-data pins would shorten the nets
+``_01463_`` and ``_01464_`` only if their logic moved north, which a screen
+cannot ask for. Neither was tried. The layout can stay as it is, because
+the routed trial shows no cost of the crowding.
+
+Not run: the density screen, any change of the flow, and a DRC run on the
+gaps (the kit has no layout for the SRAMs). The SRAM figures rest on the
+fakeram abstracts and are estimates.

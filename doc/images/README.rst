@@ -28,3 +28,23 @@ File                          Content
                               memory test unit's band (grey) and the register logic east
                               of it
 ============================  ==========================================================
+
+The global-route heat maps come from ``make top-congestion-image``, which lists
+the router's capacity and usage per gcell of a ``global.odb``
+(``scripts/reports/gcell_usage.tcl``) and loads them into the gcell grid of
+the stage's DEF for OpenROAD's routing congestion heat map
+(``scripts/reports/congestion_picture.tcl``). They show usage over capacity,
+all layers, from 95 to 105%. Obstructed tracks count as used, so SRAMs and
+tiles read 100%, and the red gcells are edges over the adjusted capacity.
+
+==================================================  ==========================================
+File                                                Content
+==================================================  ==========================================
+``rne_top_trial_global_congestion.png``             The west 60 um of the trial top at the
+                                                    smaller tile after global route
+``rne_top_trial_global_congestion_middle.png``      The same, x 0 to 60 um and y 95 to 150
+                                                    um: staging SRAM 0, the weight SRAM and
+                                                    staging SRAM 1
+``rne_top_2_0_global_congestion_middle.png``        Release 2.0's top after global route, x
+                                                    0 to 60 um and y 100 to 155 um
+==================================================  ==========================================
