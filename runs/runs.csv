@@ -44,3 +44,4 @@ tile_sample_buffer,2026-12-25,34bd4a0,rne_tile,final,9.6,0,4.8,0,0,22445,7470.0,
 ci_time_tile_area,2026-12-25,fa68a42,rne_top,ci,,,,,,,,"clean clone, empty HOME, alone on the machine, with make bench-schedule: 17 min 59 s; top mutants 27 of 30 and 19 of 20, coverage 99.317% and 98.769%"
 top_trial_3_0_routed,2026-12-25,37c5432,rne_top,final,53.4,0,3.2,0,0,,147860,"trial at the smaller tile routed in detail with no violation; sign-off slack, electrical and clocks alone: setup SS +53.4, hold SS +16.3 and FF +3.2 ps; the first routed trial failed port_buffers on reg_rst_n, whose port buffer a repair had removed, fixed by keeping a dont-touch buffer on each reset port"
 ci_time_tile_area_b,2026-12-25,3a7bdff,rne_top,ci,,,,,,,,"clean clone, empty HOME, alone on the machine: 18 min 43 s"
+port_bench_survivors,2026-12-25,280556b,rne_top,check,,,,,,,,"the four-state run's two survivors on the RTL of 85e99f7 pass the top's sign-off bench (6 runs), the schedule build and the memory march; the new register port unit bench (make unit-port, 6 to 7 s) fails on both and passes on the RTL: MEM_READY cleared during a load, 71 errors from the first loads at clk 898 ps (at 890 ps the access after CTRL.LOAD reaches the core 36 cycles after the load request, after its 34 busy cycles); capture without !ack_seen, 5 errors, the abandoned read's answer after a register reset with the core side's acknowledge held"

@@ -257,3 +257,138 @@ transfer each, and starts every case from an idle block. Random start
 states and each cycle of a transfer between clocks are left to the
 top-level testbench's ``+test=memory_resets`` run. As before, the netlists
 are the synthesized ones, without scan or the layout's buffers.
+
+The two misses in the other runs
+================================
+
+Both faulty copies were made again from the RTL of commit 85e99f7, each a
+copy of ``rtl/`` with its one-line change, in a work tree outside the
+repository whose other folders point at the checkout. Each copy was run
+through the top's bench as the sign-off runs it (``signoff run
+signoff/rne_top.toml --only design,bench`` from that tree, the six runs of
+the design's bench list on the locked testbench), through the same six runs
+in the build with the schedule checks (``tests/bench/run_verilator.sh``, as
+``make bench-schedule`` calls it), and through the memory path march
+(``tests/unit/memory/run.sh``). All of them pass on both copies.
+
+==============================  =========  ===============  ===============  =========  =====================
+Copy                            Four-      Sign-off bench   Schedule build   Memory     Register port bench
+                                state run  (6 runs)         (6 runs)         march      (new)
+==============================  =========  ===============  ===============  =========  =====================
+``MEM_READY`` cleared while a   PASS       PASS, 6 of 6     PASS, 6 of 6     PASS       FAIL, 71 errors
+load runs
+Bridge capture without          PASS       PASS, 6 of 6     PASS, 6 of 6     PASS       FAIL, 5 errors
+``!ack_seen``
+RTL of 85e99f7                  PASS       PASS             PASS             PASS       PASS
+==============================  =========  ===============  ===============  =========  =====================
+
+The four-state column is the run recorded above and was not repeated. The
+RTL row was not run again here for the sign-off bench, the schedule build and
+the march. It comes from the last recorded CI run, on 3a7bdff, whose RTL and
+benches equal those of 85e99f7, and its four-state entry from the run above
+on 656bbb9, since which the memory test unit and the bridge have not changed.
+
+Why they pass
+-------------
+
+A register transfer takes 8 ``reg_clk`` cycles from one capture of the
+bridge to the next (32 ns, 36 ``clk`` cycles at the bench's 890 ps), and a
+load with ``MEM_READY`` set keeps ``LOAD_BUSY`` for 34 cycles. The access
+that follows ``CTRL.LOAD`` therefore reaches the core 36 cycles after the
+load request, in the second cycle after ``LOAD_BUSY`` falls. The faulty copy
+holds ``MEM_READY`` at 0 only until the first cycle after it. In 300 loads
+at the nominal clocks every following access arrived after 36 cycles, so no
+access saw the fault. With the
+core clock 1% slower (898 ps) it arrives after 35 cycles, and the faulty
+copy refuses it. The same timing means that a window access never waits for
+a load in the mode at the nominal clocks, although the interface defines
+that case.
+
+The ``!ack_seen`` term matters only if the bridge is idle while the core
+still shows its acknowledge. The core lowers the acknowledge within three
+``clk`` cycles (2.7 ns) of the bridge lowering its request, which is less
+than one ``reg_clk`` cycle. The bridge lowers the request at least one
+``reg_clk`` edge before it goes idle, and at the first edge of a register
+reset, which lasts at least 4 ``reg_clk`` cycles. So after a register reset
+the acknowledge is gone long before the bridge leaves reset. After a core
+reset that re-serves a held access, the faulty copy can at most take the next
+request one ``reg_clk`` cycle early and then wait for the core's answer to
+it. The fault cannot be seen at the block's ports with the block's own
+clocks and reset lengths.
+
+New test
+--------
+
+A unit bench of the register port (``tests/unit/port``, run by ``make
+unit`` as ``unit-port`` and so in CI) covers both. Its notes give the
+details. It drives the strip's memory path and a lone bridge with a host
+that follows the interface's handshake.
+
+* Loads with ``MEM_READY`` set are each followed at once by a window read or a
+  ``STATUS`` read. The bench repeats them with ``clk`` at 890, 898, 908 and
+  934 ps, and at each slower period until 4 reads of each kind have met the
+  load's last cycle or the cycle after it. At 934 ps it also needs 4 accesses
+  that wait for a running load. Every window read must return its lane, and
+  every ``STATUS`` read must show ``MEM_READY`` = 1 and ``MEM_REFUSED`` = 0.
+* The lone bridge's core side is a responder that answers each request
+  with its address and a count, and holds its acknowledge for a set number of
+  ``clk`` cycles after the request falls, as a slower core clock would. After
+  16 back-to-back reads with the acknowledge held 0 to 45 cycles, four
+  register resets of the minimum length come while the acknowledge of the
+  abandoned read is still up, each followed by a read raised in the first
+  ``reg_clk`` cycle after the reset. Each read must return the answer to
+  its own request. The bench fails if the held acknowledge has fallen before
+  the bridge leaves reset, so the case is always reached.
+
+Both parts also run the block's logic at operating points other than the
+nominal ones, a core clock up to 5% slower and a core side that answers more
+slowly than the block's own core. The outcomes checked are those of the
+interface.
+
+The bench ran on the RTL of 85e99f7 and on both copies with the bench of
+commit 280556b. From the RTL's log:
+
+::
+
+   port: clk 0.890 ns, 14 loads, 0 window reads and 0 STATUS reads met a load's end, 0 while it ran
+   port: clk 0.898 ns, 17 loads, 4 window reads and 6 STATUS reads met a load's end, 0 while it ran
+   port: clk 0.908 ns, 14 loads, 5 window reads and 4 STATUS reads met a load's end, 0 while it ran
+   port: clk 0.934 ns, 8 loads, 4 window reads and 4 STATUS reads met a load's end, 7 while it ran
+   port: 263 transfers in 10316 cycles
+   PASS: register port, loads in the memory test mode and the bridge after register resets
+
+From the copy with ``MEM_READY`` cleared during a load, which passes at
+890 ps and fails from the first loads at 898 ps:
+
+::
+
+   ERROR 3087.417 ns: clk 0.898 ns, load 2: STATUS 00000004, expected MEM_READY 1 and MEM_REFUSED 0, at the load's end
+   ERROR 3183.417 ns: clk 0.898 ns, load 3: window read 34d0 returned 00000000, expected c42034d0, at the load's end
+   ERROR 3215.417 ns: clk 0.898 ns, load 3: STATUS 0000020c after the load, expected 0000000C
+   FAIL: register port, 71 errors
+
+From the copy without ``!ack_seen``, which returns the abandoned read's
+answer (``0x4040``, the 16th) for the read after the first reset:
+
+::
+
+   ERROR 8999.417 ns: read 0 after a register reset: read of 4048 returned 40400010; the responder last answered 4048 at 8997.511 ns, the request rose at 8975.417 ns
+   FAIL: register port, 5 errors
+
+The bench was also seen to fail on two changes of its own. With only the
+nominal period it fails because no access meets a load (0 of 4 needed), and
+with the acknowledge not held it fails because the case after each register
+reset is not reached.
+
+``make unit-port`` took 6 to 7 s, build included, and its simulation
+17 to 29 ms. In CI it is one more target beside the mutant draw, which sets
+the run's length, so CI should not grow. No CI run was made with it.
+
+Not checked
+-----------
+
+The four-state run itself was not extended, so both copies still pass it.
+The new bench runs on the RTL only, not on the netlists. The locked testbench
+and its bench list are unchanged, so the sign-off bench and the mutant draw
+still pass both copies. No run of the locked testbench at another
+``reg_clk`` period was tried.
