@@ -28,6 +28,7 @@ set strip_sinks [strip_clock_pins clk $settings(chain_end_pattern)]
 set target [array_flop_target [tile_clock_pins $settings(tile_master)] \
   [string map {@CORNER@ slow} [lindex $settings(macro_libs) end]] $settings(clock_late_derate)]
 set before [lmap inst [$block getInsts] {$inst getName}]
+foreach name $before { set placed($name) 1 }
 unset_dont_touch [get_nets [$chain_end_net getName]]
 unset_dont_touch [get_cells -quiet {clk_chain_end_delay* clk_strip_delay* clk_chain_end_trim* clk_strip_trim*}]
 unset_dont_touch [get_nets -quiet {clk_chain_end_delay* clk_strip_delay* clk_chain_end_trim* clk_strip_trim*}]
@@ -45,11 +46,17 @@ foreach {name sinks measured} $branches {
   }
 }
 set_dont_touch [get_nets [$chain_end_net getName]]
+
+# Repair hold once more on the extracted wires. The routing stage repairs on
+# the global routes, where the register port's paths read up to 6 ps more
+# hold slack than once extracted, because their launch and capture leaves
+# are different branches of the register clock's tree.
+repair_timing -hold -hold_margin $settings(routed_hold_margin)
 set added [lmap inst [$block getInsts] {$inst getName}]
 if {[llength $added] != [llength $before] || [lsort $added] ne [lsort $before]} {
   detailed_placement
   foreach inst [$block getInsts] {
-    if {[regexp {^clk_(chain_end|strip)_(delay|trim)} [$inst getName]]} {
+    if {[regexp {^clk_(chain_end|strip)_(delay|trim)} [$inst getName]] || ![info exists placed([$inst getName])]} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {

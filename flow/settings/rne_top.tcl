@@ -132,6 +132,7 @@ set settings(clock_late_derate) 1.05
 set settings(memory_clock_advance) 1
 set settings(lockup_latch) DLLx1_ASAP7_75t_R
 set settings(hold_margin) 5
+set settings(routed_hold_margin) 7
 set settings(array_leaf_skew) 40.0
 set settings(array_skew) 100.0
 
