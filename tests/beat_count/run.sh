@@ -227,7 +227,7 @@ if [[ " $stages " == *" top "* ]]; then
       failed=$((failed + 1))
     fi
   done
-  echo "beat_count: the locked testbench passed $top_passed of ${#top_runs[@]} runs with the mutant in $sign_off_tile"
+  echo "beat_count: the locked testbench passed $top_passed of ${#top_runs[@]} runs with mutant $mutant in $sign_off_tile"
 fi
 
 echo "beat_count: $passed passed, $failed failed"
