@@ -356,6 +356,27 @@ A result beat is eight consecutive positions (beat ``b`` holds positions
 after the round's last result is written, and every beat is sent before any of
 its entries is written by the next round.
 
+Result timing. The round's last result (context 7, step 39, issued in cycle
+``S + 319``) is written into the result buffer in cycle ``S + 335``, after the
+sample read, the input terms, the eight loop stages and the dense stages. The
+sender then loads each beat into a register of its own for one cycle and
+offers it to the return stage, whose output flip-flop drives ``res_out``. The
+round's 16 beats therefore leave on ``res_out`` in the first 16 free return
+slots (see `Return chain`_) from cycle ``S + 338`` on, one beat in each. A
+slot is free when no passing beat leaves in it. Passing beats always go first,
+so each one that takes a slot in the sending window delays the rest of the
+round by one slot. With every slot free, the first beat leaves in ``S + 338``
+or ``S + 339``, whichever is a return slot, and the 16th leaves 30 cycles after
+it. The order of the beats within the round is free. Every own beat has
+``count`` 0 and the parity of its round.
+
+At the tile's ports, ``S = f14 + 3``, where ``f14`` is the cycle in which the
+14th own sample beat since the core reset (modulo 18) is on ``feed_in``: it is
+written one cycle later, and the start follows the write by two cycles. A core
+reset stops the sending. With ``rst_n_in`` low in cycle ``p``, no own beat
+leaves after cycle ``p + 1``, and the beats of a round not sent by then are
+lost.
+
 Chains
 ======
 
@@ -414,6 +435,14 @@ slots of one parity stay aligned along a row. The top releases the north row's
 reset one cycle after the south row's, so the south row delivers in even top
 cycles and the north row in odd ones, and the two return chains never deliver
 in the same cycle.
+
+At the tile's ports, the return slots are the cycles at ``res_out`` an even
+number of cycles after ``r``, the first cycle in which ``rst_n_in`` is high
+after a core reset. A passing beat on ``res_in`` in cycle ``t`` leaves on
+``res_out`` in cycle ``t + 2`` with its count one higher, so passing beats
+arrive only in cycles an even number of cycles after ``r``. A beat on
+``res_in`` or ``feed_in`` in a cycle in which ``rst_n_in`` is low is not
+forwarded.
 
 Reset chain
 -----------
@@ -1113,6 +1142,16 @@ the top-level testbench with its six runs, both in CI. They fail when:
 The RTL itself asserts that a start is never held back. The mutants that
 the sign-off's draws leave in the new beat count are listed in the run
 records (tile sample buffer) with the check that catches each.
+
+The tile's sign-off also runs a bench on the tile's own ports, as an extra
+bench beside the locked testbench. It drives random legal sequences: rounds
+back to back and after gaps, bursts cut by a core reset, resets inside a
+round, while its results leave and while idle, weight loads, beats for other
+tiles, and passing return beats, at times in every slot for 40 cycles. It
+checks the cycle of every own result beat against the result timing of
+`Dense and result buffer`_, each beat's count, parity and data against the
+reference arithmetic, and every forwarded beat. The sign-off counts it in the
+mutant draw and in coverage, but not under the release bars.
 
 The memory test mode (added in 1.1) is verified in two benches. The
 top-level testbench's runs ``+test=memory`` and ``+test=memory_resets``

@@ -29,6 +29,13 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
 
+# Tile port bench: the locked testbench sees only the top's ports, so the
+# result beats' cycles at the tile's own ports are checked here
+[[extra_bench]]
+top = "rne_tile_port_tb"
+files = ["tb/rne_ref_pkg.sv", "tests/bench/rne_tile_port_tb.sv"]
+plusargs = ["+seed=1 +events=40", "+seed=2 +events=40", "+seed=3 +events=40"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
