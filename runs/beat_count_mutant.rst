@@ -199,3 +199,153 @@ east tiles' own rounds would send them. The replays cover that traffic as
 the top makes it. No formal comparison was run. Gate-level netlists were
 not compared, and the sign-off's draw was not run again, because no bench
 description changed.
+
+Tile port bench
+===============
+
+The specification now gives the timing of a tile's own result beats at its
+ports (Dense and result buffer, result timing; Return chain). The round's
+last result is written in cycle ``S + 335``, and its 16 beats leave on
+``res_out`` in the first 16 free return slots from ``S + 338`` on, where
+``S = f14 + 3`` for the 14th own beat on ``feed_in`` in cycle ``f14``. The
+return slots are the cycles an even number of cycles after the first cycle
+in which ``rst_n_in`` is high, passing beats take theirs first, and a reset
+with ``rst_n_in`` low in cycle ``p`` lets no own beat leave after ``p + 1``.
+The rule was derived from the issue timing and the stages that the
+specification names, and the bench below found the RTL to follow it in every
+beat of every run.
+
+``tests/bench/rne_tile_port_tb.sv`` (module ``rne_tile_port_tb``) holds
+``rne_tile`` as ``dut`` and models its ports from the specification alone.
+Its plan draws each event from rounds back to back (passing beats in 0 to
+50% of the return slots, one in ten rounds zero-padded), rounds after a gap
+of up to 500 cycles, weight loads, bursts cut after 1 to 17 beats (half of
+them after the 12th to 14th) and followed by a reset, resets 0 to 400 cycles
+after a round's last beat (half of them in the sending window), resets while
+idle followed by a burst in the first cycle after the release, and rounds
+whose return slots are all taken for 40 cycles around the first slot. Beats
+for other tiles fill a fifth of the idle cycles. Every cycle it checks that
+each own beat leaves in the slot that the rule gives, with count 0, the
+round's parity, a slot and beat not yet sent and the data of the reference
+arithmetic (``tb/rne_ref_pkg.sv``), that passing and feed beats are
+forwarded two cycles later, that ``rst_n_out`` follows ``rst_n_in`` by two
+cycles, and that nothing else is valid. A watchdog ends a run after
+``4000 + 900 x events`` cycles. The plan uses a generator of its own, so a
+seed gives the same run in any simulator; the sign-off's repeated runs from
+random starts gave the same lines.
+
+It stands in ``signoff/rne_tile.toml`` as an ``[[extra_bench]]`` with three
+runs (``+seed=1``, ``2`` and ``3``, each with ``+events=40``). Built
+directly with Verilator (``--binary --timing``, with the bench's cell models
+of ``tb/rne_cells.sv``), each run takes under 0.1 s and the build 12 s:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 18 16 24
+
+   * - Seed
+     - Cycles
+     - Rounds sent
+     - Lost to resets
+     - Own beats
+     - Own slots taken by passing beats
+   * - 1
+     - 12,068
+     - 21
+     - 9 (14 resets)
+     - 356
+     - 214
+   * - 2
+     - 10,830
+     - 15
+     - 10 (20 resets)
+     - 270
+     - 205
+   * - 3
+     - 12,791
+     - 17
+     - 13 (16 resets)
+     - 320
+     - 111
+
+With every slot free, the first beat left ``S + 338`` or ``S + 339`` after
+the start and the 16th 30 cycles later, as the rule gives::
+
+    cycle   4502: round 9 sent, start 4133, first beat 339 and last beat 369 cycles after the start
+
+The mutant
+----------
+
+A copy of ``rtl/`` in the scratch folder, whose ``rne_sequencer.sv`` differs
+from the RTL in the one line ``beat_count <= 5'd2;``, fails every run of
+seeds 1 to 8 (40 events each) at the first round that reaches its return
+slots, on its first beat, two cycles before the first slot, while the RTL
+passes all eight::
+
+    FAIL cycle 905: res_out_valid with no beat due (slot 0 beat 0 count 0)
+    FAIL cycle 989: round 1: own beat 15 due (start 569, first slot 907) but res_out_valid is 0
+    BENCH FAIL
+
+Sign-off
+--------
+
+On the files of commit 4409afb::
+
+    signoff validate signoff/rne_tile.toml
+    The keys, types and limits are valid. No check was run.
+
+    signoff run signoff/rne_tile.toml --only lock,design,bench -j 4
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 16 s
+    PASS  bench        6 of 6 items passed, 149 s
+
+    signoff run signoff/rne_tile.toml --only mutants,coverage -j 4
+    PASS  coverage     3 of 3 items passed, 212 s
+    PASS  mutants      2 of 2 items passed, 368 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 2 (all): rtl/tile/rne_sequencer.sv:147: u_sequencer.result_step[2] stuck at 0 ...
+            note: survivor 5 (all): rtl/tile/rne_result_buffer.sv:63: u_results.tag[9] stuck at 1 ...
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+The beat count's reset mutant is control mutant 90 of the draw, and the port
+bench's second run caught it::
+
+    90,control,caught,"rne_tile_port_tb.seed=2,events=40","rtl/tile/rne_sequencer.sv:49: bit 1 of a constant inverted in 'beat_count <= 5'd0;' ..."
+    FAIL cycle 602: res_out_valid with no beat due (slot 0 beat 0 count 0)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw of the tile
+     - Locked testbench alone
+     - With the port bench
+   * - All mutants
+     - 28 of 30
+     - 28 of 30
+   * - Control mutants
+     - 19 of 20
+     - 20 of 20
+   * - Lines, branches
+     - 100%, 100%
+     - 100%, 100%
+
+The two survivors of the whole draw are the result step and the result
+buffer's tag, which the specification lists as invisible at the ports
+(Verification). All three port bench runs passed with no mutant on, each
+twice with the same result.
+
+Failed or not checked
+---------------------
+
+The bench's first version failed seed 1 on the RTL, because a beat for
+another tile went out in the last idle cycles and was still in the tile when
+the bench checked that every beat had been forwarded. The final idle cycles
+now carry no such beats.
+
+The sign-off's bench check runs only the design's own bench, so the port
+bench runs in the mutant draw (with no mutant, twice) and in coverage. Under
+the release bars only the locked testbench counts, and the control draw
+there stays at 19 of 20, with this mutant a survivor. Passing return beats
+are drawn at random in legal slots, not as the east tiles' rounds would send
+them. Gate-level netlists were not run with the port bench.

@@ -46,3 +46,4 @@ top_trial_3_0_routed,2026-12-25,37c5432,rne_top,final,53.4,0,3.2,0,0,,147860,"tr
 ci_time_tile_area_b,2026-12-25,3a7bdff,rne_top,ci,,,,,,,,"clean clone, empty HOME, alone on the machine: 18 min 43 s"
 port_bench_survivors,2026-12-25,280556b,rne_top,check,,,,,,,,"the four-state run's two survivors on the RTL of 85e99f7 pass the top's sign-off bench (6 runs), the schedule build and the memory march; the new register port unit bench (make unit-port, 6 to 7 s) fails on both and passes on the RTL: MEM_READY cleared during a load, 71 errors from the first loads at clk 898 ps (at 890 ps the access after CTRL.LOAD reaches the core 36 cycles after the load request, after its 34 busy cycles); capture without !ack_seen, 5 errors, the abandoned read's answer after a register reset with the core side's acknowledge held"
 beat_count_mutant,2026-12-25,4e8c82b,rne_tile,bench,,,,,,,,"beat_count reset of 2 against the tile at its ports: res_out two cycles early in 12 of 12 random legal plans and in 176 of 176 tile replays of 11 top testbench runs (19,456 own beats, each 2 cycles early), one beat more before 6 resets in the sending window; the locked testbench passes 11 of 11 runs with it in the sign-off tile, so no bench run was added; unchanged copy equal in all 188"
+tile_port_bench,2026-12-25,4409afb,rne_tile,bench,,,,,,,,"extra bench rne_tile_port_tb (3 runs, 40 events each) checks every own result beat against the specification's result timing (first 16 free return slots from S + 338, S = f14 + 3); passes on the RTL and fails the beat_count reset mutant at its first beat in seeds 1 to 8; sign-off lock, design and bench pass; the draw catches 28 of 30 and 20 of 20 control (was 19 of 20), mutant 90 by seed 2; coverage 100% of lines and branches; the release bars count the locked testbench alone"
