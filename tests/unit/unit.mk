@@ -1,7 +1,7 @@
 # Unit benches
 
 UNIT_DIR := build/unit
-UNIT_BENCHES := datapath tile top memory port
+UNIT_BENCHES := datapath tile top memory port tileports
 UNIT_TARGETS := $(addprefix unit-,$(UNIT_BENCHES)) unit-memory-stuck
 
 .PHONY: unit $(UNIT_TARGETS)
