@@ -17,9 +17,9 @@ shapes, placed on the die's grid of 10 um windows by
 Tile
 ====
 
-=========  =======  ===========  =============  =========  ===============
+=========  =======  ===========  ==============  =========  ===============
 Seed       Windows  New windows  Covered so far  Markers   Stock markers
-=========  =======  ===========  =============  =========  ===============
+=========  =======  ===========  ==============  =========  ===============
 default    36       36           36             0          25,522
 11         36       21           57             0          25,687
 12         36       16           73             0          25,281
@@ -30,7 +30,7 @@ default    36       36           36             0          25,522
 17         36       1            89             0          25,489
 18         36       1            90             0          25,700
 19         36       1            91             0          26,015
-=========  =======  ===========  =============  =========  ===============
+=========  =======  ===========  ==============  =========  ===============
 
 The ten runs together covered all 91 windows of the tile, and none found a
 marker of a judged rule. Stock markers lie in the 11 rules that the kit's
@@ -40,13 +40,13 @@ took 12 to 15 minutes on two cores.
 Top
 ===
 
-=========  =======  ===========  =============  =========  ===============
+=========  =======  ===========  ==============  =========  ===============
 Seed       Windows  New windows  Covered so far  Markers   Stock markers
-=========  =======  ===========  =============  =========  ===============
+=========  =======  ===========  ==============  =========  ===============
 default    331      318          318            0          384,424
 11         331      242          560            0          383,354
 12         331      185          745            0          391,767
-=========  =======  ===========  =============  =========  ===============
+=========  =======  ===========  ==============  =========  ===============
 
 The three runs found no marker of a judged rule and together covered about
 745 of the top's 1,652 windows (45%). The window count is approximate,
@@ -63,3 +63,97 @@ Layouts
 The release run rebuilt both levels from a clean checkout to the same DEFs
 as the build that these runs read (equal SHA-256 of each ``final.def``), so
 the coverage holds for the released layouts.
+
+Release 3.0 top
+===============
+
+The top's die for release 3.0 is 568.080 x 260.280 um. The check splits it
+into 57 columns and 27 rows of 9.966 x 9.640 um windows (1,539) and runs the
+deck on 308 of them in each run. Columns count from the west edge and rows
+from the south edge, both from 0. The strip lies along the west edge, from
+x = 0 to 33.912 um, with the SRAM column at the die edge and the logic at its
+pins east of it, and the first tile column starts at 39.312 um. Every window
+that overlaps x = 0 to 40 um must be covered by the runs made on the release
+layout. These are columns 0 to 4 in all 27 rows, 135 windows. Column 4 starts
+at 39.86 um, so it holds only the west edge of tile column 0.
+
+Screening
+---------
+
+The check writes every window's clip before the deck starts, about 3.5
+minutes into a run, and the clips show which windows a seed draws. Each seed
+was screened by starting the check alone, stopping the run as the deck
+started, and reading the clips with the script. The default seed and seeds
+11 to 28, 31 and 32 were screened on the trial layout at this die (SHA-256 of
+``final.def`` 28fc7c5a..., of ``final.gds`` 2e7ca08b...). Together they drew
+1,515 of the 1,539 windows and all 135 band windows.
+
+The draw is not uniform. The logic beside the SRAM pins (columns 1 to 3, rows
+7 to 20) was drawn by every one of the first five seeds, while the SRAM-only
+column 0 and column 4 came up about as often as the array. Whether the draw
+follows the layout as well as the seed was not tested, so you must read the
+coverage again from the runs on the release layout.
+
+Seeds
+-----
+
+The seeds below were picked greedily by the band windows that each adds, with
+the default seed first because its run is always made.
+
+=========  ============  ===============  ==============  ===============
+Seed       Band windows  New in the band  Band so far     Windows in all
+=========  ============  ===============  ==============  ===============
+default    69            69               69 of 135       308
+24         68            26               95              308
+21         70            14               109             308
+27         72            9                118             308
+18         69            6                124             308
+13         66            4                128             308
+23         66            3                131             308
+20         57            2                133             308
+22         66            1                134             308
+26         64            1                135             308
+=========  ============  ===============  ==============  ===============
+
+The ten runs draw 1,318 distinct windows of the die. The deck runs of these
+seeds on the release layout are still to be made. Only the default seed's run
+went through the deck here, on the trial layout.
+
+To check a set of runs, give the script the die's DEF, the band and each
+run's ``drc`` folder (the ``--out`` folder's ``drc``), the default seed's
+first::
+
+    python3 scripts/drc/window_cover.py --def build/rne_top/final.def \
+        --x-band 0 40 --choose DEFAULT/drc SEED24/drc ...
+
+It fails when a band window is not covered, when two clips of one run fall on
+the same window, and when a clip's place is held by under 80% of its small
+shapes. With seed 26 left out it failed as it should::
+
+    windows: 1275 of 1539 covered in all
+    windows: FAIL 1 of 135 band windows not covered (column, row): (0,26)
+
+With the default seed and seeds 11 and 12 alone it reported 32 band windows
+not covered. It exited with status 1 in both cases.
+
+Placing the clips
+-----------------
+
+The clip keeps every shape that touches a window and its halo of about 0.6 um
+whole. The script therefore places a clip on the grid cell whose box, widened
+by 1 um, contains the most of its shapes smaller than half a window. A vote by
+shape centres put 12 of the default seed's 308 clips on cells already taken,
+because at the SRAM column's east edge the standard cells just east of the
+window outnumber the power vias over the column. With the containment vote
+the 308 clips fall on 308 cells, each held by at least 88% of its small
+shapes. The script reads the die from the DEF (``--def``) and can save each
+run's window list for a later reading (``--save``).
+
+Run time
+--------
+
+The default seed's run went through the deck on the trial layout in 5,176 s
+(86 minutes) on two cores at low priority, with the machine otherwise loaded
+(load average about 10). It found no marker of a judged rule, and 358,013
+stock markers in 15 rules. At that rate the ten runs take about 14 hours of
+two cores each, or about 7 hours with two runs side by side on four cores.
