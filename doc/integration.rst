@@ -6,11 +6,12 @@ The RNE block is delivered as one hard macro, ``rne_top``, which holds 16
 placements of the tile ``rne_tile``, five SRAMs and the top's own logic.
 Four of these blocks serve one 26.5625 GBd lane. This note tells you what you
 need to place the block in the DSP, connect it, close timing and power around
-it and test it. This edition covers release 2.0, in which the memory test
-mode of release 1.1 is part of the RTL and the top is laid out again. What
-release 2.0 changes for you is in `Release 2.0`_. Figures come from the
-release 1.0 run (commit 9460481) and its hand-off views unless another run
-is named, and runs are recorded in ``runs/``.
+it and test it. This edition covers release 3.0, in which the tile has one
+sample buffer and a smaller outline, and the top is laid out again around
+it. What release 3.0 changes for you is in `Release 3.0`_, and what release
+2.0 changed in `Release 2.0`_. Figures come from the release 1.0 run (commit
+9460481) and its hand-off views unless another run is named, and runs are
+recorded in ``runs/``.
 
 Views
 =====
@@ -55,6 +56,84 @@ Caveats of the views
 * The Liberty views are timing models of the routed block. They carry the
   clock insertion in their arcs; the port budgets below count from the mean
   register arrival, which ``rne_top_clocks.txt`` gives per corner.
+
+Release 3.0
+===========
+
+Release 3.0 recovers tile area. The tile keeps one sample buffer in place of
+two and starts each round on its 14th beat, which the scheduler sends in a
+fixed order, so its outline shrinks from 8,096.4 to 7,470.0 um2 (RNE block
+specification, sections Sample buffer and round start, and Tile outline).
+The top is laid out again from its RTL around the smaller tile, with the
+five SRAMs in one column at gaps of 0.216 to 0.528 um in place of 2 um, so
+the die is both narrower and shorter. The ports, their order on the west
+edge, the register map, the clocks, the resets, the constraints and the
+port budgets do not change, and results leave the block four cycles
+earlier, within the same latency bounds.
+
+Release 3.0 is commit be0eb9c. Its release run signed off both levels
+under the release bars, and the figures below come from it
+(``runs/release_3_0_run.rst``).
+
+What you must redo
+------------------
+
+==================================  ==========================  ==========================
+Figure                              Release 2.0                 Release 3.0
+==================================  ==========================  ==========================
+Tile outline                        63.666 x 127.170 um,        61.074 x 122.310 um,
+                                    8,096.4 um2                 7,470.0 um2
+Die outline                         587.520 x 270.000 um,       568.080 x 260.280 um,
+                                    158,630 um2                 147,860 um2
+Strip width                         32.616 um                   33.912 um
+SRAM column gaps                    1.824 to 2.112 um           0.216 to 0.528 um
+Supply bumps, VDD (over the strip)  126 pads (28)               117 pads (26)
+Supply bumps, VSS (over the strip)  91 pads (13)                91 pads (13)
+``clk`` insertion, port registers   520 ps SS, 387 TT, 310 FF   514 ps SS, 380 TT, 303 FF
+``reg_clk`` insertion               133 ps SS, 94 TT, 72 FF     115 ps SS, 82 TT, 63 FF
+Block power at TT, views' table     195.9 mW                    188.4 mW
+Static IR drop, top (VDD, VSS)      1.77%, 1.43%                1.62%, 1.38%
+Static IR drop, tile (VDD, VSS)     0.31%, 0.36%                0.24%, 0.20%
+Scan chains 0 to 15                 8,376 to 8,384 flip-flops   7,512 to 7,520 flip-flops
+Scan chains 16 to 19, 20            256 to 257, 87              258, 87
+==================================  ==========================  ==========================
+
+* Place the new outline in your floorplan. The block is 19.44 um narrower
+  and 9.72 um shorter.
+* Take the bumps again from ``signoff/rne_top.bumps.toml``, which the
+  release run writes from the final layout. The mesh still starts at the
+  die's origin, so the pads keep their pitch and offsets, and the shorter
+  die drops one row of VDD pads.
+* Read the new abstracts (``rne_top.lef``, ``rne_tile.lef``), timing views
+  (``rne_top_{slow,typical,fast}.lib`` and the tile's), netlists,
+  parasitics, GDS and clock figures (``rne_top_clocks.txt``), and balance
+  your clock tree to the new insertion delays: ``clk`` arrives about 7 ps
+  and ``reg_clk`` about 18 ps earlier at SS than in release 2.0.
+* Generate your scan patterns again from the new scan description
+  (``rne_top.scan``). The tile's 16 chains hold 469 to 470 flip-flops each
+  (523 to 524 in release 2.0), and the top's chains are stitched again.
+* The power budget falls: the views' table gives 188.4 mW at the workload
+  and TT, and the sign-off's IR analysis, with the specified SRAM power,
+  207.4 mW. The block's levels take 1.86% of VDD and 1.58% of VSS, which
+  leaves 1.14% and 1.42% of the 3% budget (8.0 and 9.9 mV) for the chip's
+  grid up to the bumps.
+
+What stays
+----------
+
+* The 277 signal pins stay on the west edge on M6, in the same order and
+  with the same names, widths and directions. Their positions follow the
+  new abstract.
+* The register map, the memory test procedure and its test time.
+* The clocks, the resets, the constraints and the port budgets.
+* The block's function: results are bit-exact against the same reference
+  model at 6.4 symbols a cycle. The first result of a stream leaves 359
+  cycles after its first sample and the last 688 cycles after, against 363
+  and 692 in release 2.0 and the specified bounds of 340 and 720.
+
+The views' check passed all 10 of its figures on the 3.0 views. The worst
+port slack of the slow view lies 19.2 ps from the sign-off's, on the hold
+of ``reg_rdata[12]``, within the 25 ps bar.
 
 Release 2.0
 ===========
@@ -152,8 +231,9 @@ the memory test unit's flip-flops in bands at the heads of chains 16 to 19
 Placement and pins
 ==================
 
-In release 1.0 the die is 586.656 by 270.000 um (158,397 um2), and release
-2.0 is wider (see `Release 2.0`_). Place the block in R0 with its west edge
+In release 3.0 the die is 568.080 by 260.280 um (147,860 um2). Release 1.0
+was 586.656 by 270.000 um and release 2.0 587.520 by 270.000 um (see
+`Release 3.0`_ and `Release 2.0`_). Place the block in R0 with its west edge
 toward the sample front end, which abuts it. Every signal pin is on the west
 edge on M6, and the block routes M1 to M7. M8 and M9 carry power only, and
 the supply pins are on M9. The SRAM column lies along the west edge, so keep

@@ -2,6 +2,142 @@
 RNE block release notes
 ========================
 
+Version 3.0
+===========
+
+Release 3.0 recovers tile area. The tile keeps one sample buffer in place of
+two, which brings its outline from 8,096.4 to 7,470.0 um2 (-7.7%), and the
+top is laid out again around it, with the die at 147,860 um2 (-6.8%). The
+release commit is be0eb9c, and its release run (``make release`` from
+a fresh clone with an empty ``build/``) gave SIGNOFF PASS for the tile and
+for the top under the release bars. Its record is
+``runs/release_3_0_run.rst``.
+
+Reason for the change
+---------------------
+
+The tile is drawn 16 times in the block and 256 times on the DSP die, and in
+release 2.0 the tiles took 82% of the die. The breakdown of the release 2.0
+tile (``runs/tile_area_breakdown.rst``) put 45.6% of the area that sizes its
+outline in storage. The result buffer is full at the middle of every round
+and the weights are needed whole, so the second sample buffer, 864
+flip-flops that only held the next round while it arrived, was what the
+schedule could remove.
+
+Changes
+-------
+
+* The specification gains the one-buffer schedule (Sample buffer and round
+  start): the tile starts two cycles after its 14th beat's write, and the
+  scheduler sends each tile's beats in 18 consecutive cycles in the order
+  0, 2, 3, 6, 7, 10, 11, 14, 15, 17, 4, 1, 8, 5, 12, 9, 16, 13, so that every
+  beat lands at least two cycles inside its window and rounds stay 320
+  cycles apart. It also gives the result timing at the tile's ports. The
+  design review's rows TA-1 to TA-4 and RV-1 to RV-6 cover the change.
+* The tile's RTL has one sample buffer, and its sequencer counts beats
+  modulo 18 and asserts that a start is never held back. The round
+  scheduler sends the beats in the fixed order.
+* The tile is laid out at 61.074 x 122.310 um with every input buffered.
+* The five SRAMs stay in one column at the top's west edge with gaps of at
+  least 0.072 um, the technology's spacing of wide M4 and M5, in place of
+  2 um. The SRAM grid's halo follows the smallest gap, and the floorplan
+  check holds the minimum.
+* The top's placement keeps a dont-touch buffer on each reset port, and the
+  balance stage repairs hold once more on the extracted wires, which took
+  the top's FF hold from +3.2 ps in the trial to +10.1 ps
+  (``runs/top_3_0_layout.rst``).
+* Verification: the schedule checks bound into the top's testbench and the
+  tile unit bench (``make bench-schedule``, ``make unit``), the tile port
+  bench as an extra bench of the tile's sign-off and a unit bench, the
+  register port unit bench, and the top's traffic run in the tile's bench.
+* The Makefile names the equivalence results by neutral names.
+
+Compatibility
+-------------
+
+The ports, their order on the west edge, the register map, the memory test
+procedure, the clocks, the resets, the constraints and the port budgets do
+not change. Results are bit-exact against the same reference model, at 6.4
+symbols a cycle, and leave the block four cycles earlier: the first result
+of a stream 359 cycles after its first sample and the last 688 cycles after
+(363 and 692 in release 2.0, bounds 340 and 720). Both outlines, the bumps,
+both abstracts, the timing views, the netlists, the parasitics, the GDS, the
+clock figures and the scan description change, as the integration notes
+list (Release 3.0).
+
+Results
+-------
+
+From the release run on commit be0eb9c, beside release 2.0's run on
+commit c749122. Figures through the SRAMs, power and IR drop are estimates,
+because the SRAMs have typical views only.
+
+=====================================  ======================  ======================
+Figure                                 Release 2.0             Release 3.0
+=====================================  ======================  ======================
+Sign-off, tile and top                 PASS, PASS              PASS, PASS
+Tile outline                           63.666 x 127.170 um     61.074 x 122.310 um
+Tile area (goal)                       8,096.4 um2 (8,100)     7,470.0 um2 (7,480)
+Die                                    587.520 x 270.000 um    568.080 x 260.280 um
+Die area (goal)                        158,630 um2 (159,100)   147,860 um2 (147,980)
+Strip width, utilization               32.616 um, 56.00%       33.912 um, 55.97%
+SRAM column gaps                       1.824 to 2.112 um       0.216 to 0.528 um
+Tile flip-flops, cells synthesized     8,383, 23,869           7,517, 22,445
+Tile cells placed, cell area           28,806, 5,482.3 um2     26,680, 4,995.6 um2
+Top cells, synthesized and placed      3,581, 5,251            3,659, 5,434
+Block cells placed (16 tiles + top)    466,147                 432,314
+Setup at SS (tile, top)                +9.7 ps, +55.0 ps       +9.6 ps, +53.6 ps
+Setup at FF (tile, top)                +142.6 ps, +232.0 ps    +136.8 ps, +227.4 ps
+Hold at SS (tile, top)                 +19.7 ps, +16.6 ps      +14.8 ps, +28.1 ps
+Hold at FF (tile, top)                 +6.0 ps, +5.7 ps        +4.8 ps, +10.1 ps
+Flat setup, worst class (SS)           +16.5 ps (tile)         +11.8 ps (tile)
+Flat hold, worst class (SS, FF)        +17.0 ps, +4.9 ps       +14.1 ps, +4.5 ps
+                                       (port)                  (inside a tile)
+Hold lost flat at FF (tile, top)       -0.5 ps, 0.7 ps         0.3 ps, -0.1 ps
+Skew across the array, between leaves  81.1 ps, 28.3 ps (SS)   84.9 ps, 29.9 ps (SS)
+Hold buffers, share of cell area       4.18%, 1.61%            3.41%, 2.87%
+SLVT cells (tile, top)                 7.11%, 3.77%            8.39%, 4.84%
+Power at TT (sign-off)                 214.8 mW                207.4 mW
+Static IR drop, tile (VDD, VSS)        0.31%, 0.36%            0.24%, 0.20%
+Static IR drop, top (VDD, VSS)         1.77%, 1.43%            1.62%, 1.38%
+Scan chains 0 to 15, 16 to 19, 20      8,376 to 8,384,         7,512 to 7,520, 258, 87
+                                       256 to 257, 87
+Mutants, tile (all, control)           28 of 30, 19 of 20      28 of 30, 19 of 20
+Mutants, top (all, control)            27 of 30, 19 of 20      27 of 30, 19 of 20
+Coverage, lines and branches (top)     99.32%, 98.74%          99.32%, 98.77%
+Own checks                             66 of 66                66 of 66
+Hand-off views' check                  9 of 10                 10 of 10
+=====================================  ======================  ======================
+
+The tile's mutant draw under the release bars counts the locked testbench
+alone. With the tile port bench, which the sign-off counts outside a
+release, the tile's draw catches 20 of 20 control mutants
+(``runs/beat_count_mutant.rst``).
+
+Known limits
+------------
+
+* Hold at FF is thin inside the tile: +4.8 ps alone and +4.5 ps in the
+  assembled block (release 2.0: +6.0 and +6.5 ps), against the flow's
+  margin of 5 ps.
+* The beat count's reset-value mutant moves every result two cycles
+  earlier at the tile's ports, which the locked top-level testbench cannot
+  see, so it survives the tile's draw under the release bars. The tile port
+  bench and the schedule checks catch it.
+* Two faulty copies pass the four-state run, the top's bench runs and the
+  memory path march: ``MEM_READY`` cleared while a load runs, and the
+  register bridge taking a new request while the core's acknowledge still
+  shows. The register port unit bench catches both, away from the nominal
+  clocks (``runs/xprop_memory_test.rst``).
+* The SRAM column's global route has 14 gcell edges over the adjusted
+  capacity, each by one or two tracks, and the routed layout has no
+  violation and fewer detours than release 2.0 (``runs/top_sram_column.rst``).
+* A tile under 121.77 um tall would need the weight SRAM turned out of the
+  column, with its own supply, pin access and an orientation exception.
+* The kit's SRAMs have typical timing only and are black boxes in the GDS,
+  so every figure through them is an estimate, and DRC and LVS see only
+  their pins.
+
 Version 2.0
 ===========
 

@@ -47,3 +47,7 @@ ci_time_tile_area_b,2026-12-25,3a7bdff,rne_top,ci,,,,,,,,"clean clone, empty HOM
 port_bench_survivors,2026-12-25,280556b,rne_top,check,,,,,,,,"the four-state run's two survivors on the RTL of 85e99f7 pass the top's sign-off bench (6 runs), the schedule build and the memory march; the new register port unit bench (make unit-port, 6 to 7 s) fails on both and passes on the RTL: MEM_READY cleared during a load, 71 errors from the first loads at clk 898 ps (at 890 ps the access after CTRL.LOAD reaches the core 36 cycles after the load request, after its 34 busy cycles); capture without !ack_seen, 5 errors, the abandoned read's answer after a register reset with the core side's acknowledge held"
 beat_count_mutant,2026-12-25,4e8c82b,rne_tile,bench,,,,,,,,"beat_count reset of 2 against the tile at its ports: res_out two cycles early in 12 of 12 random legal plans and in 176 of 176 tile replays of 11 top testbench runs (19,456 own beats, each 2 cycles early), one beat more before 6 resets in the sending window; the locked testbench passes 11 of 11 runs with it in the sign-off tile, so no bench run was added; unchanged copy equal in all 188"
 tile_port_bench,2026-12-25,4409afb,rne_tile,bench,,,,,,,,"extra bench rne_tile_port_tb (3 runs, 40 events each) checks every own result beat against the specification's result timing (first 16 free return slots from S + 338, S = f14 + 3); passes on the RTL and fails the beat_count reset mutant at its first beat in seeds 1 to 8; sign-off lock, design and bench pass; the draw catches 28 of 30 and 20 of 20 control (was 19 of 20), mutant 90 by seed 2; coverage 100% of lines and branches; the release bars count the locked testbench alone"
+top_routed_hold_repair,2026-12-25,5a69011,rne_top,final,53.6,0,10.1,0,0,5434,147860,"balance stage repairs hold on the extracted wires at 7 ps and reroutes the changed nets (116 delay cells, no router violation); sign-off slack, electrical and clocks: setup SS +53.6, hold SS +28.1 and FF +10.1 ps, against the trial's +53.4, +16.3 and +3.2 (register port class, reference register under the read gate and held registers sized to SDFHx2)"
+release_3_0_run_a,2026-12-25,5a69011,rne_top,signoff,53.6,0,10.1,0,0,5434,147860,"make release from a fresh clone, 4,008 s: tile SIGNOFF PASS (28), top SIGNOFF FAIL on record alone (runs/signoff.csv held release 2.0's top figures); own checks 66 of 66; views 10 of 10"
+top_record_3_0,2026-12-25,5a69011,rne_top,signoff,53.6,0,10.1,0,0,5434,147860,"whole top sign-off with --record in the first release run's clone: SIGNOFF PASS (30, record not compared), figures written to runs/signoff.csv"
+release_3_0_run_b,2026-12-25,be0eb9c,rne_top,signoff,53.6,0,10.1,0,0,5434,147860,"release 3.0: make release from a fresh clone, 3,853 s, exit 0: tile SIGNOFF PASS (28) and top SIGNOFF PASS (31) under the release bars, own checks 66 of 66, views 10 of 10 and the manifest; same layouts and figures as run a; block 432,314 placed cells, 207.4 mW at TT (estimate)"
