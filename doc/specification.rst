@@ -990,6 +990,13 @@ grid can add one more step of 0.432 um, or 116.6 um2. The die-area goal of
 the top is therefore at most 159,100 um2 (158,397 + 540.4 + 116.6 =
 159,054 um2, rounded up). The tile's goal stays at most 8,100 um2.
 
+Release 3.0 takes the one-buffer tile, 61.074 x 122.310 um, and the column
+at its minimum gaps. The die is then 568.080 x 260.280 um (147,860 um2), with
+the strip 33.912 um wide at 55.97% and the SRAM gaps 0.216 to 0.528 um. The
+tile's die-area goal is at most 7,480 um2, its outline rounded up, and the
+top's at most 147,980 um2, the die plus one 0.432 um step of the macro grid
+over its height (147,860 + 112.4 = 147,972 um2, rounded up).
+
 Hop budget
 ----------
 
