@@ -152,9 +152,22 @@ A clean clone of 3a7bdff, the final commit of this work (the top's reset
 port buffers kept, the routed trial recorded), passed in 18 min 43 s, also
 alone on the machine.
 
+Release 3.0 on be0eb9c
+======================
+
+CI gained two unit benches, the register port bench (16 s) and the tile
+port bench (50 s with its build), both beside the mutant draws under
+``make -j``. A clean clone of be0eb9c, the release commit and the last
+commit that changes code or checks, passed with an empty HOME in 18 min
+54 s (1,134 s). Five DRC runs of further seeds ran beside it at low
+priority (nice 10, two jobs each), so the machine was not idle. The unit
+benches took 42 s (datapath), 15 s (memory march), 19 s (march on a stuck
+bit), 16 s (register port), 205 s (tile), 50 s (tile port bench) and 173 s
+(top). The top's draw took 1,129 s and caught 27 of 30 and 19 of 20.
+
 Open
 ====
 
-The margin was 7 s to 77 s in the earlier runs, 169 s on 79e0acc, 66 s on c6add5d, 210 s on 1f87f09, 254 s on 3437fb3, 121 s on fa68a42 and 77 s on 3a7bdff. The draws' proofs set the length of CI, so a
+The margin was 7 s to 77 s in the earlier runs, 169 s on 79e0acc, 66 s on c6add5d, 210 s on 1f87f09, 254 s on 3437fb3, 121 s on fa68a42, 77 s on 3a7bdff and 66 s on be0eb9c. The draws' proofs set the length of CI, so a
 third draw, a bench that makes every mutant run longer, or more load on the
 machine would take CI past 20 minutes on eight cores.
