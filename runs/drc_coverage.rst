@@ -18,18 +18,18 @@ Tile
 ====
 
 =========  =======  ===========  ==============  =========  ===============
-Seed       Windows  New windows  Covered so far  Markers   Stock markers
+Seed       Windows  New windows  Covered so far  Markers    Stock markers
 =========  =======  ===========  ==============  =========  ===============
-default    36       36           36             0          25,522
-11         36       21           57             0          25,687
-12         36       16           73             0          25,281
-13         36       6            79             0          26,206
-14         36       5            84             0          24,984
-15         36       3            87             0          26,812
-16         36       1            88             0          26,268
-17         36       1            89             0          25,489
-18         36       1            90             0          25,700
-19         36       1            91             0          26,015
+default    36       36           36              0          25,522
+11         36       21           57              0          25,687
+12         36       16           73              0          25,281
+13         36       6            79              0          26,206
+14         36       5            84              0          24,984
+15         36       3            87              0          26,812
+16         36       1            88              0          26,268
+17         36       1            89              0          25,489
+18         36       1            90              0          25,700
+19         36       1            91              0          26,015
 =========  =======  ===========  ==============  =========  ===============
 
 The ten runs together covered all 91 windows of the tile, and none found a
@@ -41,11 +41,11 @@ Top
 ===
 
 =========  =======  ===========  ==============  =========  ===============
-Seed       Windows  New windows  Covered so far  Markers   Stock markers
+Seed       Windows  New windows  Covered so far  Markers    Stock markers
 =========  =======  ===========  ==============  =========  ===============
-default    331      318          318            0          384,424
-11         331      242          560            0          383,354
-12         331      185          745            0          391,767
+default    331      318          318             0          384,424
+11         331      242          560             0          383,354
+12         331      185          745             0          391,767
 =========  =======  ===========  ==============  =========  ===============
 
 The three runs found no marker of a judged rule and together covered about
@@ -116,8 +116,7 @@ default    69            69               69 of 135       308
 =========  ============  ===============  ==============  ===============
 
 The ten runs draw 1,318 distinct windows of the die. The deck runs of these
-seeds on the release layout are still to be made. Only the default seed's run
-went through the deck here, on the trial layout.
+seeds on the release layout are in `Runs on the release layout`_.
 
 To check a set of runs, give the script the die's DEF, the band and each
 run's ``drc`` folder (the ``--out`` folder's ``drc``), the default seed's
@@ -157,3 +156,74 @@ The default seed's run went through the deck on the trial layout in 5,176 s
 (load average about 10). It found no marker of a judged rule, and 358,013
 stock markers in 15 rules. At that rate the ten runs take about 14 hours of
 two cores each, or about 7 hours with two runs side by side on four cores.
+
+Runs on the release layout
+--------------------------
+
+The nine further seeds ran through the deck on the layout of the first
+release 3.0 run (commit 5a69011), whose ``final.def`` (SHA-256 04ec5670...)
+equals that of the release run on be0eb9c, in that run's clone, four and
+then five side by side at two jobs each and nice 10 (``signoff run
+signoff/rne_top.toml --only drc --seed N -j 2 --out build/signoff/drc_sN``).
+The default seed's run is the release run's own ``drc`` check. Every run
+passed, with no marker of a judged rule:
+
+=========  ============  ===============  ==============  =============  ========
+Seed       Band windows  New in the band  Band so far     Stock markers  Time
+=========  ============  ===============  ==============  =============  ========
+default    69            69               69 of 135       358,019        2,316 s
+24         68            26               95              358,895        5,125 s
+21         70            14               109             361,506        5,167 s
+27         72            9                118             361,308        5,134 s
+18         69            6                124             364,929        5,234 s
+13         66            4                128             362,934        4,978 s
+23         66            3                131             361,000        4,891 s
+20         57            2                133             364,282        5,101 s
+22         67            1                134             360,889        4,919 s
+26         64            1                135             355,027        4,921 s
+=========  ============  ===============  ==============  =============  ========
+
+Each draw's count of band windows on the release layout equals the
+screen's on the trial layout, but for seed 22 (67 against 66). The
+script read the ten ``drc`` folders and passed::
+
+    windows: 1318 of 1539 covered in all
+    windows: PASS all 135 band windows covered
+
+The release run's draw took 2,316 s at seven jobs. The further runs took
+4,891 to 5,234 s each at two jobs beside the release run and CI.
+
+Markers by class
+----------------
+
+The check counts markers of 15 rules (16 over the ten runs) that the kit's
+stock blocks also break, and judges none of them. In the band, the ten runs
+hold 95,209 distinct marker boxes:
+
+=====================  ==========  ======================================
+Rule                   In band     Class
+=====================  ==========  ======================================
+V7.M8.AUX.2            52,479      via enclosure on the power grid
+V4.M5.AUX.2            15,600      via enclosure on the power grid
+V5.M6.AUX.2            12,320      via enclosure on the power grid
+V6.M7.AUX.2            8,148       via enclosure on the power grid
+V2.M3.AUX.2            2,424       via enclosure, cell pins and rails
+M1.S.2                 1,214       M1 spacing inside standard cells
+M4.S.5                 1,202       wide M4 spacing, grid and SRAM edge
+LIG.S.4-5              1,100       local interconnect inside cells
+M5.S.5                 666         wide M5 spacing, grid and SRAM edge
+V0.S.1                 20          cell contacts
+LIG.LISD.S.7           16          cell local interconnect
+V1.S.4                 8           via spacing between abutted cells
+M4.S.3                 6           M4 spacing at cell pins
+LIG.SDT.S.8            4           cell local interconnect
+M4.S.4                 2           M4 spacing at cell pins
+=====================  ==========  ======================================
+
+Release 2.0's release run drew the same classes in the band of its default
+seed, in about the same numbers (for instance 1,210 of M4.S.5 against 1,182,
+648 of M5.S.5 against 618). Its default draw held 2 markers of M4.S.3 there
+and none of M4.S.4; the 3.0 draws hold 8 of the two rules, at x 23.1 and
+28.5 um, y 140.6 to 156.4 um, in the logic beside the staging SRAMs' pins,
+not in the SRAM gaps. The SRAMs are black boxes in the GDS, so the deck sees
+their pins and obstructions alone.
