@@ -165,6 +165,9 @@ benches took 42 s (datapath), 15 s (memory march), 19 s (march on a stuck
 bit), 16 s (register port), 205 s (tile), 50 s (tile port bench) and 173 s
 (top). The top's draw took 1,129 s and caught 27 of 30 and 19 of 20.
 
+A clean clone of 5a4cf40, which adds only documents, records and pictures
+to be0eb9c, passed in 16 min 16 s (976 s) alone on the machine.
+
 Open
 ====
 

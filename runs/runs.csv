@@ -53,3 +53,4 @@ top_record_3_0,2026-12-25,5a69011,rne_top,signoff,53.6,0,10.1,0,0,5434,147860,"w
 release_3_0_run_b,2026-12-25,be0eb9c,rne_top,signoff,53.6,0,10.1,0,0,5434,147860,"release 3.0: make release from a fresh clone, 3,853 s, exit 0: tile SIGNOFF PASS (28) and top SIGNOFF PASS (31) under the release bars, own checks 66 of 66, views 10 of 10 and the manifest; same layouts and figures as run a; block 432,314 placed cells, 207.4 mW at TT (estimate)"
 ci_time_release_3_0,2026-12-25,be0eb9c,rne_top,ci,,,,,,,,"clean clone, empty HOME, beside five DRC seed runs at nice 10: 18 min 54 s; unit benches port 16 s and tileports 50 s added"
 drc_seeds_3_0,2026-12-25,5a69011,rne_top,drc,,,,,0,,147860,"nine further seeds (24, 21, 27, 18, 13, 23, 20, 22, 26) of the sign-off drc check on the release layout (final.def equal to be0eb9c release run), 4,891 to 5,234 s each at two jobs: all pass with no judged marker; with the release run default draw they cover all 135 windows of the strip west 40 um and 1,318 of 1,539"
+ci_time_release_3_0_docs,2026-12-25,5a4cf40,rne_top,ci,,,,,,,,"clean clone, empty HOME, alone on the machine: 16 min 16 s"
