@@ -551,6 +551,24 @@ mode's register and windows (see `Memory test unit`_). The port's behaviour,
 including its behaviour around either reset, is specified in the interface
 specification.
 
+The ``ID`` register reads 0x524E_0001. Its low byte is the mask revision,
+which a change of the routing metals alone can alter.
+
+==========  =============  ==================================================
+Bits        Field          Contents
+==========  =============  ==================================================
+31:8        Block code     0x524E00, unchanged from earlier releases
+7:0         Revision       mask revision, 0x01 in release 3.1, driven by tie
+                           cells
+==========  =============  ==================================================
+
+Each revision bit has a TIEHI and a TIELO cell side by side in one row,
+behind the project's revision wrapper. One of the two drives the bit and the
+other's output is open. Both output pins are on M1 and are reached by V1 and
+M2, so a metal-only change can move a bit's net from one cell to the other.
+Every metal-only change raises the revision by one. Synthesis, every repair
+and the fill keep both cells of each pair.
+
 Memories
 ========
 
@@ -1064,6 +1082,84 @@ offset the same way, which leaves 2 um between pads; 16 um pads at that pitch
 would overlap. The top's IR analysis is fed over each pad's footprint, and the
 strip is reported as a case of its own.
 
+Spare cells
+===========
+
+A block on a mask set gets its late fixes as metal-only changes, in which
+the base layers and the cells' own M1 keep their masks and only the routing
+metals and their vias are drawn again. From release 3.1 on, the tile and the
+top hold spare cells that such a change can wire into the logic, and the
+revision byte of ``ID`` (`Register port`_) tells the mask sets apart.
+
+The spares are combinational cells that the kit has at x1 drive or larger
+and that the flow does not bar. Cells with xp or x1p in the name are barred.
+NOR4 exists only at xp drive, so the detector of one 6-bit LLR code with the
+set of its bit 0 takes four cells: NOR2x1, NOR2x1, AND3x1 and OR2x2. There
+is no spare flip-flop. One off the scan chains would break full scan, one on
+a chain would change the scan description, and the planned changes need no
+state.
+
+Islands
+-------
+
+The spares stand in islands. Each island holds its own TIEHI and TIELO cell.
+Every spare input is tied, the inputs of NAND2, AND2 and AND3 to the TIEHI
+and all other inputs to the TIELO, and every spare output is open.
+
+=====================  =======  ==============================  ==================================================
+Level                  Count    Placed                          Logic cells of each island
+=====================  =======  ==============================  ==================================================
+Tile                   15       on a 3 x 5 grid over the core   NAND2x1 x3, NOR2x1 x3, AND2x2, OR2x2, AND3x1,
+                                                                XOR2x1 x2, AOI22x1 x2, OAI22x1 x2, INVx2 x2, BUFx2
+Top, strip             9        along the strip                 NAND2x1 x2, NOR2x1 x2, AND2x2, OR2x2, AND3x1,
+                                                                XOR2x1, AOI22x1, OAI22x1, INVx2, BUFx2
+Top, ``llr_data``      16       beside the output registers     NOR2x1 x4, AND3x1 x2, OR2x2 x2
+                                of ``llr_data``, one for each
+                                LLR
+=====================  =======  ==============================  ==================================================
+
+The tile holds 270 logic spares and 30 tie cells, about 1% of its placed
+cells. The grid's pitch is about 20 x 24 um, so no point of the core is
+further than about 20 um from an island. Each ``llr_data`` island holds two
+sets of NOR2x1, NOR2x1, AND3x1 and OR2x2, and the 128 cells are twice what
+one detector for each LLR of a beat needs. Four TIEHI and four TIELO cells
+beside the register block are spare tie cells.
+
+The islands are placed after detailed placement, into free sites, by a
+script that finds the free sites and the output registers by query. The
+spares are fixed and are kept through clock tree synthesis, repair, routing
+and fill. None of them is on a scan chain.
+
+Pin access
+----------
+
+Every cell pin is on M1 and is reached by a V1 via and M2, so another net's
+M2 over an open pin would leave a later change without access to it. The
+layout puts a small M2 routing blockage over each open spare output and each
+open tie output, so that no wire covers its access. A metal-only change
+removes the blockages of the pins that it uses before it routes.
+
+Use in a metal-only change
+--------------------------
+
+A change cuts a spare input from its tie net and connects the input and the
+spare's output to the nets of the fix. It routes the changed nets only, and
+where a pin has no access otherwise, the unchanged signal nets within a small
+distance that the change states. Clock nets keep their routing rules and are
+not routed again. No instance is added, removed, moved or resized, so the
+base layers stay. The change draws V1 and the layers above it. The layers
+below V1, the cells' own M1 and the base layers, keep their masks, because
+every pin is reached from M2 through V1.
+
+Utilization
+-----------
+
+The starting utilization of 62% (tile) and 56% (strip) counts the design's
+own synthesized cells at the floorplan, as in release 3.0 (`Tile outline`_
+and `Die outline`_). The spares go into free sites after placement and are
+not counted in it. The final utilization with and without the spares is
+recorded in the run record of release 3.1.
+
 Changes after RTL freeze
 ========================
 
@@ -1087,6 +1183,10 @@ arrival, to be the largest part of it that a schedule can remove. The tile
 keeps one sample buffer and starts on its 14th beat, and the scheduler sends
 the beats in a fixed order (`Sample buffer and round start`_). The
 reference model, the ports, the register map and the rate are unchanged.
+
+For release 3.1 the top's RTL changes by the revision byte of ``ID`` alone
+(`Register port`_), whose value stays 0x524E_0001. The tile's RTL is
+unchanged.
 
 Verification
 ============
