@@ -32,6 +32,14 @@ changed specification, who worked the stream at eight samples a cycle,
 rounds back to back, the drain, weight loads and each reset at every phase
 of a round, by script and in simulation. Those cases are marked RV.
 
+The plan of the spare cells and the metal-revisable ``ID`` (release 3.1)
+and of a metal-only change on that layout (release 3.2) was reviewed in the
+same way, from the requirements, the plan, the project at release 3.0 with
+release 1.1's change, the kit's libraries and the sign-off command's help.
+Its cases are marked ME, and each one changed the plan. The first half of
+ME-1, ME-4 and ME-5 are covered in release 3.1. The other rows name the runs
+of release 3.2 as planned, since that release is not yet made.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 7 30 30 27
@@ -379,3 +387,75 @@ of a round, by script and in simulation. Those cases are marked RV.
        conclusion holds, since round R+2 writes first at 980 or later.
      - The specification gives 720 + 2 + 255 = 977.
      - The testbench's reorder assertions.
+   * - ME-1
+     - high
+     - Every pin is on M1 and is reached by a V1 via and M2, so the router
+       can cover an open spare output with another net's M2. On this strip,
+       release 1.1's change left 2 pins without access and 65 markers with
+       every routed net held, and routed clean only after giving up 148 held
+       nets. Holding the clock nets as well dropped their spacing rule and
+       raised the clock shift to 30.6 ps at SS.
+     - Release 3.1 keeps the access over open spare outputs and open tie
+       outputs free with small M2 routing blockages, and reports the spare
+       pins without free access (specification, Spare cells). Release 3.2
+       may route again the unchanged signal nets within a stated distance of
+       a changed pin, and clock nets keep their rules and are not routed
+       again.
+     - The spares' own check in release 3.1, whose free access figure
+       counts the spare output pins with no free access point, against a
+       bar of 0. Planned for release 3.2: the routed change, with the
+       number of rerouted nets reported.
+   * - ME-2
+     - medium
+     - The sign-off's frozen check already compares the placement and the
+       base layers (the same cells in the same places, fill included) and
+       has a key for the layers of wires, vias and fill. An own comparison
+       of every instance, seen to fail on a moved cell, would copy the
+       sign-off and test it.
+     - The change is judged metal-only by the sign-off's frozen check, with
+       no own copy, and the specification names the layers that the change
+       keeps, with the reason (Spare cells, Use in a metal-only change).
+     - Planned for release 3.2: the change's sign-off run, whose frozen
+       check keeps ``base_layers``, ``placement``, ``pins``, ``pin_order``
+       and ``outline``, with the cells' M1 and below as its layers and goals
+       of 0 cells added, moved and resized.
+   * - ME-3
+     - medium
+     - The testbench reads its cases from the committed case files and
+       compares its reference with every case at the start of a run. The
+       saturate and drain cases hold 22 and 464 low clamps at -32, so a
+       reference that gives -31 stops the run on the mismatch. The only case
+       driven through the block with extreme inputs has no low clamp, so the
+       change would not be seen at the ports.
+     - The patched model writes the cases again into the change's copy, and
+       the committed cases stay as release 3.1's sign-off reads them. A case
+       with low clamps is driven through the block, and the workload's count
+       of -32 codes before the change is reported.
+     - Planned for release 3.2: the bench runs on the patched copy, with the
+       rewritten cases and the model's saturate case, which has low clamps,
+       driven through the block.
+   * - ME-4
+     - medium
+     - The kit has NOR4 only at xp drive, which the flow bars, and AND2, OR2
+       and BUF start at x2. The cheapest legal detector of the code -32 with
+       the set of bit 0 is NOR2x1, NOR2x1, AND3x1 and OR2x2 for each LLR, 64
+       cells for a beat, so islands sized on three cells an LLR fall short.
+     - Islands hold only cells that the kit has at x1 or larger and that the
+       flow does not bar, and at least 128 of them stand beside the output
+       registers of ``llr_data`` (specification, Spare cells).
+     - The spares' own check in release 3.1, count and kinds: at least 64
+       NOR2x1, 32 AND3x1 and 32 OR2x2 within 20 um of the ``llr_data``
+       output flip-flops.
+   * - ME-5
+     - medium
+     - 637 of the release 3.0 die's 1,539 DRC windows are not wholly inside
+       a tile. A draw takes 308 windows in about 90 minutes, and the 135
+       windows of the strip band needed 10 screened runs, so the 637 would
+       need an estimated 25 to 35 runs for each layout.
+     - DRC covers every window of the tile (91) and the top's strip band as
+       in release 3.0. In release 3.2 every window that holds a changed wire
+       is covered in full.
+     - The DRC coverage record of release 3.1: every one of the tile's 91
+       windows, by seeds of the sign-off's draw screened by their windows,
+       and the top's strip band as in release 3.0. Planned for release 3.2:
+       every window that holds a changed wire.
