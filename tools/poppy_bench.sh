@@ -10,6 +10,7 @@ plusargs=${*:-+test=workload}
 build=build/bench/poppy
 cell_models="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 logic_models="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
+tie_models="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 mkdir -p "$build"
 
 # List the sources, packages first
@@ -19,6 +20,7 @@ mkdir -p "$build"
     find rtl -name '*.sv' ! -name '*_pkg.sv' | sort
     echo "$cell_models"
     echo "$logic_models"
+    echo "$tie_models"
     echo tb/rne_tb.sv
 } > "$build/files.f"
 

@@ -1,6 +1,6 @@
 # Synthesis of one hardened level
 
-set options [dict merge {macro_libs {} blackboxes {} parameters {} keep {} threads 1} $argv]
+set options [dict merge {macro_libs {} blackboxes {} parameters {} keep {} dont_touch {} threads 1} $argv]
 foreach key {top out sdc files libs} {
     if {![dict exists $options $key]} {
         error "synth.tcl: missing '$key'"
@@ -47,6 +47,17 @@ foreach parameter [dict get $options parameters] {
 }
 read_rtl {*}$rtl_options {*}[dict get $options files]
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
+
+# Keep the named instantiated cells even where no output reads them, such as
+# the open partner of each mask revision tie cell
+foreach pattern [dict get $options dont_touch] {
+    set cells [get_cells -hierarchical $pattern]
+    if {[llength $cells] == 0} {
+        error "synth.tcl: no cell matches dont_touch pattern '$pattern'"
+    }
+    set_dont_touch $cells
+    puts "synth: [llength $cells] cells kept as instantiated by '$pattern'"
+}
 
 # Build, with the inner stages that guide the equivalence check
 file delete -force $out/stages

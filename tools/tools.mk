@@ -66,7 +66,9 @@ synth-tile-units: $(TILE_UNITS_SYNTH)/synth.v
 TILE_VIEW ?= build/rne_tile/rne_tile_slow.lib
 TOP_BLOCK_LIBS := $(wildcard $(TILE_VIEW))
 TOP_SYNTH := $(SYNTH_DIR)/rne_top
-TOP_SYNTH_WORDS := top rne_top out $(TOP_SYNTH) sdc $(TOP_SDC) blackboxes rne_tile threads $(THREADS)
+# The mask revision's tie cells stay, each open partner included
+TOP_DONT_TOUCH := u_registers.u_revision.*
+TOP_SYNTH_WORDS := top rne_top out $(TOP_SYNTH) sdc $(TOP_SDC) blackboxes rne_tile dont_touch $(TOP_DONT_TOUCH) threads $(THREADS)
 
 $(TOP_SYNTH)/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(KIT_CELL_SOURCES) $(KIT_MACRO_SOURCES) $(TOP_BLOCK_LIBS),$(GATESYN_VERSION) $(TOP_SYNTH_WORDS))
