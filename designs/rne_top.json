@@ -22,6 +22,7 @@
     "rtl/tile/rne_tile.sv",
     "rtl/common/rne_sync.sv",
     "rtl/common/rne_reset_sync.sv",
+    "rtl/common/rne_revision.sv",
     "rtl/top/rne_staging_ram.sv",
     "rtl/top/rne_reorder_ram.sv",
     "rtl/top/rne_weight_ram.sv",

@@ -34,7 +34,10 @@ module rne_control_registers (
   input  logic [31:0] read_data_eco
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h524E_0001;
+  // Block code and format in the upper bytes; the low byte is the mask
+  // revision, driven by tie cells that a metal change can swap
+  localparam logic [23:0] ID_CODE = 24'h524E_00;
+  localparam logic [7:0]  MASK_REVISION = 8'h01;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -42,6 +45,11 @@ module rne_control_registers (
     WEIGHT_DATA,
     DONE
   } state_t;
+
+  // Mask revision
+  logic [7:0] revision;
+
+  rne_revision #(.REVISION(MASK_REVISION)) u_revision (.revision(revision));
 
   // Synchronize the request
   logic request_seen;
@@ -178,7 +186,7 @@ module rne_control_registers (
     if (held_write) begin
       register_data = 32'd0;
     end else if (is_id) begin
-      register_data = ID_VALUE;
+      register_data = {ID_CODE, revision};
     end else if (is_status) begin
       register_data = {23'd0, overflow_q, 5'd0, loaded, active, load_busy};
     end else if (is_round_count) begin

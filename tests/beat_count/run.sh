@@ -168,6 +168,7 @@ EOF
         --output-groups "$jobs" --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
         --top-module rne_tb -Mdir "$build/$mutant/top" -o rne_tb -j "$jobs" \
         tb/rne_ref_pkg.sv tb/rne_tb.sv tb/rne_cells.sv tests/beat_count/tile_port_recorder.sv \
+        "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
         $packages $sources > "$build/$mutant/top_build.log" 2>&1; then
     grep -m 20 '%Error' "$build/$mutant/top_build.log" || tail -20 "$build/$mutant/top_build.log"
     echo "beat_count: FAIL the top-level testbench did not build"

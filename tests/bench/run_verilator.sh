@@ -8,12 +8,13 @@ build=${BENCH_BUILD:-build/bench/verilator}
 period_ns=0.889
 mkdir -p "$build/logs"
 
-# Gather the sources, packages first. The two kit cells in the RTL take the
-# bench's functional models, because the kit's own models run the bench
-# about 2.4 times slower.
+# Gather the sources, packages first. The clock gate and the AO21 in the RTL
+# take the bench's functional models, because the kit's own models run the
+# bench about 2.4 times slower; the mask revision's tie cells take the kit's.
 packages=$(find rtl -name '*_pkg.sv' | sort)
 modules=$(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)
-bench="tb/rne_ref_pkg.sv tb/rne_tb.sv tb/rne_cells.sv"
+tie_models=${FLOW_HOME:?FLOW_HOME is not set, so the kit cell models cannot be found}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+bench="tb/rne_ref_pkg.sv tb/rne_tb.sv tb/rne_cells.sv $tie_models"
 
 # Bind the schedule checks into the design. The sign-off's bench may not
 # reach inside the design, so they run in this build alone.

@@ -15,7 +15,8 @@ if [ -z "${FLOW_HOME:-}" ]; then
   exit 1
 fi
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 for cell in $cells; do
   if [ ! -f "$cell" ]; then
     echo "memory: missing cell model $cell"
@@ -50,7 +51,7 @@ begin=$(date +%s)
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --top-module memory_path_tb -Mdir "$build/obj" -o memory_path_tb \
     $cells $models \
-    rtl/common/rne_clock_gate.sv rtl/common/rne_sync.sv rtl/common/rne_reset_sync.sv \
+    rtl/common/rne_clock_gate.sv rtl/common/rne_sync.sv rtl/common/rne_reset_sync.sv rtl/common/rne_revision.sv \
     rtl/top/rne_register_bridge.sv rtl/top/rne_control_registers.sv \
     rtl/top/rne_weight_ram.sv rtl/top/rne_weight_loader.sv rtl/top/rne_memory_test.sv \
     rtl/top/rne_staging_ram.sv rtl/top/rne_reorder_ram.sv \

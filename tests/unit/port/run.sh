@@ -11,7 +11,8 @@ if [ -z "${FLOW_HOME:-}" ]; then
   exit 1
 fi
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 for cell in $cells; do
   if [ ! -f "$cell" ]; then
     echo "port: missing cell model $cell"
@@ -26,7 +27,7 @@ if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -
     --top-module port_tb -Mdir "$build/obj" -o port_tb \
     $cells \
     rtl/models/fakeram_256x64.sv rtl/models/fakeram_256x128.sv rtl/models/fakeram7_64x28.sv \
-    rtl/common/rne_clock_gate.sv rtl/common/rne_sync.sv rtl/common/rne_reset_sync.sv \
+    rtl/common/rne_clock_gate.sv rtl/common/rne_sync.sv rtl/common/rne_reset_sync.sv rtl/common/rne_revision.sv \
     rtl/top/rne_register_bridge.sv rtl/top/rne_control_registers.sv \
     rtl/top/rne_weight_ram.sv rtl/top/rne_weight_loader.sv rtl/top/rne_memory_test.sv \
     rtl/top/rne_staging_ram.sv rtl/top/rne_reorder_ram.sv \
