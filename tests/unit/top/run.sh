@@ -5,6 +5,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 logic_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+tie_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 if [ ! -f "$cells" ]; then
   echo "missing cell model $cells"
@@ -28,7 +29,7 @@ verilator --binary --timing --assert -j 4 \
   --Mdir "$out/obj" -o tb \
   $package \
   "$rtl"/common/*.sv "$rtl"/models/*.sv "$rtl"/top/*.sv \
-  $tile_files "$cells" "$logic_cells" "$root/tests/unit/top/tb_rne_top.sv" > "$out/build.log" 2>&1 || {
+  $tile_files "$cells" "$logic_cells" "$tie_cells" "$root/tests/unit/top/tb_rne_top.sv" > "$out/build.log" 2>&1 || {
   tail -40 "$out/build.log"
   echo "build failed"
   exit 1
