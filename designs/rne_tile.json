@@ -39,6 +39,8 @@
     "files": [
       "rtl/common/rne_sync.sv",
       "rtl/common/rne_reset_sync.sv",
+      "rtl/common/rne_revision.sv",
+      "tests/bench/rne_tie_cells.sv",
       "rtl/top/rne_staging_ram.sv",
       "rtl/top/rne_reorder_ram.sv",
       "rtl/top/rne_weight_ram.sv",
