@@ -150,3 +150,172 @@ Not checked
 - 210 flops of the last tiles' return input stage have their clock gate
   held off by the tied ``res_in_valid``, so they have no clock arrival and
   are left out of the skew figures.
+
+Spare cells on bad inputs
+=========================
+
+The spare-cell check (``scripts/checks/spares.py``, keys ``spares_*``) reads
+a level's final DEF with the kit's LEFs and judges the following:
+
+- Every ``spare_*`` cell has a known name, a master at x1 or larger that is
+  neither barred (``*xp*``, ``*x1p*``) nor sequential, and a FIXED status
+  (the flow's FIRM is written as FIXED). Every logic spare has each input on
+  its island's ``spare_<island>_hi`` or ``_lo`` net and its output open,
+  every island has its TIEHI and TIELO, and the open tie island ``reg``
+  holds both kinds.
+- In the tile, the logic spares are at least 0.9 % of the own placed cells
+  (fill, decaps, taps and spares left out), and no point of the core rows,
+  sampled every 0.5 um along the middle of each row, is more than 20 um
+  from a logic spare.
+- In the top, at least 64 NOR2x1, 32 AND3x1 and 32 OR2x2 stand within 20 um
+  of the flip-flops behind ``llr_data`` (traced from each port through
+  buffers and inverters), at least two open TIEHI and two open TIELO stand
+  within 20 um of the box of the ``u_registers`` cells, and no point of the
+  strip's rows outside the macros is more than 20 um from a logic spare.
+  The revision field's ties are left out of the register block's box,
+  because they are placed by a step of their own.
+- Every open output of a spare and of the revision field keeps an access
+  point that no wire covers. An access point is where an M2 track crosses
+  one of the pin's M1 shapes, at the shape's x centre. It is covered when an
+  M2 wire, patch or via enclosure, or a V1 or V2 cut, of any net overlaps a
+  square of 27 nm either side of the point (half the M2 width plus the M2
+  spacing). Routing blockages are not counted as wires. A DEF without
+  routing fails this figure.
+
+The wire decoding was compared with KLayout's DEF reader on every access
+point of both layouts below (1,830 in the tile, 2,106 in the top), and the
+two agreed on each one. The pin shapes were compared with OpenROAD's pin
+boxes for the 300 spare outputs of the tile in the N, FS, S and FN
+orientations, with no difference.
+
+On the first layouts with spare cells (tile final DEF with sha256
+6ed0cb1a..., top d2f96cae...), ``make check-spares`` gave:
+
+=============================  ======  ==========================================================
+Figure                         Result  Value
+=============================  ======  ==========================================================
+Spares, tile                   PASS    270 logic spares in 15 islands and 30 ties
+Share of own cells, tile       PASS    1.01 % of 26,853 cells, at least 0.9 %
+Spread, tile                   PASS    14.30 um at most from a core row point, limit 20 um
+Free access, tile              PASS    0 of 270 open outputs without a free access point
+Spares, top                    PASS    236 logic spares in 25 islands and 58 ties
+Spares near ``llr_data``       PASS    68 NOR2x1, 34 AND3x1 and 34 OR2x2 within 20 um of the
+                                       96 flip-flops
+Open ties near the registers   PASS    4 TIEHI and 4 TIELO within 20 um
+Spread, strip                  PASS    16.62 um at most from a strip row point, limit 20 um
+Free access, top               PASS    0 of 252 open outputs (244 spare, 8 revision tie)
+                                       without a free access point
+=============================  ======  ==========================================================
+
+Each run takes under 10 s. The broken inputs below are copies of the same
+DEFs, kept under ``build/checks-spares-dev/bad`` and not committed. Every
+run exited with status 1.
+
+In the tile, input B of ``spare_g07_3`` was taken off ``spare_g07_lo``::
+
+    spares: FAIL spares_rne_tile  1 miss: spare_g07_3/B on no net, not on spare_g07_hi or spare_g07_lo
+
+In the tile, ``spare_g07_0`` was made a NAND2xp5, ``spare_g07_1`` a
+DFFHQNx1, and ``spare_g07_2`` was marked PLACED::
+
+    spares: FAIL spares_rne_tile  5 misses: spare_g07_0: NAND2xp5_ASAP7_75t_L is barred or below x1; spare_g07_1: DFFHQNx1_ASAP7_75t_L is sequential; spare_g07_1/CLK on no net, not on spare_g07_hi or spare_g07_lo ...
+
+The report lists the other two misses, ``spare_g07_1/D on no net`` and
+``spare_g07_2: PLACED, not fixed``.
+
+In the tile, the islands ``g07`` and ``g10`` were deleted with their tie
+nets::
+
+    spares: FAIL spares_share_rne_tile  234 logic spares are 0.87 % of 26853 own placed cells, at least 0.9 %
+    spares: FAIL spares_spread_rne_tile  21.75 um from the core row point 31.04,73.03 um to the nearest of 234 logic spares (54329 points at 0.5 um), limit 20 um
+
+With ``g07`` alone deleted, the share (0.94 %) and the spread stay within
+their limits.
+
+In the tile, an M2 segment of ``spare_g07_lo`` was laid over each of the
+five access points of ``spare_g07_3/Y``::
+
+    spares: FAIL spares_access_rne_tile  1 of 270 open outputs (270 spare, 0 revision tie) have no access point free of M2 and vias; 269 have one, as spare_g07_3/Y
+
+In the tile, one via of ``spare_g07_lo`` was renamed to a via that no LEF
+or DEF defines::
+
+    spares: FAIL spares_rne_tile  cannot read the layout: net spare_g07_lo: unparsed wiring at 'VIA99'
+
+In the top, the eight NOR2x1 of islands ``llr00`` and ``llr01`` were
+deleted::
+
+    spares: FAIL spares_llr_rne_top  60 NOR2x1, 34 AND3x1, 34 OR2x2 within 20 um of the 96 llr_data flip-flops, at least 64 NOR2x1, 32 AND3x1, 32 OR2x2, short of 4 NOR2x1; llr island cells at most 3.05 um away
+
+In the top, the four TIEHI spares of island ``reg`` were deleted::
+
+    spares: FAIL spares_rne_top  1 miss: island reg: open ties of one kind only (TIELO)
+    spares: FAIL spares_register_ties_rne_top  0 TIEHI and 4 TIELO open spares within 20 um of the register block, at least 2 of each
+
+The top's placed DEF, which holds no routing, with ``--routed`` as make
+gives it::
+
+    spares: the DEF holds no routing, so free access is not judged
+    spares: FAIL spares_access_rne_top  no routed net in build/checks-spares-dev/snap/top_placed.def
+
+An earlier top layout, which has no spare cell, and a missing DEF give::
+
+    spares: FAIL spares_rne_top  no spare cell (spare_*) in the layout
+    spares: FAIL spares_rne_top  cannot read the layout: [Errno 2] No such file or directory: 'build/checks-spares-dev/bad/missing.def'
+
+Not checked: the check reads the cells' M1 pin shapes from their LEFs, not
+from the GDS, and counts only M2, V1 and V2 shapes as covering an access
+point. It does not judge the spares' input pins, which are reached through
+their tie nets, and it does not look for an M3 or higher path to an
+access point.
+
+Revision field on bad inputs
+============================
+
+The revision check (``scripts/checks/revision.py``, keys ``revision_*``)
+reads the top's final DEF and ``MASK_REVISION`` from
+``rtl/top/rne_control_registers.sv``. For each of the eight bits it judges
+that the TIEHI and the TIELO of the bit are both there, that exactly one
+drives a load, through buffers and inverters alone and with no second
+driver on the way, and that the other's output is open. It also judges
+that the two cells stand in one row at most 1 um apart and are fixed, and
+that the byte read from the driving ties (an inverter on the way flips the
+bit) equals ``MASK_REVISION``.
+
+On the top above (d2f96cae...), ``make check-revision`` gave:
+
+============================  ======  ==========================================================
+Figure                        Result  Value
+============================  ======  ==========================================================
+Ties of every bit             PASS    one tie a bit drives one AO221 or AO332 input, no buffer
+Pairs side by side            PASS    8 pairs abutting in one row, all fixed
+Value                         PASS    0x01, MASK_REVISION 0x01
+============================  ======  ==========================================================
+
+The run takes under a second. ``make check-revision`` was also run with
+``CHECK_TOP_DEF`` set to the first broken copy below, and ``misses.py``
+then listed ``revision_value_rne_top`` as failing. Every run exited with
+status 1.
+
+Bit 0's load was moved from its TIEHI to its TIELO, so the byte reads
+0x00::
+
+    revision: FAIL revision_value_rne_top  the ties give 0x00, MASK_REVISION is 0x01
+
+Bit 3's open TIELO was moved 5 um east::
+
+    revision: FAIL revision_pairs_rne_top  1 miss: bit 3: the ties are 5.000 um apart
+
+Bit 5's driving TIELO was taken off its net::
+
+    revision: FAIL revision_ties_rne_top  1 miss: bit 5: neither tie drives a load
+    revision: FAIL revision_value_rne_top  bit 5 cannot be read, MASK_REVISION is 0x01
+
+The same earlier top and a missing DEF give::
+
+    revision: FAIL revision_rne_top  no revision tie cell (u_registers.u_revision.g_bit[*].g_tie.u_tie_hi/lo) in the layout
+    revision: FAIL revision_rne_top  cannot read the inputs: [Errno 2] No such file or directory: 'build/checks-spares-dev/bad/missing.def'
+
+Not checked: the synthesized names are flat, so the check cannot tell which
+register input each load belongs to, and it does not check that a bit
+reaches its own bit of the ID register.

@@ -39,7 +39,7 @@ CHECK_TOP_SYNTH ?= build/synth/rne_top/synth.v
 CHECK_CELL_LEFS := $(foreach tag,L R SL,$(CHECK_KIT_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 CHECK_MEMORY_LEFS := $(foreach memory,fakeram_256x64 fakeram_256x128 fakeram7_64x28,$(CHECK_KIT_DIR)/lef/$(memory).lef)
 
-OWN_CHECKS := flat_timing pin_alignment cell_mix utilization scan_shift xprop
+OWN_CHECKS := flat_timing pin_alignment cell_mix utilization scan_shift xprop spares revision
 OWN_CHECK_FILES := $(foreach name,$(OWN_CHECKS),$(CHECKS_DIR)/$(name).txt)
 
 .PHONY: own-checks $(addprefix check-,$(OWN_CHECKS))
@@ -243,3 +243,30 @@ $(XPROP_DIR)/netlist.txt: $(CHECKS_DIR)/stamps/xprop_netlist.sha256 $(CHECK_CELL
 
 $(CHECKS_DIR)/xprop.txt: $(XPROP_DIR)/rtl.txt $(XPROP_DIR)/netlist.txt
 	@cat $^ > $@
+
+# Spare cells of each level from the final DEFs: kinds, tie nets, spread,
+# and an M2 access point free of wires over every open output
+CHECK_TECH_LEF := $(CHECK_KIT_DIR)/lef/asap7_tech_1x_201209.lef
+SPARES_LEFS := $(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_MEMORY_LEFS) $(CHECK_TILE_LEF)
+
+STAMP_spares_rne_tile := $(CHECK_TILE_DEF) $(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) scripts/checks/spares.py
+STAMP_spares_rne_top := $(CHECK_TOP_DEF) $(SPARES_LEFS) scripts/checks/spares.py
+
+$(CHECKS_DIR)/spares/%.txt: $(CHECKS_DIR)/stamps/spares_%.sha256
+	$(call run_check,$@,spares_$*,$(CHECKS_DIR)/spares/$*.log,spares,\
+	  $(PYTHON) scripts/checks/spares.py --level $* --routed --def $(if $(filter rne_tile,$*),$(CHECK_TILE_DEF),$(CHECK_TOP_DEF)) \
+	  $(addprefix --lef ,$(if $(filter rne_tile,$*),$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS),$(SPARES_LEFS))) \
+	  --figures $@ --report $(CHECKS_DIR)/spares/$*.rpt)
+
+$(CHECKS_DIR)/spares.txt: $(CHECKS_DIR)/spares/rne_tile.txt $(CHECKS_DIR)/spares/rne_top.txt
+	@cat $^ > $@
+
+# Mask revision field of the top: a driving and an open tie a bit, side by
+# side, giving the RTL's value
+STAMP_revision := $(CHECK_TOP_DEF) $(SPARES_LEFS) scripts/checks/revision.py scripts/checks/spares.py \
+  rtl/top/rne_control_registers.sv
+
+$(CHECKS_DIR)/revision.txt: $(CHECKS_DIR)/stamps/revision.sha256
+	$(call run_check,$@,revision_rne_top,$(CHECKS_DIR)/revision.log,revision,\
+	  $(PYTHON) scripts/checks/revision.py --def $(CHECK_TOP_DEF) $(addprefix --lef ,$(SPARES_LEFS)) \
+	  --rtl rtl/top/rne_control_registers.sv --figures $@ --report $(CHECKS_DIR)/revision.rpt)
