@@ -40,7 +40,7 @@ $(TILE_DIR)/floorplan.odb: $(TILE_NETLIST) $(TILE_FLOW_SDC) $(TILE_FLOW) flow/rn
 $(TILE_DIR)/pdn.odb: $(TILE_DIR)/floorplan.odb flow/rne_tile/pdn.tcl
 	$(call layout_stage,rne_tile,pdn,$(TILE_NETLIST),$(TILE_FLOW_SDC),pdn)
 
-$(TILE_DIR)/placed.odb: $(TILE_DIR)/pdn.odb flow/rne_tile/place.tcl scripts/scan/stitch_chains.tcl scripts/scan/swap_flops.tcl
+$(TILE_DIR)/placed.odb: $(TILE_DIR)/pdn.odb flow/rne_tile/place.tcl flow/lib/spares.tcl scripts/scan/stitch_chains.tcl scripts/scan/swap_flops.tcl
 	$(call layout_stage,rne_tile,place,$(TILE_NETLIST),$(TILE_FLOW_SDC),placed)
 
 $(TILE_DIR)/cts.odb: $(TILE_DIR)/placed.odb flow/rne_tile/cts.tcl
@@ -124,7 +124,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_FLOW) $(TILE_VIEW
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb flow/rne_top/pdn.tcl
 	$(call layout_stage,rne_top,pdn,$(TOP_NETLIST),$(TOP_FLOW_SDC),pdn)
 
-$(TOP_DIR)/placed.odb: $(TOP_DIR)/pdn.odb flow/rne_top/place.tcl scripts/scan/stitch_chains.tcl scripts/scan/swap_flops.tcl scripts/clock/array_tree.tcl
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/pdn.odb flow/rne_top/place.tcl flow/lib/spares.tcl scripts/scan/stitch_chains.tcl scripts/scan/swap_flops.tcl scripts/clock/array_tree.tcl
 	$(call layout_stage,rne_top,place,$(TOP_NETLIST),$(TOP_FLOW_SDC),placed)
 
 $(TOP_DIR)/%.def $(TOP_DIR)/%.sdc: $(TOP_DIR)/%.odb ;

@@ -68,6 +68,28 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# Put the spare islands on a grid over the core, into free sites, fixed and
+# kept through every later repair
+source [file join $::repo_dir flow lib spares.tcl]
+set site_map [spare_site_map]
+set core [$block getCoreArea]
+lassign $settings(spare_grid) columns rows
+set island 0
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns}]
+    set y [expr {[$core yMin] + ($row + 0.5) * [$core dy] / $rows}]
+    spare_island site_map g[format %02d $island] [expr {round($x)}] [expr {round($y)}] $settings(spare_recipe)
+    incr island
+  }
+}
+global_connect
+set_dont_touch [get_cells spare_*]
+set_dont_touch [get_nets spare_*]
+puts "spares: [keep_open_outputs_free [insts_matching spare_*]] open outputs kept free on M2"
+check_placement -verbose
+report_spares [file join $::report_dir spares.rpt]
+
 estimate_parasitics -placement
 save_stage placed
 check_placed_design

@@ -89,9 +89,14 @@ proc die_height_for {tile_height} {
 }
 set die_height [die_height_for $tile_height]
 
-# Size the strip for the utilization target, cells and SRAMs over its area
-set strip_width [expr {($cell_area + $memory_area) * 100.0 / ($settings(utilization) * $die_height)}]
-set strip_width [expr {round(max($strip_width, $settings(strip_min_width)) / $site_width) * $site_width}]
+# Size the strip for the utilization target, cells and SRAMs over its area,
+# unless the outline is held at a released width
+if {[info exists settings(strip_width)]} {
+  set strip_width [expr {round($settings(strip_width) / $site_width) * $site_width}]
+} else {
+  set strip_width [expr {($cell_area + $memory_area) * 100.0 / ($settings(utilization) * $die_height)}]
+  set strip_width [expr {round(max($strip_width, $settings(strip_min_width)) / $site_width) * $site_width}]
+}
 set strip_utilization [expr {100.0 * ($cell_area + $memory_area) / ($strip_width * $die_height)}]
 set array_x [snap_up [expr {$strip_width + $settings(strip_channel)}] $settings(macro_grid)]
 set column_pitch [snap_up [expr {$tile_width + $settings(column_channel)}] $settings(macro_grid)]

@@ -159,6 +159,103 @@ foreach select $selects {
 }
 check_placement -verbose
 
+# Put each mask revision tie cell beside its partner, and fix both
+source [file join $::repo_dir flow lib spares.tcl]
+set site_map [spare_site_map]
+set revision_pairs [dict create]
+foreach inst [$block getInsts] {
+  if {[string match $settings(revision_cells) [$inst getName]] && [regexp {g_bit\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} {
+    dict lappend revision_pairs $bit [$inst getName]
+  }
+}
+if {[dict size $revision_pairs] != 8 || [llength [concat {*}[dict values $revision_pairs]]] != 16} {
+  error "spares: expected 8 mask revision tie pairs, found [dict size $revision_pairs] bits"
+}
+tie_pairs site_map [dict values $revision_pairs]
+
+# Find the output registers of each LLR through the port buffers
+proc output_register {net} {
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "spares: [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      error "spares: [$inst getName] between [$net getName] and its register has [llength $inputs] inputs"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  error "spares: no register within six cells of [$net getName]"
+}
+
+set output_bits 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(.*)\[[0-9]+\]$} [$bterm getName] -> base] && $base eq $settings(spare_output_port)} {
+    incr output_bits
+  }
+}
+if {$output_bits == 0 || $output_bits % $settings(spare_output_group) != 0} {
+  error "spares: $output_bits bits of $settings(spare_output_port) do not make whole groups"
+}
+for {set group 0} {$group < $output_bits / $settings(spare_output_group)} {incr group} {
+  set xs {}
+  set ys {}
+  for {set bit 0} {$bit < $settings(spare_output_group)} {incr bit} {
+    set port [$block findBTerm $settings(spare_output_port)\[[expr {$group * $settings(spare_output_group) + $bit}]\]]
+    set register [output_register [$port getNet]]
+    set box [$register getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  spare_island site_map llr[format %02d $group] $x $y $settings(spare_output_recipe)
+}
+
+# Islands up the strip's logic, between the SRAM selects and the strip edge
+set strip_west [expr {$memory_edge + round(($settings(memory_halo) + $settings(memory_select_column) + $settings(memory_test_band)) * $units)}]
+set strip_east [strip_east_edge]
+set die [$block getDieArea]
+for {set island 0} {$island < $settings(spare_strip_islands)} {incr island} {
+  set x [expr {($strip_west + $strip_east) / 2}]
+  set y [expr {round([$die yMin] + ($island + 0.5) * [$die dy] / double($settings(spare_strip_islands)))}]
+  spare_island site_map s$island $x $y $settings(spare_strip_recipe)
+}
+
+# Spare tie cells beside the register block
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  if {[string match $settings(spare_register_cells) [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+if {[llength $xs] == 0} {
+  error "spares: no cell of the register block"
+}
+spare_ties site_map reg [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+  [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}] $settings(spare_register_ties)
+
+global_connect
+set kept_cells [concat [get_cells spare_*] [get_cells $settings(revision_cells)]]
+set_dont_touch $kept_cells
+set_dont_touch [get_nets spare_*]
+puts "spares: [keep_open_outputs_free [concat [insts_matching spare_*] [insts_matching $settings(revision_cells)]]] open outputs kept free on M2"
+check_placement -verbose
+report_spares [file join $::report_dir spares.rpt] [list 0 0 [expr {$strip_east / double($units)}] [expr {[$die yMax] / double($units)}]]
+
 estimate_parasitics -placement
 save_stage placed
 check_placed_design

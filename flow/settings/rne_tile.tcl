@@ -57,6 +57,16 @@ set settings(scan_segments_per_direction) 8
 # Placement
 set settings(place_density) 0.70
 
+# Spare islands, placed after detailed placement: a grid whose pitch keeps
+# every core point within about 20 um of an island, about 1% of the cells
+set settings(spare_grid) {3 5}
+set settings(spare_recipe) {
+  NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 3 AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 AND3x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 2 AOI22x1_ASAP7_75t_L 2 OAI22x1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1
+}
+set settings(spare_tie_high) TIEHIx1_ASAP7_75t_L
+set settings(spare_tie_low) TIELOx1_ASAP7_75t_L
+
 # Clock tree
 set settings(clock_wire_layer) M5
 set settings(cts_max_skew) 30

@@ -16,6 +16,9 @@ set settings(macro_libs) [concat \
 # Floorplan: strip, channels and margins in microns
 set settings(utilization) 56.0
 set settings(strip_min_width) 30.0
+# Hold the strip at release 3.0's width, so that the die and the pins stay
+# where 3.0 put them while the top's cells change by the mask revision alone
+set settings(strip_width) 33.912
 set settings(strip_channel) 5.0
 set settings(column_channel) 5.0
 set settings(row_channel) 10.0
@@ -111,6 +114,23 @@ set settings(memory_test_cells) {u_memory_test.*}
 set settings(memory_select_column) 2.16
 set settings(memory_test_band) 3.24
 set settings(reset_buffer) BUFx4_ASAP7_75t_R
+
+# Spares, placed after detailed placement: islands up the strip, one beside
+# each LLR's output registers with two detectors' worth of cells, and tie
+# cells beside the register block
+set settings(spare_strip_islands) 9
+set settings(spare_strip_recipe) {
+  NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 AND3x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 INVx2_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1
+}
+set settings(spare_output_port) llr_data
+set settings(spare_output_group) 6
+set settings(spare_output_recipe) {NOR2x1_ASAP7_75t_L 4 AND3x1_ASAP7_75t_L 2 OR2x2_ASAP7_75t_L 2}
+set settings(spare_register_cells) {u_registers.*}
+set settings(spare_register_ties) 4
+set settings(spare_tie_high) TIEHIx1_ASAP7_75t_L
+set settings(spare_tie_low) TIELOx1_ASAP7_75t_L
+set settings(revision_cells) {u_registers.u_revision.*}
 
 # Clock tree
 set settings(clock_wire_layer) M5
