@@ -87,7 +87,8 @@ Registers
 ==========  ====================  ======  ===========================================================
 Address     Name                  Access  Contents
 ==========  ====================  ======  ===========================================================
-0x0000      ``ID``                R       0x524E_0001
+0x0000      ``ID``                R       0x524E_0001. Bits 7 to 0 are the mask revision (0x01 in
+                                          release 3.1), which a metal-only change of the block raises.
 0x0004      ``CTRL``              W       bit 0 ``LOAD``: 1 makes a weight load pending.
                                           bit 1 ``DRAIN``: 1 ends the stream. Both read as 0.
 0x0008      ``STATUS``            R/W1C   bit 0 ``LOAD_BUSY`` (R): a load is pending or running.

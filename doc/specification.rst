@@ -21,12 +21,14 @@ interfaces, the register port, the five SRAMs, the chain ends and the clock
 distribution. The ports and registers are specified in the interface
 specification (RNE block interface).
 
-This edition describes the design after release 2.0, on its way to release
-3.0. Release 2.0 is the signed-off release. The memory test mode, added in
-release 1.1, is part of the design, and the sections that it added are marked
-as added in 1.1. Since release 2.0 the tile holds one sample buffer in place
-of two, and the scheduler sends each tile's beats in a fixed order (see
-`Sample buffer and round start`_ and `Changes after RTL freeze`_).
+This edition describes the design on its way to release 3.1. Release 3.0 is
+the signed-off release. The memory test mode, added in release 1.1, is
+part of the design, and the sections that it added are marked as added in
+1.1. Since release 2.0 the tile holds one sample buffer in place of two, and
+the scheduler sends each tile's beats in a fixed order (see `Sample buffer
+and round start`_ and `Changes after RTL freeze`_). Release 3.1 adds spare
+cells to both levels and makes the low byte of ``ID`` a mask revision (see
+`Spare cells`_), on release 3.0's outlines and pins.
 
 Number formats
 ==============
