@@ -17,6 +17,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
 repair_tile_hold
+pad_gate_enables
 detailed_placement
 check_placement
 

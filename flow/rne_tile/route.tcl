@@ -13,6 +13,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
 repair_tile_hold
+pad_gate_enables
 detailed_placement
 global_route -end_incremental
 

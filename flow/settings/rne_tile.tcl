@@ -75,6 +75,8 @@ set settings(cts_max_skew) 30
 set settings(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set settings(cts_root_buffer) BUFx12_ASAP7_75t_L
 set settings(hold_margin) 5
+set settings(gate_hold_margin) 10
+set settings(gate_hold_buffer) BUFx2_ASAP7_75t_L
 
 # Pad hold with LVT buffers alone. Their delay grows least from FF to SS, so
 # the padding that the input ports need at FF costs them the least setup at SS.
