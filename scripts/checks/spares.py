@@ -970,6 +970,35 @@ def main():
     share = 100.0 * logic_count / len(own) if own else 0.0
     print(f"\nOwn placed cells without fill, taps, blocks and spares: {len(own)}; logic spares {share:.2f} % of them", file=report)
 
+    # Final utilization with and without the spares: cells but fill, decap and
+    # taps over the core rows (tile) or the strip (top), SRAMs counted in it
+    def area_of(component):
+        box = component.box
+        return (box[2] - box[0]) * (box[3] - box[1]) / units / units
+    if level == "rne_tile":
+        region_area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in layout.rows) / units / units
+        inside = lambda component: True
+        region_text = "of the core rows"
+    else:
+        tiles = [component.box[0] for component in layout.components.values() if component.master == TILE_MASTER]
+        strip_east = max((x2 for x1, y1, x2, y2 in layout.rows if tiles and x2 <= min(tiles)), default=0)
+        region_area = strip_east * (layout.die[3] - layout.die[1]) / units / units if layout.die else 0.0
+        inside = lambda component: centre(component.box)[0] < strip_east
+        region_text = f"of the strip, {strip_east / units:.3f} um wide"
+    used = [component for component in layout.components.values()
+            if inside(component) and layout.macro(component) and not PHYSICAL.match(component.master)
+            and component.master != TILE_MASTER]
+    used_area = sum(area_of(component) for component in used)
+    spare_area = sum(area_of(component) for component in spares if inside(component))
+    if region_area > 0:
+        with_spares = 100.0 * used_area / region_area
+        without_spares = 100.0 * (used_area - spare_area) / region_area
+        line = (f"final utilization {with_spares:.2f} % with spares and {without_spares:.2f} % without "
+                f"({used_area:.1f} and {used_area - spare_area:.1f} um2 of cells, SRAMs included, {region_text}, "
+                f"{region_area:.1f} um2; fill, decap and taps aside)")
+        say(line)
+        print(f"\nUtilization: {line}", file=report)
+
     logic_rects = [component.box for cells in logic.values() for component in cells]
     step = GRID_UM * units
     reach = REACH_UM * units
