@@ -227,3 +227,84 @@ and none of M4.S.4; the 3.0 draws hold 8 of the two rules, at x 23.1 and
 28.5 um, y 140.6 to 156.4 um, in the logic beside the staging SRAMs' pins,
 not in the SRAM gaps. The SRAMs are black boxes in the GDS, so the deck sees
 their pins and obstructions alone.
+
+Release 3.1 tile
+================
+
+All runs below read the release 3.1 tile layout, ``build/rne_tile/final.def``
+with SHA-256 b93f8c9ab36efa4d... (``final.gds`` eb6fbb27a82f795d...). The
+SHA-256 of both files was taken before and after every run and did not
+change. The die is 61.074 x 122.310 um, split into 7 columns and 13 rows of
+8.725 x 9.408 um windows (91), and the check runs the deck on 36 of them in
+each run.
+
+Screening
+---------
+
+The default seed and seeds 11 to 45 were screened on this layout, each by
+starting the check alone into its own folder, stopping it once its 36 clips
+were written (about 35 s into the run) and reading the clips with the
+script. Together they drew all 91 windows. The default seed and seeds 11 to
+15 drew 89, without (0,5) and (4,0). Seed 19 was the first to draw (4,0),
+and window (0,5) (x 0 to 8.7 um, y 47.0 to 56.4 um) was drawn by seed 42
+alone. Seeds were screened in order and four at a time, so the search past
+23 ended with seeds 42 to 45. The default seed's screen drew exactly the
+36 windows of the sign-off run's own ``drc`` check. The window lists of every
+screen were saved with ``--save`` in ``build/signoff/drc31_screen/tile``.
+
+The script chose, greedily from the default seed, seeds 12, 36, 20, 14, 13
+and 42.
+
+Runs
+----
+
+The default seed's run is the tile sign-off run's own ``drc`` check
+(``build/signoff/rne_tile``, run at four jobs). The six other seeds ran in
+full at two jobs each and nice 10 (``signoff run signoff/rne_tile.toml
+--only drc --seed N -j 2 --out build/signoff/drc31_tile_sN``), up to four
+runs of the check side by side and beside the sign-off runs of both levels.
+Every run passed, with no marker of a judged rule:
+
+=========  =======  ===========  ==============  =========  ===============  ========
+Seed       Windows  New windows  Covered so far  Markers    Stock markers    Time
+=========  =======  ===========  ==============  =========  ===============  ========
+default    36       36           36              0          24,109           1,344 s
+12         36       28           64              0          25,207           545 s
+36         36       15           79              0          24,596           543 s
+20         36       8            87              0          23,841           539 s
+14         36       2            89              0          23,324           531 s
+13         36       1            90              0          25,780           557 s
+42         36       1            91              0          24,781           555 s
+=========  =======  ===========  ==============  =========  ===============  ========
+
+The script read the seven ``drc`` folders and passed::
+
+    python3 scripts/drc/window_cover.py --def build/rne_tile/final.def \
+        --x-band 0 61.074 --choose build/signoff/rne_tile/drc \
+        build/signoff/drc31_tile_s12/drc build/signoff/drc31_tile_s36/drc \
+        build/signoff/drc31_tile_s20/drc build/signoff/drc31_tile_s14/drc \
+        build/signoff/drc31_tile_s13/drc build/signoff/drc31_tile_s42/drc
+
+    windows: 91 of 91 covered in all
+    windows: PASS all 91 band windows covered
+
+With seed 42 left out it failed with status 1 on ``(0,5)``.
+
+The stock markers lie in 11 rules, as in release 3.0's tile runs, and are
+named below by the classes of release 3.0's top. The seven runs hold 59,397 distinct marker boxes:
+
+=====================  ==========  ======================================
+Rule                   Markers     Class
+=====================  ==========  ======================================
+V4.M5.AUX.2            20,700      via enclosure on the power grid
+V2.M3.AUX.2            10,350      via enclosure, cell pins and rails
+V5.M6.AUX.2            9,817       via enclosure on the power grid
+M1.S.2                 7,639       M1 spacing inside standard cells
+LIG.S.4-5              7,470       local interconnect inside cells
+M4.S.5                 2,278       wide M4 spacing, grid and SRAM edge
+M5.S.5                 522         wide M5 spacing, grid and SRAM edge
+V0.S.1                 259         cell contacts
+LIG.LISD.S.7           248         cell local interconnect
+M4.S.3                 79          M4 spacing at cell pins
+M4.S.4                 35          M4 spacing at cell pins
+=====================  ==========  ======================================
