@@ -98,7 +98,7 @@ tile-check: $(TILE_DIR)/floorplan.def $(TILE_DIR)/placed.def scripts/checks/floo
 define layout_image
 	@mkdir -p $(dir $(2))
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(3)" PICTURE_FILE=$(2) PICTURE_WIDTH=$(4) \
-	  PICTURE_AREA="$(5)" PICTURE_CELLS_ONLY=$(if $(6),1,0) \
+	  PICTURE_AREA="$(5)" PICTURE_CELLS_ONLY=$(if $(6),1,0) PICTURE_ONLY='$(7)' \
 	  $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(1).image.log 2>&1 || { tail -n 20 $(1).image.log; exit 1; }
 endef
 
@@ -264,3 +264,11 @@ top-congestion-image:
 	@grep '^congestion picture' $(CONGESTION_DIR)/logs/congestion_picture.log
 
 CI_TARGETS += tile-check top-check
+
+# The spare islands alone, as placed in the tile and the top's strip
+.PHONY: tile-spares-image top-spares-image
+tile-spares-image: $(TILE_DIR)/placed.def flow/lib/picture.tcl
+	$(call layout_image,$(TILE_DIR)/placed.def,doc/images/rne_tile_spares.png,,300,,1,spare_*)
+
+top-spares-image: $(TOP_DIR)/placed.def flow/lib/picture.tcl
+	$(call layout_image,$(TOP_DIR)/placed.def,doc/images/rne_top_spares.png,$(TOP_LEFS),300,0 0 60 270,1,spare_*)

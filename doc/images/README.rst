@@ -5,12 +5,14 @@ Images
 The pictures in this folder are generated from the layout and committed
 with their generator. Rebuild them from a checkout with::
 
-    make tile-image top-image tile-routed-image top-routed-image top-strip-image
+    make tile-image top-image tile-routed-image top-routed-image top-strip-image \
+        tile-spares-image top-spares-image
 
 Each target draws a stage's DEF with OpenROAD's renderer (``save_image``,
 run headless with ``QT_QPA_PLATFORM=offscreen``), through the script
 ``flow/lib/picture.tcl``. Supply nets are left out of the drawing so that the
-cells and pins can be seen.
+cells and pins can be seen. The spare pictures keep only the cells whose
+names match ``PICTURE_ONLY``, and the macros.
 
 ============================  ==========================================================
 File                          Content
@@ -27,6 +29,12 @@ File                          Content
                               SRAM column, the SRAM input selects beside its pins, the
                               memory test unit's band (grey) and the register logic east
                               of it
+``rne_tile_spares.png``       The tile's 15 spare islands as placed, every other cell
+                              left out
+``rne_top_spares.png``        The west 60 um of the top with its spares alone: nine
+                              islands up the strip, the 16 islands beside the output
+                              registers of ``llr_data`` and the spare tie cells beside
+                              the register block
 ============================  ==========================================================
 
 The global-route heat maps come from ``make top-congestion-image``, which lists

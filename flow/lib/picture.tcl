@@ -12,6 +12,16 @@ foreach lef [split $::env(PICTURE_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
+# Keep only the cells whose names match a pattern, such as the spares, and
+# the macros; the renderer has no highlight outside its window
+if {[info exists ::env(PICTURE_ONLY)] && $::env(PICTURE_ONLY) ne ""} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::env(PICTURE_ONLY) [$inst getName]] && ![$inst isBlock]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 # Draw cells and pins, without the supply nets
 set options {}
 foreach control {{Nets/Power} {Nets/Ground}} {
