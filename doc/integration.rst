@@ -57,6 +57,74 @@ Caveats of the views
   clock insertion in their arcs; the port budgets below count from the mean
   register arrival, which ``rne_top_clocks.txt`` gives per corner.
 
+Release 3.1
+===========
+
+Release 3.1 adds spare gates to both levels and makes the low byte of
+``ID`` a mask revision, for late fixes as metal-only changes (RNE block
+specification, sections Register port and Spare cells). Both levels were
+laid out again on release 3.0's outlines. The pins, their order and the
+bumps are 3.0's, and the function, the register map, the clocks, the
+constraints and the port budgets do not change.
+
+Release 3.1 is commit 9dde6c0. Its release run signed off both levels
+under the release bars, and the figures below come from it
+(``runs/release_3_1_run.rst``).
+
+What you must redo
+------------------
+
+==================================  ==========================  ==========================
+Figure                              Release 3.0                 Release 3.1
+==================================  ==========================  ==========================
+Spare cells, tile                   none                        270 gates, 30 tie cells
+Spare cells, top                    none                        236 gates, 58 tie cells
+Revision tie cells, top             none                        16 (8 pairs)
+Cells placed, fill and taps aside   16 x 26,680 + 5,434         16 x 27,154 + 5,618
+``clk`` insertion, port registers   514 ps SS, 380 TT, 303 FF   489 ps SS, 364 TT, 290 FF
+``reg_clk`` insertion               115 ps SS, 82 TT, 63 FF     137 ps SS, 98 TT, 75 FF
+Block power at TT, views' table     188.4 mW                    189.1 mW
+Static IR drop, top (VDD, VSS)      1.62%, 1.38%                1.40%, 1.38%
+Static IR drop, tile (VDD, VSS)     0.24%, 0.20%                0.30%, 0.22%
+==================================  ==========================  ==========================
+
+* Read the new GDS, timing views (``rne_top_{slow,typical,fast}.lib`` and
+  the tile's), netlists, parasitics and clock figures
+  (``rne_top_clocks.txt``), and balance your clock tree to the insertion
+  delays in the table.
+* Generate your scan patterns again from the new scan description
+  (``rne_top.scan``). Chains 0 to 15 keep 3.0's order through the tiles,
+  whose placement is 3.0's cell for cell, though some tile flip-flops
+  changed threshold flavor in repair. The top's chains 16 to 20 were
+  stitched again with the same lengths (258 and 87 flip-flops). The spares are combinational and lie on no chain, so
+  they add no pattern and are not tested by scan.
+* Take the power from the new table (``rne_top_power.txt``): 189.1 mW at
+  the workload and TT, and 208.1 mW in the sign-off's IR analysis with the
+  specified SRAM power. The spares do not switch, and add leakage alone.
+  The block's levels take 1.70% of VDD and 1.60% of VSS, which leaves
+  1.30% and 1.40% of the 3% budget (9.1 and 9.8 mV) for the chip's grid up
+  to the bumps.
+* The block has 16 x 300 + 294 spare cells and 16 revision tie cells more
+  than 3.0. Count them in your cell and leakage totals, and keep them, and
+  the M2 blockages over their open outputs, through any chip-level fill or
+  clean-up: a later metal-only change of the block needs them where they
+  are.
+* Software that reads ``ID`` must take bits 31 to 8 (0x524E00) as the block
+  code and bits 7 to 0 as the mask revision, 0x01 in release 3.1. A
+  metal-only change raises it.
+
+What stays
+----------
+
+* The die (568.080 x 260.280 um) and the tile (61.074 x 122.310 um), the 277
+  signal pins on the west edge on M6 in the same order, positions, names,
+  widths and directions (the DEF pins and the tile's abstract equal 3.0's),
+  and the supply bumps in ``signoff/rne_top.bumps.toml``.
+* The register map, the memory test procedure and its test time.
+* The clocks, the resets, the constraints and the port budgets.
+* The block's function and latency: results are bit-exact against the same
+  reference model at 6.4 symbols a cycle.
+
 Release 3.0
 ===========
 

@@ -2,6 +2,113 @@
 RNE block release notes
 ========================
 
+Version 3.1
+===========
+
+Release 3.1 prepares the block for late fixes as metal-only changes. Both
+levels hold islands of spare gates, and the low byte of ``ID`` is a mask
+revision driven by tie cells that a metal change can swap. This is a
+change of the base layers, so both levels were laid out and signed off
+again, on release 3.0's outlines and pins. The release commit is
+9dde6c0, and its release run (``make release`` from a fresh clone with
+an empty ``build/``) gave SIGNOFF PASS for the tile and for the top under
+the release bars. Its record is ``runs/release_3_1_run.rst``.
+
+Reason for the change
+---------------------
+
+A block on a mask set takes its late fixes in the routing metals and their
+vias alone, with the wells, diffusion, gates, local interconnect, contacts
+and the cells' own M1 kept. That needs spare gates already in the layout,
+reachable from M2, and a revision field that software reads to tell the
+mask sets apart. Release 3.0 had neither. The next planned change, a
+symmetric saturation of the soft output, needs a detector of the code -32
+and a set of bit 0 in front of each LLR's output register, four spare cells
+an LLR.
+
+Changes
+-------
+
+* The specification gains the mask revision in ``ID`` (0x01, so ``ID``
+  still reads 0x524E_0001) and a section Spare cells. The design review's
+  rows ME-1 to ME-5 cover the plan.
+* The top's RTL drives the revision byte from a TIEHI and TIELO pair a bit,
+  behind the wrapper ``rne_revision``. Synthesis keeps both cells of each
+  pair, and the layout places each pair side by side, fixed, with the open
+  partner's output on no net. The tile's RTL is unchanged.
+* A layout script places spare islands after detailed placement into free
+  sites, fixed and kept through every later stage, each with its own TIEHI
+  and TIELO on every input and every output open. The tile has 15 islands of
+  18 gates on a 3 x 5 grid (270 gates, 30 tie cells, 1.01% of its own
+  cells). The top has 9 islands of 12 gates up the strip, 16 islands of 8
+  gates beside the output registers of ``llr_data`` (128 gates) and 8 spare
+  tie cells beside the register block. Only cells at x1 drive or above that
+  the flow does not bar are used, and no spare is a flip-flop.
+* Each open spare output and open tie output has a one-track M2 routing
+  blockage over its pin, so that no wire covers its access.
+* The tile's flow pads a clock gate enable that is short of 10 ps of hold
+  with a buffer, because the hold repair does not take gating checks. This
+  took the tile's hold at FF from +2.1 ps on the first layout with spares to
+  +5.1 ps (``runs/spares_3_1_layout.rst``).
+* The top's floorplan holds the strip at 3.0's width of 33.912 um, so the
+  die and the pins stay where 3.0 put them.
+* Two own checks are new: the spares (kinds, ties, islands, spread, count
+  beside ``llr_data``, free access) and the revision field (a tie cell on
+  every bit, its partner beside it, the value against the RTL).
+
+Compatibility
+-------------
+
+The function, ports, pin positions and order, register map (bar the meaning
+of ``ID``'s low byte), memory test procedure, clocks, resets, constraints,
+port budgets, scan architecture and both outlines do not change. Results are
+bit-exact against the same reference model at 6.4 symbols a cycle, with the
+same latency as 3.0. The GDS, timing views, netlists, parasitics, power
+figures and scan description change, as the integration notes list
+(Release 3.1).
+
+Results
+-------
+
+From the release run on commit 9dde6c0, beside release 3.0's run on
+commit be0eb9c. Figures through the SRAMs, power and IR drop are
+estimates, because the SRAMs have typical views only.
+
+=====================================  ======================  ======================
+Figure                                 Release 3.0             Release 3.1
+=====================================  ======================  ======================
+Sign-off, tile and top                 PASS, PASS              PASS, PASS
+Tile outline, die                      61.074 x 122.310 um,    same
+                                       568.080 x 260.280 um
+Tile area, die area (goals)            7,470.0, 147,860 um2    same
+                                       (7,480, 147,980)
+Spare cells (tile, top)                none                    300, 294
+Tile cells placed, cell area           26,680, 4,995.6 um2     27,154, 5,045.7 um2
+Top cells, synthesized and placed      3,659, 5,434            3,663, 5,618
+Block cells placed (16 tiles + top)    432,314                 440,082
+Setup at SS (tile, top)                +9.6 ps, +53.6 ps       +19.5 ps, +74.5 ps
+Setup at FF (tile, top)                +136.8 ps, +227.4 ps    +148.9 ps, +245.2 ps
+Hold at SS (tile, top)                 +14.8 ps, +28.1 ps      +17.4 ps, +30.2 ps
+Hold at FF (tile, top)                 +4.8 ps, +10.1 ps       +5.1 ps, +9.6 ps
+Flat setup, worst class (SS)           +11.8 ps (tile)         +12.9 ps (tile)
+Flat hold, worst class (SS, FF)        +14.1 ps, +4.5 ps       +17.7 ps, +6.1 ps
+                                       (inside a tile)         (inside a tile)
+Hold lost flat at FF (tile, top)       0.3 ps, -0.1 ps         -1.1 ps, -1.5 ps
+Skew across the array, between leaves  84.9 ps, 29.9 ps (SS)   86.7 ps, 30.6 ps (SS)
+Hold buffers, share of cell area       3.41%, 2.87%            3.60%, 2.25%
+SLVT cells (tile, top)                 8.39%, 4.84%            7.76%, 4.36%
+Power at TT (sign-off)                 207.4 mW                208.1 mW
+Static IR drop, tile (VDD, VSS)        0.24%, 0.20%            0.30%, 0.22%
+Static IR drop, top (VDD, VSS)         1.62%, 1.38%            1.40%, 1.38%
+Scan chains 0 to 15, 16 to 19, 20      7,512 to 7,520,         same
+                                       258, 87
+Mutants, tile (all, control)           28 of 30, 19 of 20      28 of 30, 19 of 20
+Mutants, top (all, control)            27 of 30, 19 of 20      27 of 30, 19 of 20
+Coverage, lines and branches (top)     99.32%, 98.77%          99.32%, 98.77%
+Own checks                             66 of 66                78 of 78
+Hand-off views' check                  10 of 10                10 of 10
+=====================================  ======================  ======================
+
 Version 3.0
 ===========
 

@@ -54,3 +54,7 @@ release_3_0_run_b,2026-12-25,be0eb9c,rne_top,signoff,53.6,0,10.1,0,0,5434,147860
 ci_time_release_3_0,2026-12-25,be0eb9c,rne_top,ci,,,,,,,,"clean clone, empty HOME, beside five DRC seed runs at nice 10: 18 min 54 s; unit benches port 16 s and tileports 50 s added"
 drc_seeds_3_0,2026-12-25,5a69011,rne_top,drc,,,,,0,,147860,"nine further seeds (24, 21, 27, 18, 13, 23, 20, 22, 26) of the sign-off drc check on the release layout (final.def equal to be0eb9c release run), 4,891 to 5,234 s each at two jobs: all pass with no judged marker; with the release run default draw they cover all 135 windows of the strip west 40 um and 1,318 of 1,539"
 ci_time_release_3_0_docs,2026-12-25,5a4cf40,rne_top,ci,,,,,,,,"clean clone, empty HOME, alone on the machine: 16 min 16 s"
+tile_spares_first,2026-12-25,9a7d10e,rne_tile,signoff,20.4,0,2.1,0,0,27153,7469.96,"first tile with 15 spare islands: SIGNOFF PASS (27), hold at FF +2.1 ps on feed_in_valid into u_feed.u_entry_gate's enable, a gating check that the hold repair does not take"
+tile_spares_gate_pad,2026-12-25,af1af2f,rne_tile,signoff,19.5,0,5.1,0,0,27154,7469.96,"clock gate enables short of 10 ps padded by a buffer (one): SIGNOFF PASS (27) with --record, final.def b93f8c9a"
+top_spares,2026-12-25,af1af2f,rne_top,signoff,74.5,0,9.6,0,0,5618,147860,"top with 294 spares and the revision pairs beside their loads, strip held at 33.912 um: 29 checks pass, levels and power read the tile's run before it ended (started side by side); --only levels and --only power,ir then pass, 208.1 mW; final.def 5deafc76"
+release_3_1_run,2026-12-25,9dde6c0,rne_top,signoff,74.5,0,9.6,0,0,5618,147860,"release 3.1: make release from a fresh clone, 3,161 s, exit 0: tile SIGNOFF PASS (28) and top SIGNOFF PASS (31) under the release bars, own checks 78 of 78, views 10 of 10 and the manifest; final.def of both levels equal to the working build's; block 440,082 placed cells, 208.1 mW at TT (estimate)"

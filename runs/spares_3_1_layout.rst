@@ -8,7 +8,9 @@ sections Register port and Spare cells). The outlines, pins and SRAM column
 are release 3.0's. This record compares each level with release 3.0 at
 placement, global route and sign-off, and names the two faults that the
 first layouts showed. The 3.0 figures come from the release 3.0 run's build
-(commit be0eb9c), the 3.1 figures from the layouts of commit af1af2f.
+(commit be0eb9c), the 3.1 figures from the layouts of commit af1af2f,
+whose ``final.def`` the release 3.1 run on commit 9dde6c0 rebuilt byte for
+byte.
 
 Tile
 ====
