@@ -308,3 +308,129 @@ LIG.LISD.S.7           248         cell local interconnect
 M4.S.3                 79          M4 spacing at cell pins
 M4.S.4                 35          M4 spacing at cell pins
 =====================  ==========  ======================================
+
+Release 3.1 top
+===============
+
+All runs below read the release 3.1 top layout, ``build/rne_top/final.def``
+with SHA-256 5deafc765bf24fb2... (``final.gds`` ae97ecfa24d57ac0...). The
+SHA-256 of both files was taken before and after every run and did not
+change. The die, its 1,539 windows and the band are those of release 3.0
+(`Release 3.0 top`_): every window that overlaps x = 0 to 40 um, columns 0
+to 4 in all 27 rows, 135 windows. The check runs the deck on 308 windows in
+each run.
+
+Screening
+---------
+
+Release 3.0's ten seeds were screened on this layout as before, each clip
+set read about 3 minutes (170 to 186 s) into the run. Every seed drew 308
+windows, but the band counts differ from those of release 3.0's layout, so
+the draw on the die, or the placing of its clips, depends on the layout too.
+The default seed's screen drew exactly the 308 windows of the sign-off run's
+own ``drc`` check.
+
+=========  =====================  =====================
+Seed       Band windows, 3.1      Band windows, 3.0
+=========  =====================  =====================
+default    68                     69
+24         66                     68
+21         67                     70
+27         71                     72
+18         71                     69
+13         64                     66
+23         66                     66
+20         52                     57
+22         65                     67
+26         61                     64
+=========  =====================  =====================
+
+Chosen greedily from the default seed, the ten seeds came in release 3.0's
+order, and each holds at least one band window that none of the other nine
+draws, so all ten were run. No other seed was screened for the top. The
+window lists of the screens were saved with ``--save`` in
+``build/signoff/drc31_screen/top``.
+
+Runs
+----
+
+The default seed's run is the top sign-off run's own ``drc`` check
+(``build/signoff/rne_top``, run at four jobs). The nine other seeds ran in
+full at two jobs each and nice 10 (``signoff run signoff/rne_top.toml
+--only drc --seed N -j 2 --out build/signoff/drc31_top_sN``), four side by
+side beside other work on the machine (load average 12 to 16). Every run
+passed, with no marker of a judged rule:
+
+=========  ============  ===============  ==============  =======  =============  ========
+Seed       Band windows  New in the band  Band so far     Markers  Stock markers  Time
+=========  ============  ===============  ==============  =======  =============  ========
+default    68            68               68 of 135       0        358,933        3,214 s
+24         66            25               93              0        360,911        4,265 s
+21         67            15               108             0        364,624        4,270 s
+27         71            9                117             0        362,747        4,194 s
+18         71            7                124             0        366,468        4,293 s
+13         64            5                129             0        364,346        4,220 s
+23         66            3                132             0        361,850        4,143 s
+20         52            1                133             0        368,215        4,426 s
+22         65            1                134             0        363,325        4,240 s
+26         61            1                135             0        357,828        4,292 s
+=========  ============  ===============  ==============  =======  =============  ========
+
+Each full run drew the same windows as its screen. The script read the ten
+``drc`` folders and passed::
+
+    python3 scripts/drc/window_cover.py --def build/rne_top/final.def \
+        --x-band 0 40 --choose build/signoff/rne_top/drc \
+        build/signoff/drc31_top_s24/drc build/signoff/drc31_top_s21/drc \
+        build/signoff/drc31_top_s27/drc build/signoff/drc31_top_s18/drc \
+        build/signoff/drc31_top_s13/drc build/signoff/drc31_top_s23/drc \
+        build/signoff/drc31_top_s20/drc build/signoff/drc31_top_s22/drc \
+        build/signoff/drc31_top_s26/drc
+
+    windows: 1320 of 1539 covered in all
+    windows: PASS all 135 band windows covered
+
+With seed 26 left out it failed with status 1::
+
+    windows: 1278 of 1539 covered in all
+    windows: FAIL 1 of 135 band windows not covered (column, row): (0,26)
+
+Markers by class
+----------------
+
+The ten runs hold markers of 16 stock rules, all of which the check counts
+and none of which it judges. West of x = 40 um (markers whose box ends there
+or west of it) they hold 95,296 distinct marker boxes (release 3.0's table
+above: 95,209):
+
+=====================  ==========  ======================================
+Rule                   In band     Class
+=====================  ==========  ======================================
+V7.M8.AUX.2            52,479      via enclosure on the power grid
+V4.M5.AUX.2            15,600      via enclosure on the power grid
+V5.M6.AUX.2            12,038      via enclosure on the power grid
+V6.M7.AUX.2            8,148       via enclosure on the power grid
+V2.M3.AUX.2            2,424       via enclosure, cell pins and rails
+M1.S.2                 1,202       M1 spacing inside standard cells
+M4.S.5                 1,168       wide M4 spacing, grid and SRAM edge
+LIG.S.4-5              1,113       local interconnect inside cells
+M5.S.5                 678         wide M5 spacing, grid and SRAM edge
+LIG.LISD.S.7           316         cell local interconnect
+V0.S.1                 95          cell contacts
+GATE.S.1               11          gate spacing between adjacent cells
+M4.S.3                 10          M4 spacing at cell pins
+V1.S.4                 8           via spacing between abutted cells
+LIG.SDT.S.8            4           cell local interconnect
+M4.S.4                 2           M4 spacing at cell pins
+=====================  ==========  ======================================
+
+GATE.S.1 is the one class that release 3.0's band did not hold. Its 11
+markers lie together at x 18.07 to 18.16 um, y 131.20 to 131.51 um, in the
+row at y = 131.22 um, across the east edge of a BUFx2 of the regular-Vt
+library (``load_slew1243``, x 17.82 to 18.09 um), a half-site filler and the
+west edge of a BUFx6f of the super-low-Vt library (``input736``, from
+x 18.144 um), as the DEF places them. Every one of the ten runs reports
+these markers. One more GATE.S.1 marker lies outside the band, at
+the die's east edge (x 563 um, y 127 um). The M4.S.3 and M4.S.4 markers lie
+at x 23.1 to 23.3 um and 28.5 to 28.7 um, y 102.3 to 183.9 um, against
+x 23.1 and 28.5 um, y 140.6 to 156.4 um in release 3.0.
