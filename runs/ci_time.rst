@@ -168,9 +168,22 @@ bit), 16 s (register port), 205 s (tile), 50 s (tile port bench) and 173 s
 A clean clone of 5a4cf40, which adds only documents, records and pictures
 to be0eb9c, passed in 16 min 16 s (976 s) alone on the machine.
 
+Release 3.1 on 9dde6c0
+======================
+
+Release 3.1 adds the mask revision's tie cells to the top's RTL, whose
+benches now read the kit's simple-cell models, and spare cells to the
+layout after placement, which CI's target and early checks see. A clean
+clone of 9dde6c0, the release commit and the last commit that changes code
+or checks, passed with an empty HOME in 17 min 6 s (1,027 s), from 22:37 to
+22:54, beside four DRC runs of further seeds at low priority (nice 10, two
+jobs each). The unit benches took 32 s (datapath), 12 s (memory march),
+11 s (march on a stuck bit), 11 s (register port), 154 s (tile), 30 s (tile
+port bench) and 111 s (top).
+
 Open
 ====
 
-The margin was 7 s to 77 s in the earlier runs, 169 s on 79e0acc, 66 s on c6add5d, 210 s on 1f87f09, 254 s on 3437fb3, 121 s on fa68a42, 77 s on 3a7bdff and 66 s on be0eb9c. The draws' proofs set the length of CI, so a
+The margin was 7 s to 77 s in the earlier runs, 169 s on 79e0acc, 66 s on c6add5d, 210 s on 1f87f09, 254 s on 3437fb3, 121 s on fa68a42, 77 s on 3a7bdff, 66 s on be0eb9c and 173 s on 9dde6c0. The draws' proofs set the length of CI, so a
 third draw, a bench that makes every mutant run longer, or more load on the
 machine would take CI past 20 minutes on eight cores.

@@ -58,3 +58,5 @@ tile_spares_first,2026-12-25,9a7d10e,rne_tile,signoff,20.4,0,2.1,0,0,27153,7469.
 tile_spares_gate_pad,2026-12-25,af1af2f,rne_tile,signoff,19.5,0,5.1,0,0,27154,7469.96,"clock gate enables short of 10 ps padded by a buffer (one): SIGNOFF PASS (27) with --record, final.def b93f8c9a"
 top_spares,2026-12-25,af1af2f,rne_top,signoff,74.5,0,9.6,0,0,5618,147860,"top with 294 spares and the revision pairs beside their loads, strip held at 33.912 um: 29 checks pass, levels and power read the tile's run before it ended (started side by side); --only levels and --only power,ir then pass, 208.1 mW; final.def 5deafc76"
 release_3_1_run,2026-12-25,9dde6c0,rne_top,signoff,74.5,0,9.6,0,0,5618,147860,"release 3.1: make release from a fresh clone, 3,161 s, exit 0: tile SIGNOFF PASS (28) and top SIGNOFF PASS (31) under the release bars, own checks 78 of 78, views 10 of 10 and the manifest; final.def of both levels equal to the working build's; block 440,082 placed cells, 208.1 mW at TT (estimate)"
+ci_time_release_3_1,2026-12-25,9dde6c0,rne_top,ci,,,,,,,,"clean clone, empty HOME, beside four DRC seed runs at nice 10: 17 min 6 s, exit 0"
+drc_seeds_3_1,2026-12-25,af1af2f,rne_top,drc,,,,,0,,147860,"further seeds of the sign-off drc check on the release 3.1 layouts (final.def equal to the 9dde6c0 release run): tile 12, 36, 20, 14, 13, 42 cover all 91 windows with the default draw; top 24, 21, 27, 18, 13, 23, 20, 22, 26 (4,143 to 4,426 s each at two jobs) cover all 135 strip-band windows and 1,320 of 1,539; no judged marker"
