@@ -24,8 +24,8 @@ views. It exited with status 0.
 
 An earlier start of the same command, on the same commit, was stopped after
 the tile's sign-off. The clone had no copy of the locked limits beside it,
-so ``lock`` read N/A ("there is no ../shared/lock, so nothing was
-compared"). The run above had them, and ``lock`` passed at both levels.
+so ``lock`` read N/A and compared nothing. The run above had them, and
+``lock`` passed at both levels.
 
 Layouts
 =======
