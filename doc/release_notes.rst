@@ -95,7 +95,7 @@ Flat hold, worst class (SS, FF)        +14.1 ps, +4.5 ps       +17.7 ps, +6.1 ps
                                        (inside a tile)         (inside a tile)
 Hold lost flat at FF (tile, top)       0.3 ps, -0.1 ps         -1.1 ps, -1.5 ps
 Skew across the array, between leaves  84.9 ps, 29.9 ps (SS)   86.7 ps, 30.6 ps (SS)
-Hold buffers, share of cell area       3.41%, 2.87%            3.60%, 2.25%
+Hold buffers, share of cell area       3.41%, 2.87%            3.60%, 4.98%
 SLVT cells (tile, top)                 8.39%, 4.84%            7.76%, 4.36%
 Power at TT (sign-off)                 207.4 mW                208.1 mW
 Static IR drop, tile (VDD, VSS)        0.24%, 0.20%            0.30%, 0.22%
@@ -108,6 +108,11 @@ Coverage, lines and branches (top)     99.32%, 98.77%          99.32%, 98.77%
 Own checks                             66 of 66                78 of 78
 Hand-off views' check                  10 of 10                10 of 10
 =====================================  ======================  ======================
+
+The hold buffer share of release 3.1 counts every buffer that a hold stage
+inserts (the hold repair and the tile's clock gate enable padding) and
+every delay cell, on the release layouts; release 3.0's counts the hold
+repair's buffers alone.
 
 Version 3.0
 ===========

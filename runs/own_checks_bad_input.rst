@@ -319,3 +319,61 @@ The same earlier top and a missing DEF give::
 Not checked: the synthesized names are flat, so the check cannot tell which
 register input each load belongs to, and it does not check that a bit
 reaches its own bit of the ID register.
+
+Hold buffer share, every stage that inserts for hold
+====================================================
+
+The hold buffer share counts the cells of every stage that inserts buffers
+for hold: the hold repair of both levels (``holdN``) and the tile's padding
+of clock gate enables (``gate_holdN``). It also counts every delay cell
+(``HB*``) under any other name, because the hold repair resizes cells as
+well as inserting them, and the layout does not show which repair chose a
+cell's size. Every other buffer and delay cell must have a name of a known
+origin (clock trees, scan enable tree, port and scan output buffers, setup
+repair, slew, load and length repair, spares), or the check fails. Up to
+commit 5d48273 the check counted ``holdN`` alone.
+
+The layouts of release 3.1 were built again from commit 5d48273 (the
+design of 9dde6c0) with ``make tile-final`` and then ``make top-final``,
+four threads. Both ``final.def`` files equal the release run's (SHA-256
+b93f8c9a... and 5deafc76...). ``make check-cell_mix`` on commit d53306f
+gave::
+
+    cells: PASS cell_mix_hold_rne_tile  3.60 % of cell area in 2325 hold buffers (181.8 of 5045.7 um2: 2324 by the hold repair, 1 by the clock gate enable padding, 0 delay cells under other names), limit under 8 %
+    cells: PASS cell_mix_hold_rne_top  4.98 % of cell area in 634 hold buffers (40.4 of 810.5 um2: 256 by the hold repair, 0 by the clock gate enable padding, 378 delay cells under other names), limit under 8 %
+
+The check as it stood before gave 3.60% and 2.25% on the same layouts. The
+top's 378 delay cells under other names carry the names of the setup repair
+(231), the port buffers (135) and the slew and length repair (12); they
+appear at the clock tree stage, where the delay cells are first allowed and
+where the setup repair resized 1,543 cells and the hold repair 5. How many
+of them the hold repair chose is not known, so all are counted.
+
+Bad inputs, made by ``scripts/checks/bad_add_cells.py`` from the two
+``final.def`` files above and kept under ``/var/cache`` (not committed),
+were given to the check before the change (``git show
+5d48273:scripts/checks/cell_mix.py``) and after it:
+
+* The tile with 4,000 BUFx2 LVT cells named ``gate_holdN`` added, as if the
+  enable padding had grown. Before: ``PASS cell_mix_hold_rne_tile 3.40 %
+  ... in 2324 hold buffers (181.7 of 5337.3 um2)``, exit 0. After::
+
+    cells: FAIL cell_mix_hold_rne_tile  8.87 % of cell area in 6325 hold buffers (473.4 of 5337.3 um2: 2324 by the hold repair, 4001 by the clock gate enable padding, 0 delay cells under other names), limit under 8 %
+
+  exit 1.
+* The top with 600 HB1xp67 RVT cells named ``rebufferN`` added. Before:
+  ``PASS cell_mix_hold_rne_top 2.16 % ... in 256 hold buffers (18.3 of
+  845.5 um2)``, exit 0. After::
+
+    cells: FAIL cell_mix_hold_rne_top  8.92 % of cell area in 1234 hold buffers (75.4 of 845.5 um2: 256 by the hold repair, 0 by the clock gate enable padding, 978 delay cells under other names), limit under 8 %
+
+  exit 1.
+* The tile with one BUFx2 named ``ecobufN``, a name of no known origin::
+
+    cells: FAIL cell_mix_rne_tile  1 buffers or delay cells of no known origin, as ecobuf9000000 (BUFx2_ASAP7_75t_L); name their stage in HOLD_STAGES or OTHER_ORIGINS
+
+  exit 1.
+
+Not checked: the names are the only sign of a cell's origin. A hold stage
+that named its buffers like one of the other origins would be counted only
+if it used delay cells.

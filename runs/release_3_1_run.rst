@@ -84,7 +84,7 @@ Hold lost flat at FF (tile, top)                           0.3, -0.1 ps         
 Skew across the array, between leaves (SS)                 84.9, 29.9 ps           86.7, 30.6 ps
 Skew across the array, between leaves (FF)                 51.5, 19.2 ps           52.0, 19.5 ps
 ``clk`` insertion at port registers (SS, TT, FF)           514, 380, 303 ps        489, 364, 290 ps
-Hold buffers, share of cell area (tile, top)               3.41%, 2.87%            3.60%, 2.25%
+Hold buffers, share of cell area (tile, top)               3.41%, 2.87%            3.60%, 4.98%
 SLVT cells (tile, top)                                     8.39%, 4.84%            7.76%, 4.36%
 Chain pins aligned                                         2,548 of 2,548          2,548 of 2,548
 Utilization at the floorplan (tile, strip)                 61.96%, 55.97%          61.96%, 55.94%
@@ -110,6 +110,14 @@ hand-off's clock figures (``rne_top_clocks.txt``), the mean at the
 registers on port paths. The IR drop of the two levels together, from the
 sign-off runs, is 1.70% of VDD and 1.60% of VSS against the block's 3% share
 (3.0: 1.86% and 1.58%).
+
+The hold buffer share of release 3.1 in the table comes from the own check
+as changed in commit d53306f, run on layouts built again from 5d48273 whose
+``final.def`` files equal this run's. It counts every buffer that a hold
+stage inserts and every delay cell. This run's own check, like release
+3.0's (3.41%, 2.87%), counted the hold repair's buffers alone and gave
+3.60% and 2.25% (Own checks on the first final layouts, section Hold buffer
+share, every stage that inserts for hold).
 
 Hand-off
 ========

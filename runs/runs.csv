@@ -60,3 +60,4 @@ top_spares,2026-12-25,af1af2f,rne_top,signoff,74.5,0,9.6,0,0,5618,147860,"top wi
 release_3_1_run,2026-12-25,9dde6c0,rne_top,signoff,74.5,0,9.6,0,0,5618,147860,"release 3.1: make release from a fresh clone, 3,161 s, exit 0: tile SIGNOFF PASS (28) and top SIGNOFF PASS (31) under the release bars, own checks 78 of 78, views 10 of 10 and the manifest; final.def of both levels equal to the working build's; block 440,082 placed cells, 208.1 mW at TT (estimate)"
 ci_time_release_3_1,2026-12-25,9dde6c0,rne_top,ci,,,,,,,,"clean clone, empty HOME, beside four DRC seed runs at nice 10: 17 min 6 s, exit 0"
 drc_seeds_3_1,2026-12-25,af1af2f,rne_top,drc,,,,,0,,147860,"further seeds of the sign-off drc check on the release 3.1 layouts (final.def equal to the 9dde6c0 release run): tile 12, 36, 20, 14, 13, 42 cover all 91 windows with the default draw; top 24, 21, 27, 18, 13, 23, 20, 22, 26 (4,143 to 4,426 s each at two jobs) cover all 135 strip-band windows and 1,320 of 1,539; no judged marker"
+hold_share_mended,2026-12-26,d53306f,both,own check,,,,,,27154/5618,,"hold buffer share counting every stage that inserts for hold and every delay cell, on the release 3.1 layouts rebuilt from 5d48273 (final.def b93f8c9a and 5deafc76, equal to the release run): tile 3.60% (2,324 hold repair, 1 enable padding), top 4.98% (256 hold repair, 378 delay cells under other names; the earlier check gave 2.25%); fails on a grown padding, added delay cells and an unnamed buffer"

@@ -104,10 +104,15 @@ capacity                                      repair
 Router violations, wire length                0, 148,337 um   0, 146,112 um
 Sign-off, setup at SS, ps                     +53.6           +74.5
 Sign-off, hold at SS / FF, ps                 +28.1 / +10.1   +30.2 / +9.6
-Hold buffers, share of cell area              2.87%           2.25%
+Hold buffers, share of cell area              2.87%           4.98%
 Static IR drop (worst rail, estimate)         1.62%           1.40%
 Power at TT, workload (estimate)              207.4 mW        208.1 mW
 ============================================  ==============  ==============
+
+The top's hold buffer share of 3.1 counts every buffer that a hold stage
+inserts and every delay cell (own check as of commit d53306f); release
+3.0's counts the hold repair's buffers alone, as the 3.1 layout's first
+count did (2.25%).
 
 Every gcell edge over the adjusted capacity has free tracks, and the
 routed top has no router violation. The power and IR figures rest on the
