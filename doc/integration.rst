@@ -195,8 +195,8 @@ What stays
 * The register map, the memory test procedure and its test time.
 * The clocks, the resets, the constraints and the port budgets.
 * The block's function: results are bit-exact against the same reference
-  model at 6.4 symbols a cycle. The first result of a stream leaves 359
-  cycles after its first sample and the last 688 cycles after, against 363
+  model at 6.4 symbols a cycle. A round's first result reaches the top 359
+  cycles after the round starts and its last 688 cycles after, against 363
   and 692 in release 2.0 and the specified bounds of 340 and 720.
 
 The views' check passed all 10 of its figures on the 3.0 views. The worst

@@ -64,6 +64,12 @@ delivers 6.4 symbols a cycle. The delay from a round's last input beat to its
 first output beat is not specified beyond the bounds of the RNE block
 specification (section Result reorder).
 
+The figures are for 16 tiles. With ``N_TILES`` tiles a round has
+``16 N_TILES`` beats, beat ``a`` of round ``R`` holds symbols
+``128 N_TILES R + 8a`` onwards, the sustained rate is at most ``N_TILES``
+beats in 20 cycles, and ``llr_valid`` is high in ``16 N_TILES`` cycles of
+every 320.
+
 Register port
 =============
 
@@ -78,8 +84,20 @@ falls. The block then lowers ``reg_ack``, and the next request can be raised
 once ``reg_ack`` is low. A request raised before ``reg_ack`` has fallen is not
 served until it has. Address bits 1 and 0 are ignored.
 
-Each access crosses into the core and back through two-stage synchronizers, so
-a transfer takes a few ``reg_clk`` cycles.
+Each access crosses into the core and back through two-stage synchronizers.
+At the nominal clocks, counted in rising edges of ``reg_clk`` after the edge
+at which the requester raises ``reg_req``, ``reg_ack`` is high from the 4th
+edge for a request raised while the port is idle. The port is idle again
+three edges after ``reg_ack`` falls, once the core's acknowledge has fallen
+back across the synchronizers, and a request raised sooner waits for that:
+one raised at the first edge at which ``reg_ack`` is low gets ``reg_ack``
+from the 6th edge. An access that the core serves a ``clk`` cycle later, to
+``WEIGHT[a]`` or to a memory window, can take one edge more, and it also
+waits for a weight load that is pending or running (at most 760 ``clk``
+cycles, see `Entry`_). ``reg_ack`` falls at the first rising edge of
+``reg_clk`` after ``reg_req`` falls.
+
+A write returns read data 0.
 
 Registers
 ---------
@@ -117,9 +135,11 @@ Address     Name                  Access  Contents
 ==========  ====================  ======  ===========================================================
 
 A read of any other address returns 0, and a write there has no effect. In
-release 1.0 this held for 0x0014 and 0x1000 to 0x3FFF as well. The
-weight SRAM is not reset, so its words are unknown until written. Words 30 to
-63 are not loaded into the tiles and are free for the host.
+release 1.0 this held for 0x0014 and 0x1000 to 0x3FFF as well. Writes to
+read-only registers and bits, and to bits that the table does not name, have
+no effect. The weight SRAM is not reset, so its words are unknown until
+written. Words 30 to 63 are not loaded into the tiles and are free for the
+host.
 
 Weight load
 -----------
@@ -144,9 +164,9 @@ of its stream. ``STATUS.ACTIVE`` falls once the last round has been sent.
 
 The padded round takes a full round's time in the tiles, so the padding counts
 against the input rate. To avoid drops, start the next stream no earlier than
-1.25 cycles for each padding beat after the drain, which is 320 cycles at
-most. Input that arrives sooner is taken while staging has room and dropped
-after that, as in `Overflow`_.
+``20 / N_TILES`` cycles (1.25 with 16 tiles) for each padding beat after the
+drain, which is 320 cycles at most. Input that arrives sooner is taken while
+staging has room and dropped after that, as in `Overflow`_.
 
 Overflow
 --------
@@ -154,9 +174,14 @@ Overflow
 An input beat is dropped when the staging SRAM that it needs still holds a
 round whose feed to the tiles has not finished. A dropped beat is not part of
 the stream: the next accepted beat takes its place. Each drop sets
-``STATUS.OVERFLOW`` and increments ``DROP_COUNT``. Overflow first occurs when the
-input runs about 32 beats ahead of the rounds, for example during a long burst
-at eight samples a cycle or while a weight load holds the rounds back.
+``STATUS.OVERFLOW`` and increments ``DROP_COUNT``. At the sustained rate a round
+starts about when the next round's first beat arrives, and its feed to the
+tiles ends ``18 N_TILES`` cycles later (288 with 16 tiles), so its staging
+SRAM is free ``320 - 18 N_TILES`` cycles (32 with 16 tiles) before the first
+beat of the round after next arrives. With 16 tiles, overflow can therefore
+first occur when the input runs about 24 beats ahead of four beats in five
+cycles, for example during a long burst at eight samples a cycle or while a
+weight load holds the rounds back.
 
 Added in 1.1: while the block is in the memory test mode, every beat offered is
 dropped and counted in the same way (see `Entry`_).
@@ -266,8 +291,6 @@ has ended and then completes. It never changes the load or the weight SRAM.
   write buffer's entries into the lanes below it (entry 0 for a staging
   word, entries 0 to 2 for a reorder word).
 
-A write returns read data 0, as in 1.0.
-
 The block has one write buffer of three 32-bit entries, indexed by lane number
 alone and not by SRAM or word. A word write takes whatever each entry last
 received, for any SRAM or word, and 0 from an entry that has not been written
@@ -376,6 +399,12 @@ Resets
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own clock. Both clocks must run while either reset is
 low.
+
+Either clock can run at its nominal period (``clk`` 889 ps, ``reg_clk``
+4 ns) or slower, in any ratio to the other. In function, ``reg_clk`` can stop
+between transfers, and ``clk`` can stop while ``STATUS.ACTIVE`` and
+``STATUS.LOAD_BUSY`` are 0 and no beat is offered. A register request raised
+while ``clk`` is stopped is served once ``clk`` runs again.
 
 ==============  =========================================  ============================================
 Reset           Minimum low time                           Effect of this reset alone

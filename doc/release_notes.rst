@@ -170,9 +170,9 @@ Compatibility
 The ports, their order on the west edge, the register map, the memory test
 procedure, the clocks, the resets, the constraints and the port budgets do
 not change. Results are bit-exact against the same reference model, at 6.4
-symbols a cycle, and leave the block four cycles earlier: the first result
-of a stream 359 cycles after its first sample and the last 688 cycles after
-(363 and 692 in release 2.0, bounds 340 and 720). Both outlines, the bumps,
+symbols a cycle, and leave the block four cycles earlier: a round's first
+result reaches the top 359 cycles after the round starts and its last 688
+cycles after (363 and 692 in release 2.0, bounds 340 and 720). Both outlines, the bumps,
 both abstracts, the timing views, the netlists, the parasitics, the GDS, the
 clock figures and the scan description change, as the integration notes
 list (Release 3.0).

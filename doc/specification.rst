@@ -177,12 +177,14 @@ Window ``w`` covers output symbols ``32w`` to ``32w + 31`` and reads samples
 The LLRs of a symbol come from the dense layer on the forward and backward
 states of that symbol.
 
-Work is issued in rounds of ``4 * N_TILES`` windows (with 16 tiles 64 windows,
-2048 symbols and 256 input beats; with 12 tiles 192 beats). In round ``R``, tile ``k`` takes windows ``64R + 4k + j`` in
-its window slots ``j`` = 0 to 3. Their samples are one run of 144 samples (18
-beats), from sample ``2048R + 128k - 8`` on, which is stream beat
-``256R + 16k - 1``. Tile ``k`` sits in row ``k mod 2`` (0 is the south row) at
-column ``k / 2``.
+Work is issued in rounds of ``4 N_TILES`` windows, ``128 N_TILES`` symbols
+and ``16 N_TILES`` input beats (with 16 tiles 64 windows, 2048 symbols and
+256 beats; with 12 tiles 48 windows, 1536 symbols and 192 beats). In round
+``R``, tile ``k`` takes windows ``4 N_TILES R + 4k + j`` in its window slots
+``j`` = 0 to 3. Their samples are one run of 144 samples (18 beats), from
+sample ``128 N_TILES R + 128k - 8`` on, which is stream beat
+``16 N_TILES R + 16k - 1``. Tile ``k`` sits in row ``k mod 2`` (0 is the
+south row) at column ``k / 2``.
 
 A stream ends with a drain command (see `Stream end and drain`_). The last
 round is padded with zero samples.
@@ -456,6 +458,12 @@ row has been released, so no beat reaches a tile in reset.
 
 Top
 ===
+
+The sections of the top, and the section Memory test unit, give their
+figures for 16 tiles, a round of 256 beats. With ``N_TILES`` tiles a round
+has ``16 N_TILES`` beats in place of 256, the feed takes ``18 N_TILES``
+cycles in place of 288, and the stream beats and symbols of a round scale
+alike (see `Windows and rounds`_).
 
 Sample staging
 --------------
@@ -812,9 +820,11 @@ Clocks
 ------
 
 ``clk`` (889 ps) runs the core and the tiles. ``reg_clk`` (4 ns) runs the
-register port and is asynchronous to ``clk``. Every crossing is a two-stage
-synchronizer or held data qualified by one, with a maximum delay of one
-``clk`` period (889 ps).
+register port and is asynchronous to ``clk``. Either clock can run at its
+nominal period or slower, in any ratio to the other; when a clock may stop
+in function is given in the interface specification (section Resets).
+Every crossing is a two-stage synchronizer or held data qualified by one,
+with a maximum delay of one ``clk`` period (889 ps).
 
 Resets
 ------

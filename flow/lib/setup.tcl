@@ -82,9 +82,11 @@ proc read_constraints {} {
 
   # Free the scan enable. Under its case analysis the repairs take the scan
   # inputs for unobservable and drive them from any nearby net, which breaks
-  # the chains. Freed, it gets no setup check, since it is static in function
-  # and the shift mode times it at 10 ns; its hold check and the hold checks
-  # of the shift paths stay, because shift has the same clock tree.
+  # the chains. Freed, it gets no setup check. No sign-off mode times the
+  # scan enable's tree either: both functional constraint files hold scan_en
+  # at 0 and both shift ones at 1 by case analysis. Its hold check and the
+  # hold checks of the shift paths stay here, because shift has the same
+  # clock tree.
   foreach port $::settings(free_test_ports) {
     unset_case_analysis [get_ports $port]
     set_false_path -setup -from [get_ports $port]
