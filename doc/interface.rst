@@ -85,17 +85,18 @@ once ``reg_ack`` is low. A request raised before ``reg_ack`` has fallen is not
 served until it has. Address bits 1 and 0 are ignored.
 
 Each access crosses into the core and back through two-stage synchronizers.
-At the nominal clocks, counted in rising edges of ``reg_clk`` after the edge
-at which the requester raises ``reg_req``, ``reg_ack`` is high from the 4th
-edge for a request raised while the port is idle. The port is idle again
-three edges after ``reg_ack`` falls, once the core's acknowledge has fallen
-back across the synchronizers, and a request raised sooner waits for that:
-one raised at the first edge at which ``reg_ack`` is low gets ``reg_ack``
-from the 6th edge. An access that the core serves a ``clk`` cycle later, to
-``WEIGHT[a]`` or to a memory window, can take one edge more, and it also
-waits for a weight load that is pending or running (at most 760 ``clk``
-cycles, see `Entry`_). ``reg_ack`` falls at the first rising edge of
-``reg_clk`` after ``reg_req`` falls.
+At the nominal clocks, and counting rising edges of ``reg_clk`` after the one
+at which the requester raises ``reg_req``, ``reg_ack`` rises at the 4th edge
+for a request raised while the port is idle, so a requester that samples on
+rising edges sees it at the 5th. The port is idle again three edges after
+``reg_ack`` falls, once the core's acknowledge has fallen back across the
+synchronizers, and a request raised sooner waits for that: one raised at the
+first edge after ``reg_ack`` has fallen gets ``reg_ack`` at the 6th edge. An
+access that the core serves a ``clk`` cycle later, to ``WEIGHT[a]`` or to a
+memory window, can take one edge more, and it also waits for a weight load
+that is pending or running (at most 760 ``clk`` cycles, see `Entry`_).
+``reg_ack`` falls at the first rising edge after the one at which
+``reg_req`` falls.
 
 A write returns read data 0.
 
